@@ -1,0 +1,29 @@
+kind = "block"
+kit = "asap7"
+
+# planned size, twice the 27,000-cell estimate
+cells = 54000
+
+[limits]
+# this partition's share of the 3% a rail
+ir_drop_pct = 0.75
+
+[routing]
+top_layer = "M5"
+
+# SRAM power for the drop analysis
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_256x32 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]

@@ -1,0 +1,183 @@
+Aligner cluster specification
+=============================
+
+The aligner cluster aligns nanopore events to reference 6-mers with a profile hidden
+Markov model of match, stay and skip states, by the forward-backward algorithm. For
+every event it gives the most likely reference position and that position's log
+posterior. One cluster is one hardened block. The accelerator tiles 16 of them in a
+column between the dispatcher on the west and the aggregator on the east.
+
+The block is built in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C). Ports,
+registers and word formats are given in the interface specification
+(``doc/interface.rst``).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Memories
+   * - top
+     - ``align_cluster``
+     - 1
+     - none
+   * - front-end partition
+     - ``align_frontend``
+     - ``u_frontend``
+     - eight ``fakeram_256x128`` (6-mer table)
+   * - lane partition
+     - ``align_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - one ``fakeram_256x128`` (forward store), one ``fakeram7_256x32`` (event store)
+
+The lane is hardened once and placed four times. Nothing in it depends on which copy it
+is: the top adds the lane number to each result.
+
+Window alignment
+----------------
+
+A window holds T events (1 to 80) and P positions (1 to 24). Log-domain values are
+signed 16-bit fixed point in 1/64 nat. The value -32768 stands for minus infinity
+(``NEG_INF``) and ``sat16`` clamps to [-32768, 32767], so a value that saturates low
+becomes minus infinity.
+
+Emission
+~~~~~~~~
+
+For event value x (1/32 pA) and the position's entry (mean, inverse sigma, log term)::
+
+    diff  = x - mean                                  17 bits, signed
+    z     = diff * inv_sigma                          25 bits, signed, 2^-12 sigma
+    za    = min(|z| >> 4, 4095)                       12 bits, 2^-8 sigma
+    half  = (za * za) >> 11                           1/64 nat, z^2 / 2
+    e_raw = max(log_term - half, -2048)               clamped at -32 nat
+
+The clamp is applied to the raw emission and never again, so the column offset below
+moves every position of a column by the same amount.
+
+Column offset
+~~~~~~~~~~~~~
+
+Each pass numbers its columns in processing order n = 0 to T-1 (forward: n = t;
+backward: n = T-1-t). Let colmax(n) be the largest recurrence output of column n over
+positions below P. Then::
+
+    offset(n) = colmax(n - 4)   when n >= 4 and n mod 4 = 0 and colmax(n - 4) != NEG_INF
+    offset(n) = 0               otherwise
+    e(n, j)   = e_raw(n, j) - offset(n)               18 bits, no clamp
+
+Values therefore stay away from the 16-bit floor on windows far from the model. The
+offsets are constant across a column, so they cancel in the reducer's normalization and
+are not stored.
+
+Log-add correction
+~~~~~~~~~~~~~~~~~~
+
+g(d) approximates log(1 + e^-d) for a difference d >= 0 in 1/64 nat. The table holds
+``T[i] = round(64 * ln(1 + exp(-i / 2)))`` for i = 0 to 16::
+
+    T = 44 30 20 13 8 5 3 2 1 1 0 0 0 0 0 0 0
+
+    g(d) = 0                                          d >= 512
+    g(d) = T[i] - (((T[i] - T[i+1]) * f) >> 5)       i = d >> 5, f = d mod 32
+
+The interpolation truncates. The ECO revision rounds it to nearest, by adding 16 before
+the shift, in the recurrence only. The reducer's correction truncates in both
+revisions.
+
+Recurrence
+~~~~~~~~~~
+
+Forward, for column t and position j, with predecessors q0 = alpha(t-1, j),
+q1 = alpha(t-1, j-1), q2 = alpha(t-1, j-2). Backward, with q0 = beta'(t+1, j),
+q1 = beta'(t+1, j+1), q2 = beta'(t+1, j+2). Predecessors outside 0 to P-1 are
+``NEG_INF``. With the terms of the window's header::
+
+    s_k  = NEG_SUM if q_k = NEG_INF, else q_k + term_k     terms: stay, step, skip
+    NEG_SUM = -65536
+
+    v0 >= v1 >= v2 are s_0, s_1, s_2 sorted
+    d1 = v0 - v1
+    d2 = v0 - v2
+    c1 = g(d1)
+    c2 = g(d2 + c1)
+    pre = v0 + c1 + c2
+    out = sat16(pre + e)
+
+This is the exact chained form of log(e^v0 + e^v1 + e^v2) = v0 + log(1 + e^-d1 + e^-d2),
+since log(1 + e^-d1 + e^-d2) = g(d1) + g(d2 + g(d1)). Special cases, in order:
+
+* position j >= P: out = ``NEG_INF``, stored value ``NEG_INF``.
+* every q_k = ``NEG_INF``: out = ``NEG_INF``, stored value ``NEG_INF``.
+* first column of a pass (t = 0 forward, t = T-1 backward): pre = 0 for every position
+  below P, so out = sat16(e).
+
+Forward gives alpha(t, j) = out. Backward gives beta'(t, j) = out, which is
+beta(t, j) + e(t, j). The forward pass also stores ``sat16(pre)`` for every position,
+the sum before the emission add.
+
+Reducer
+~~~~~~~
+
+For each backward column t and position j, with stored forward value f and beta' b::
+
+    p_j = excluded            if j >= P or f = NEG_INF or b = NEG_INF
+    p_j = f + b               otherwise, 17 bits
+
+    la2(a, b) = max(a, b) + g(|a - b|)   with the truncating g; an excluded input
+                                         returns the other
+
+The log-sum is formed in a fixed order. Within each slot s the values of PEs 0 to 7
+combine as ((p0 p1)(p2 p3))((p4 p5)(p6 p7)), in la2 pairs. The slot sums then combine
+in backward processing order: ``acc = la2(la2(S2, S1), S0)``. The best position is the
+largest p_j, the lowest j among equal values. The result is::
+
+    log_posterior = sat16(p_best - acc)
+    position      = best j
+
+If every position is excluded, the result is position 0 with log posterior
+``NEG_INF``.
+
+Pipeline
+--------
+
+Position j is held by PE ``j mod 8`` in slot ``j div 8``. Every cycle all PEs work on
+the same slot of the same column, so a column takes three cycles. The forward pass
+runs slots 0, 1, 2 and the backward pass 2, 1, 0, so that each wrap value is produced
+one cycle before it is needed. PEs 0 and 1 take their forward predecessors j-1 and j-2
+from PEs 7 and 6 of the previous slot, and PEs 6 and 7 take their backward successors
+j+1 and j+2 from PEs 0 and 1 of the next slot. Each wrap source keeps a one-cycle copy
+of its output, and a wrap input in the boundary slot is ``NEG_INF``.
+
+.. list-table:: Recurrence loop
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S1
+     - three predecessor sums, their pairwise differences, minus-infinity flags
+   * - S2
+     - sort by the difference signs, d1 and d2, first correction c1
+   * - S3
+     - second correction c2 on d2 + c1, v0 + c1 + c2 + e, saturation, result register
+
+A PE meets the same slot three cycles later, so S1 to S3 is the whole loop. The
+emission is computed in a separate pipeline in each PE ahead of S3.
+
+Timing of a window
+~~~~~~~~~~~~~~~~~~
+
+A lane runs one window at a time: forward pass (3T cycles), then backward pass (3T
+cycles), with at most 20 cycles for pipeline fill, memory latency and turnaround. An
+80-event window thus ends within 500 cycles. The next window's parameters and events
+load while the current one runs, and it starts as soon as the current backward pass
+has ended.
+
+Each backward column gives one result. The reducer takes 5 cycles from the last slot
+of a backward column leaving S3, the lane's output register 1, the top's result
+register 1, the wait for the lane's east phase at most 1, and the east register 1, so
+a result leaves the east pins at most 9 cycles after its column.

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work, and
+reviewed again later from the plan and the requirements alone. Each finding below
+holds for the plan as it stood, with a failing case worked through it. The fix is in
+the specification, and the last column names the test or run that shows it. Bench runs
+are named by their ``+test`` argument, and model tests by their name in
+``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - With slot = cycle mod 3 in both passes, a backward wrap value is produced a
+       cycle after it is needed, and a forward wrap source has already been overwritten
+       with the next slot when it is read.
+     - high
+     - Backward slots run 2, 1, 0. Each wrap source keeps a one-cycle copy, and the
+       boundary slot's wrap inputs are minus infinity.
+     - bench ``dr01`` (paths across positions 6 to 9 and 14 to 17, both passes)
+   * - DR-02
+     - The event store is read in both passes while the next window arrives back to
+       back: 80 writes of 32 bits would need 40 cycles with 27 free port cycles.
+     - high
+     - Two events an entry, one read every six cycles, one link word a lane every
+       three cycles, a one-word buffer in the lane with the read first.
+     - bench ``workload`` (next window sent at the highest rate during both passes)
+   * - DR-03
+     - The next window's parameters arrive while the current one runs. Written over
+       the only parameter registers they change its emissions.
+     - high
+     - Two parameter sets in each PE, swapped at the window start. One credit stands
+       for a parameter set and an event half.
+     - bench ``workload`` (back-to-back windows with different parameters on every
+       lane)
+   * - DR-04
+     - The reducer adds alpha and beta', which both hold the emission, and does not
+       normalize, so it picks the wrong position and gives no posterior.
+     - medium
+     - The forward store keeps the sum before the emission add, and the reducer
+       subtracts the column's log-sum.
+     - every bench run (each result compared bit for bit with the model)
+   * - DR-05
+     - An empty east half reads as event 0, position 0, and lanes 0 and 2 look alike.
+     - medium
+     - Each half carries its own valid bit and lane number.
+     - every bench run (both halves decoded, phase and lane checked)
+   * - DR-06
+     - Events 6 sigma from the model cost about 21 nat a column, so every position
+       reaches the 16-bit floor by column 25.
+     - high
+     - The emission subtracts an earlier column's maximum every fourth column and is
+       clamped before that.
+     - bench ``dr06``, model test of the floor on that window
+   * - DR-07
+     - After a reset of one domain alone the ring file and the lanes disagree, and a
+       write during traffic reaches windows piecemeal.
+     - high
+     - One configuration copy in the core domain, staged writes and a commit, and the
+       set latched for each window.
+     - bench ``core_reset``, ``ring_reset``, ``config``
+   * - DR-08
+     - ``west_ready`` stays 1 for a cycle after the parser enters reset, so the
+       dispatcher counts a word that is dropped.
+     - medium
+     - ``west_ready`` is the ready register gated by the parser's reset register.
+     - bench ``core_reset`` (``west_valid`` held through the reset), RTL assertion
+   * - DR-09
+     - The ECO's rounding needs an increment before the stage 2 register, about 120 ps,
+       against 30 ps kept.
+     - high
+     - The rounding variant is synthesized once and its delay plus margin is kept as
+       slack on the loop.
+     - trial netlist run record (variant delay and reserved slack), every later run
+       record
+   * - DR-10
+     - The top's grid stops at M6, so the top's own cells in the channels have no
+       supply.
+     - medium
+     - The top's own rows get M1 and M2 rails and M5 straps joined to the top grid.
+     - top placement with the supply check, sign-off grid check
+   * - DR-11
+     - Nine PEs need 144-bit forward-store rows, more than one 256x128 holds.
+     - medium
+     - Nine PEs would need 14-bit values. The lane uses 8 PEs, so 16 bits stay.
+     - cell counts at 6, 7 and 8 PEs in the constraints document
+   * - DR-12
+     - Three equal predecessor sums of 0 give 0 + 0.693 + 0.693 = 1.386 where log 3
+       is 1.099. The error depends on position and accumulates over the window.
+     - high
+     - The correction is the chained exact form g(d1) + g(d2 + g(d1)). S2 forms the
+       first lookup and S3 the second.
+     - model test ``test_three_equal_sums``, every bench run
+   * - DR-13
+     - Two 80-event windows on lanes picked by credit timing give results that the
+       aggregator cannot tell apart.
+     - high
+     - Windows go to lanes in strict rotation from reset, and event index 0 ends each
+       window.
+     - every bench run (the bench assigns lanes by rotation alone)
+   * - DR-14
+     - A 20-position window after a 24-position one keeps positions 20 to 23 active,
+       and they feed position 19 and the reducer.
+     - high
+     - The position count travels with the window. Positions past it are minus
+       infinity after the clamp and take no part in the reducer or the column maximum.
+     - bench ``short``, model test ``test_short_after_long``
+   * - DR-15
+     - A ring reply and a forwarded command meet in one cluster in one cycle, and
+       consecutive writes can overtake their handshake.
+     - high
+     - One access in flight on the whole ring, with a reply for writes too.
+     - bench ``ring``, ``reset_sweep``
+   * - DR-16
+     - Clamping after the column offset changes the relative emissions of one event
+       by where normalization fell.
+     - medium
+     - The raw emission is clamped first, then the offset is subtracted without a
+       second clamp.
+     - model test ``test_clamp_before_offset``, bench ``dr06``

@@ -1,0 +1,343 @@
+import math
+import random
+import subprocess
+import sys
+import unittest
+from pathlib import Path
+
+import align_model as model
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def params_for(rng, count):
+    params = []
+    for _ in range(count):
+        sigma = 1.5 + 1.5 * rng.random()
+        log_term = round(-64 * math.log(sigma * math.sqrt(2 * math.pi)))
+        params.append((round(32 * (60 + 70 * rng.random())), round(128 / sigma), log_term))
+    return params
+
+
+def events_along(rng, params, count):
+    events = []
+    position = 0
+    for _ in range(count):
+        if rng.random() < 0.3:
+            position = min(position + 1, len(params) - 1)
+        mean, inv_sigma, _ = params[position]
+        events.append(round(mean + rng.gauss(0, 1) * 32 * 128 / inv_sigma))
+    return events
+
+
+def bases_word(n_events, n_pos, bases):
+    data = n_events | (n_pos << 7)
+    for k in range(26):
+        data |= bases[k] << (12 + 2 * k)
+    return [(model.WEST_BASES, data), (model.WEST_BASES, bases[26] | (bases[27] << 2) | (bases[28] << 4))]
+
+
+def event_words(raws):
+    words = []
+    for k in range(0, len(raws), 4):
+        data = 0
+        for i, raw in enumerate(raws[k:k + 4]):
+            data |= (raw & 0xFFFF) << (16 * i)
+        words.append((model.WEST_EVENTS, data))
+    return words
+
+
+def load_words(bases, n_pos, rng):
+    words = []
+    for j in range(n_pos):
+        sigma = 1.5 + 1.5 * rng.random()
+        entry = model.make_entry(round(32 * (60 + 70 * rng.random())), round(128 / sigma), -100)
+        for index in (model.kmer(bases, j), model.kmer(bases, j) + 4096):
+            words.append((model.WEST_TABLE, (index << 32) | entry))
+    return words
+
+
+class CorrectionTest(unittest.TestCase):
+    def test_points(self):
+        points = (0, 31, 32, 511, 512)
+        self.assertEqual([model.g(d) for d in points], [44, 31, 30, 0, 0])
+        self.assertEqual([model.g(d, eco=True) for d in points], [44, 30, 30, 0, 0])
+
+    def test_close_to_log(self):
+        for eco in (False, True):
+            for d in range(1024):
+                exact = 64 * math.log1p(math.exp(-d / 64))
+                self.assertLessEqual(abs(model.g(d, eco) - exact), 2, f"d={d} eco={eco}")
+
+    def test_three_equal_sums(self):
+        for eco in (False, True):
+            value = model.log_add3(-500, -500, -500, eco) + 500
+            self.assertLessEqual(abs(value - 64 * math.log(3)), 2)
+            self.assertNotEqual(value, 2 * model.g(0, eco))
+
+    def test_three_equal_predecessors_in_recurrence(self):
+        params = [(3000, 64, -100)] * 3
+        debug = {}
+        model.align_window([3000, 3000], params, 3, 0, 0, 0, debug=debug)
+        alpha = debug["alpha"][0]
+        self.assertEqual(alpha[0], alpha[1])
+        self.assertEqual(alpha[1], alpha[2])
+        added = debug["forward_store"][1][2] - alpha[0]
+        self.assertLessEqual(abs(added - 64 * math.log(3)), 2)
+
+
+class EmissionTest(unittest.TestCase):
+    def test_clamp_before_offset(self):
+        # -5 nat at position 0, -80 nat before the floor at position 1
+        params = [(3000, 128, -100), (1000, 128, -100)]
+        x = 3084
+        self.assertEqual(model.emission(x, *params[0]), -320)
+        self.assertEqual(model.emission(x, *params[1]), model.EMIT_FLOOR)
+
+        plain = model.column_emissions(x, params, 2)
+        moved = model.column_emissions(x, params, 2, offset=-60 * 64)
+        self.assertEqual(moved[0] - moved[1], plain[0] - plain[1])
+        self.assertEqual(moved, [3520, 1792])
+
+    def test_offset_moves_whole_column(self):
+        rng = random.Random(11)
+        params = params_for(rng, 24)
+        events = events_along(rng, params, 40)
+        events[8] = 32767
+        debug = {}
+        model.align_window(events, params, 24, -147, -14, -147, debug=debug)
+        for t in range(1, 40):
+            for j in range(24):
+                alpha = debug["alpha"][t][j]
+                stored = debug["forward_store"][t][j]
+                if model.NEG_INF < alpha < 32767 and model.NEG_INF < stored < 32767:
+                    expected = debug["emission"][t][j] - debug["forward_offset"][t]
+                    self.assertEqual(alpha - stored, expected)
+
+    def test_column_offsets_follow_lag(self):
+        rng = random.Random(12)
+        params = params_for(rng, 16)
+        events = events_along(rng, params, 30)
+        debug = {}
+        model.align_window(events, params, 16, -147, -14, -147, debug=debug)
+        for t in range(30):
+            if t >= 4 and t % 4 == 0:
+                self.assertEqual(debug["forward_offset"][t], debug["forward_colmax"][t - 4])
+            else:
+                self.assertEqual(debug["forward_offset"][t], 0)
+            n = 29 - t
+            if n >= 4 and n % 4 == 0:
+                self.assertEqual(debug["backward_offset"][t], debug["backward_colmax"][t + 4])
+            else:
+                self.assertEqual(debug["backward_offset"][t], 0)
+
+
+class WindowTest(unittest.TestCase):
+    def test_short_window_after_long(self):
+        rng = random.Random(21)
+        long_bases = [rng.randrange(4) for _ in range(29)]
+        short_bases = [rng.randrange(4) for _ in range(29)]
+        loads = load_words(long_bases, 24, rng) + load_words(short_bases, 20, rng)
+        header = [(model.WEST_HEADER, 300 | (1536 << 16))]
+        long_window = bases_word(80, 24, long_bases) + event_words([rng.randint(600, 1400) for _ in range(80)])
+
+        # events follow the short window's own levels at 6 raw units per pA
+        means = [entry & 0x3FFF for kind, entry in loads[48::2]]
+        raws = [300 + round(6 * means[min(t // 4, 19)] / 32) for t in range(80)]
+        short_window = bases_word(80, 20, short_bases) + event_words(raws)
+
+        front_end = model.FrontEnd()
+        after = list(front_end.run(loads + header + long_window + short_window))[1]
+        front_end = model.FrontEnd()
+        alone = list(front_end.run(loads + header + short_window))[0]
+        self.assertEqual(after.east_halves(), alone.east_halves())
+
+    def test_positions_past_count_ignored(self):
+        rng = random.Random(22)
+        params = params_for(rng, 24)
+        events = events_along(rng, params[:20], 80)
+        debug = {}
+        stale = model.align_window(events, params, 20, -147, -14, -147, debug=debug)
+        self.assertEqual(stale, model.align_window(events, params[:20], 20, -147, -14, -147))
+        for table in ("alpha", "forward_store", "beta"):
+            for column in debug[table]:
+                self.assertEqual(column[20:], [model.NEG_INF] * 4)
+        self.assertTrue(all(position < 20 for _, position, _ in stale))
+
+    def test_far_window_stays_off_floor(self):
+        rng = random.Random(23)
+        params = params_for(rng, 24)
+        top = max(mean + 6 * 32 * 128 / inv_sigma for mean, inv_sigma, _ in params)
+        events = [round(top + abs(rng.gauss(0, 32))) for _ in range(80)]
+        debug = {}
+        results = model.align_window(events, params, 24, -147, -14, -147, debug=debug)
+
+        self.assertNotIn(model.NEG_INF, debug["forward_colmax"])
+        self.assertNotIn(model.NEG_INF, debug["backward_colmax"])
+        self.assertTrue(all(value != model.NEG_INF for _, _, value in results))
+
+        # without offsets the forward values would reach the floor
+        self.assertLess(sum(max(column) + 71 for column in debug["emission"]), model.NEG_INF)
+
+    def test_results_descend(self):
+        rng = random.Random(24)
+        params = params_for(rng, 9)
+        events = events_along(rng, params, 7)
+        results = model.align_window(events, params, 9, -147, -14, -147)
+        self.assertEqual([t for t, _, _ in results], list(range(6, -1, -1)))
+        self.assertTrue(all(value <= 0 for _, _, value in results))
+
+    def test_single_event(self):
+        params = [(2000, 64, -100), (2600, 64, -100), (4000, 64, -100)]
+        results = model.align_window([2500], params, 3, -147, -14, -147)
+        self.assertEqual(results[0][:2], (0, 1))
+
+    def test_reducer_rules(self):
+        forward = [model.NEG_INF] * 24
+        backward = [0] * 24
+        self.assertEqual(model.reduce_column(forward, backward, 24)[:2], (0, model.NEG_INF))
+
+        forward = [model.NEG_INF] * 24
+        forward[5] = 40
+        forward[13] = 40
+        position, value, _, _, _ = model.reduce_column(forward, backward, 24)
+        self.assertEqual(position, 5)
+        self.assertEqual(value, -model.g(0))
+
+        self.assertEqual(model.la2(None, 7), 7)
+        self.assertEqual(model.la2(7, None), 7)
+        self.assertIsNone(model.la2(None, None))
+
+    def test_num_pe_slot_mapping(self):
+        self.assertEqual(model.NUM_PE, 8)
+        self.assertEqual(model.slot_of(7), (0, 7))
+        self.assertEqual(model.slot_of(8), (1, 0))
+        self.assertEqual(model.slot_of(23), (2, 7))
+        self.assertEqual(model.slot_of(16, num_pe=9), (1, 7))
+        self.assertEqual(model.max_positions(9), 27)
+
+        rng = random.Random(25)
+        params = params_for(rng, 27)
+        events = events_along(rng, params, 12)
+        debug = {}
+        model.align_window(events, params, 24, -147, -14, -147, debug=debug)
+        for t in range(12):
+            p = debug["posterior"][t]
+            slots = [[None] * model.NUM_PE for _ in range(model.NUM_SLOTS)]
+            for j, value in enumerate(p):
+                slot, pe = model.slot_of(j)
+                slots[slot][pe] = value
+            sums = [model.la2(model.la2(model.la2(s[0], s[1]), model.la2(s[2], s[3])),
+                              model.la2(model.la2(s[4], s[5]), model.la2(s[6], s[7]))) for s in slots]
+            self.assertEqual(debug["slot_sums"][t], sums)
+            self.assertEqual(debug["log_sum"][t], model.la2(model.la2(sums[2], sums[1]), sums[0]))
+
+        self.assertEqual(len(model.align_window(events, params, 27, -147, -14, -147, num_pe=9)), 12)
+        with self.assertRaises(ValueError):
+            model.align_window(events, params, 25, -147, -14, -147)
+
+
+class FrontEndTest(unittest.TestCase):
+    def test_reciprocal_sweep(self):
+        for scale in range(65536):
+            self.assertEqual(model.reciprocal(scale), (1 << 24) // max(scale, 256), f"scale {scale}")
+        picked = {0: 65536, 1: 65536, 255: 65536, 256: 65536, 257: 65280, 65535: 256}
+        for scale, expected in picked.items():
+            self.assertEqual(model.reciprocal(scale), expected)
+
+    def test_normalize(self):
+        self.assertEqual(model.normalize(8, 0, 8192), 32)
+        self.assertEqual(model.normalize(0xFFFF, 0, 8192), -4)
+        self.assertEqual(model.normalize(32767, -32768, 65536), 32767)
+        self.assertEqual(model.normalize(-32768, 32767, 65536), -32768)
+        self.assertEqual(model.normalize(1300, 300, model.reciprocal(1280)), 6399)
+
+    def test_kmer_and_cpg(self):
+        bases = [model.BASE_CODES[b] for b in "ACGTTTAAAAAAAAAAAAAAAAAAAAAAA"]
+        self.assertEqual(model.kmer(bases, 0), 0b000110111111)
+        self.assertTrue(model.is_cpg(bases, 0))
+        self.assertFalse(model.is_cpg(bases, 2))
+        self.assertEqual(model.table_index(bases, 0, 1), 4096 + model.kmer(bases, 0))
+        self.assertEqual(model.table_index(bases, 0, 0), model.kmer(bases, 0))
+
+        # a CG pair in the last two bases of the 6-mer counts
+        bases = [model.BASE_CODES[b] for b in "AAAACGAAAAAAAAAAAAAAAAAAAAAAA"]
+        self.assertTrue(model.is_cpg(bases, 0))
+        self.assertFalse(model.is_cpg(bases, 5))
+
+    def test_table_rows_merge(self):
+        table = model.SixmerTable()
+        table.load(0x1234, 0xAAAA5555)
+        table.load(0x1235, 0x12345678)
+        table.load(0x1237, 0xFFFFFFFF)
+        table.load(0x1234, 0x01020304)
+        self.assertEqual(table.lookup(0x1234), 0x01020304)
+        self.assertEqual(table.lookup(0x1235), 0x12345678)
+        self.assertEqual(table.lookup(0x1237), 0xFFFFFFFF)
+        bank, row, _ = table.locate(0x1234)
+        self.assertEqual((bank, row), (4, 0x8D))
+        with self.assertRaises(model.UndefinedEntry):
+            table.lookup(0x1236)
+
+    def test_stream_rules(self):
+        rng = random.Random(31)
+        bases = [rng.randrange(4) for _ in range(29)]
+        loads = load_words(bases, 24, rng)
+        front_end = model.FrontEnd()
+        for kind, data in loads:
+            front_end.accept(kind, data)
+
+        # dropped windows and clamped counts
+        words = bases_word(0, 8, bases)
+        words += bases_word(9, 0, bases) + event_words([500] * 9)
+        words += bases_word(100, 30, bases) + event_words([500] * 80)
+        windows = list(front_end.run(words))
+        self.assertEqual(len(windows), 1)
+        self.assertEqual((windows[0].n_events, windows[0].n_pos), (80, 24))
+        self.assertEqual(windows[0].events[0], model.normalize(500, 0, 8192))
+
+        # configuration latched at the first bases word
+        front_end.configure(-200, -30, -400, 1)
+        first, second = bases_word(3, 4, bases)
+        front_end.accept(*first)
+        front_end.configure(-1, -2, -3, 0)
+        front_end.accept(*second)
+        window = front_end.accept(*event_words([500, 600, 700])[0])
+        self.assertEqual((window.stay, window.step, window.skip, window.methylation), (-200, -30, -400, 1))
+
+        # read header and core reset
+        front_end.accept(model.WEST_HEADER, 0x0600_FF9C)
+        self.assertEqual((front_end.shift, front_end.recip), (-100, model.reciprocal(0x600)))
+        front_end.reset()
+        self.assertEqual((front_end.shift, front_end.recip), (0, 8192))
+        self.assertEqual((front_end.stay, front_end.step, front_end.skip), (-147, -14, -147))
+        self.assertEqual(front_end.table.lookup(model.kmer(bases, 0)), loads[0][1] & 0xFFFFFFFF)
+
+        with self.assertRaises(model.ProtocolError):
+            front_end.accept(model.WEST_EVENTS, 0)
+
+    def test_words_out(self):
+        self.assertEqual(model.east_half(79, 23, -1), 0x89F7FFFF)
+        self.assertEqual(model.east_half(0, 0, model.NEG_INF), 0x80008000)
+
+        window = model.Window([1, -2, 3, 4, 5], [0x11111111, 0x22222222, 0x33333333], [0, 1, 2],
+                              [0] * 29, 3, -147, -14, -147, 0)
+        words = window.link_words()
+        self.assertEqual(len(words), 1 + 12 + 2)
+        self.assertEqual(words[0], (model.WIN_HEADER, 5 | (3 << 7) | (0xFF6D << 12) | (0xFFF2 << 28) | (0xFF6D << 44)))
+        self.assertEqual(words[1], (model.WIN_PARAMS, 0x2222222211111111))
+        self.assertEqual(words[2], (model.WIN_PARAMS, 0x33333333))
+        self.assertEqual(words[3:13], [(model.WIN_PARAMS, 0)] * 10)
+        self.assertEqual(words[13], (model.WIN_EVENTS, 0x0004_0003_FFFE_0001))
+        self.assertEqual(words[14], (model.WIN_EVENTS, 5))
+
+
+class CaseFilesTest(unittest.TestCase):
+    def test_cases_current(self):
+        generator = ROOT / "tests" / "gen_cases.py"
+        run = subprocess.run([sys.executable, str(generator), "--check"], capture_output=True, text=True)
+        self.assertEqual(run.returncode, 0, run.stdout + run.stderr)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,484 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import align_model as model
+
+DEFAULT_CONFIG = (model.DEFAULT_STAY, model.DEFAULT_STEP, model.DEFAULT_SKIP, 0)
+TABLE_SEED = 7103
+
+
+def gauss(rng):
+    # Box-Muller on rng.random() keeps the cases identical across Python releases
+    u1 = 1.0 - rng.random()
+    u2 = rng.random()
+    return math.sqrt(-2.0 * math.log(u1)) * math.cos(2.0 * math.pi * u2)
+
+
+class PoreModel:
+    def __init__(self, seed):
+        rng = random.Random(seed)
+        self.entries = []
+        for _ in range(4096):
+            self.entries.append(self.quantize(60.0 + 70.0 * rng.random(), 1.5 + 1.5 * rng.random()))
+
+        # 5mC levels sit a few pA below the canonical ones
+        for index in range(4096):
+            level = self.level(index) - 2.0 - 6.0 * rng.random()
+            sigma = min(3.0, self.sigma(index) * (1.0 + 0.2 * rng.random()))
+            self.entries.append(self.quantize(level, sigma))
+
+    @staticmethod
+    def quantize(level, sigma):
+        log_term = round(-64.0 * math.log(sigma * math.sqrt(2.0 * math.pi)))
+        return model.make_entry(round(32.0 * level), round(128.0 / sigma), log_term)
+
+    def level(self, index):
+        return (self.entries[index] & 0x3FFF) / 32.0
+
+    def sigma(self, index):
+        return 128.0 / ((self.entries[index] >> 14) & 0xFF)
+
+
+def entry_level(entry):
+    mean, inv_sigma, _ = model.entry_fields(entry)
+    return mean / 32.0, 128.0 / inv_sigma
+
+
+def shifted_entry(entry, delta_pa):
+    mean, inv_sigma, log_term = model.entry_fields(entry)
+    return model.make_entry(mean + round(32.0 * delta_pa), inv_sigma, log_term)
+
+
+def random_bases(rng, cpg_sites=0, runs=0):
+    bases = [rng.randrange(4) for _ in range(model.NUM_BASES)]
+
+    # homopolymer runs repeat a 6-mer on neighbouring positions, which gives ties and split posteriors
+    for _ in range(runs):
+        start = rng.randrange(20)
+        base = rng.randrange(4)
+        for k in range(start, min(model.NUM_BASES, start + rng.randint(6, 9))):
+            bases[k] = base
+
+    for _ in range(cpg_sites):
+        k = rng.randrange(model.NUM_BASES - 1)
+        bases[k] = model.BASE_CODES["C"]
+        bases[k + 1] = model.BASE_CODES["G"]
+    return bases
+
+
+def drifting_path(rng, n_events, n_pos, start=0, skip_fraction=0.15):
+    path = [start]
+    advance = (n_pos - 1 - start) / max(1, n_events - 1) * 1.05
+    advance = min(0.9, max(0.05, advance))
+    for _ in range(1, n_events):
+        position = path[-1]
+        if rng.random() < advance:
+            position += 2 if rng.random() < skip_fraction else 1
+        path.append(min(position, n_pos - 1))
+    return path
+
+
+def split(rng, total, parts, least):
+    counts = [least] * parts
+    for _ in range(total - least * parts):
+        counts[rng.randrange(parts)] += 1
+    return counts
+
+
+def wrap_path(rng, n_events):
+    # dwell on 6 to 9, jump over 10 to 13, dwell on 14 to 17
+    path = []
+    for position, count in zip((6, 7, 8, 9), split(rng, 36, 4, 4)):
+        path += [position] * count
+    path += [11, 13]
+    for position, count in zip((14, 15, 16, 17), split(rng, 36, 4, 4)):
+        path += [position] * count
+    tail = n_events - len(path)
+    path += [18] * (tail // 2) + [19] * (tail - tail // 2)
+    return path
+
+
+class Segment:
+    def __init__(self, config):
+        self.config = config
+        self.words = []
+
+
+class Case:
+    def __init__(self, name, seed, pore):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.pore = pore
+        self.segments = []
+        self.table = {}
+        self.shift = 0
+        self.scale = model.DEFAULT_SCALE
+        self.notes = {}
+
+    def segment(self, config=DEFAULT_CONFIG):
+        segment = Segment(config)
+        self.segments.append(segment)
+        return segment
+
+    def header(self, segment, shift=None, scale=None):
+        if shift is None:
+            shift = self.rng.randint(150, 600) * (1 if self.rng.random() < 0.7 else -1)
+        if scale is None:
+            scale = self.rng.randint(5 * 256, 7 * 256)
+        self.shift = shift
+        self.scale = scale
+        segment.words.append((model.WEST_HEADER, (shift & 0xFFFF) | (scale << 16)))
+
+    def load(self, segment, index, entry=None):
+        if entry is None:
+            entry = self.pore.entries[index]
+        self.table[index] = entry
+        segment.words.append((model.WEST_TABLE, (index << 32) | entry))
+
+    def preload(self, segment, bases, n_pos, methylation):
+        # both variants of every CpG position so a wrong model choice reads a defined but wrong entry
+        for j in range(n_pos):
+            canonical = model.kmer(bases, j)
+            indices = [canonical]
+            if model.is_cpg(bases, j):
+                indices.append(canonical + 4096)
+            for index in indices:
+                if index not in self.table:
+                    self.load(segment, index)
+
+    def raw(self, level_pa):
+        scale = max(self.scale, model.MIN_SCALE)
+        value = round(level_pa * scale / 256.0) + self.shift
+        return max(-32768, min(32767, value))
+
+    def levels(self, bases, n_pos, path, methylation, noise):
+        result = []
+        for position in path:
+            index = model.table_index(bases, min(position, n_pos - 1), methylation)
+            level, sigma = entry_level(self.table[index])
+            result.append(level + noise * sigma * gauss(self.rng))
+        return result
+
+    def window(self, segment, n_events, n_pos, bases=None, path=None, noise=1.0, levels=None,
+               raws=None, events_field=None, pos_field=None):
+        methylation = segment.config[3] & 1
+        if bases is None:
+            bases = random_bases(self.rng)
+        if n_events and n_pos:
+            self.preload(segment, bases, n_pos, methylation)
+        if raws is None:
+            if levels is None and not (n_events and n_pos):
+                levels = [60.0 + 70.0 * self.rng.random() for _ in range(n_events)]
+            if levels is None:
+                if path is None:
+                    path = drifting_path(self.rng, n_events, max(n_pos, 1))
+                levels = self.levels(bases, max(n_pos, 1), path, methylation, noise)
+            raws = [self.raw(level) for level in levels]
+
+        events_field = n_events if events_field is None else events_field
+        pos_field = n_pos if pos_field is None else pos_field
+        first = events_field | (pos_field << 7)
+        for k in range(26):
+            first |= bases[k] << (12 + 2 * k)
+        second = bases[26] | (bases[27] << 2) | (bases[28] << 4)
+        segment.words.append((model.WEST_BASES, first))
+        segment.words.append((model.WEST_BASES, second))
+
+        for k in range(0, n_events, 4):
+            data = 0
+            for i, raw in enumerate(raws[k:k + 4]):
+                data |= (raw & 0xFFFF) << (16 * i)
+            segment.words.append((model.WEST_EVENTS, data))
+        return bases, raws
+
+
+# cases
+
+def build_workload(pore):
+    case = Case("workload", 101, pore)
+    segment = case.segment()
+    windows = [random_bases(case.rng, cpg_sites=k % 3, runs=2 * (k % 2)) for k in range(16)]
+    for bases in windows:
+        case.preload(segment, bases, 24, 0)
+    case.header(segment)
+    for bases in windows:
+        case.window(segment, 80, 24, bases=bases, noise=1.2)
+
+    repeat = case.segment(segment.config)
+    repeat.words = list(segment.words)
+    return case
+
+
+def build_short(pore):
+    case = Case("short", 202, pore)
+    segment = case.segment()
+    case.header(segment)
+
+    case.window(segment, 80, 24, bases=random_bases(case.rng, runs=2))
+    case.window(segment, 1, 1)
+    case.window(segment, 2, 2)
+    case.window(segment, 3, 3)
+    case.window(segment, 0, 8)
+    case.window(segment, 80, 20)
+    case.window(segment, 4, 8)
+    case.window(segment, 5, 9)
+    case.window(segment, 7, 16, bases=random_bases(case.rng, runs=1))
+
+    case.window(segment, 33, 0)
+
+    bases = random_bases(case.rng)
+    case.preload(segment, bases, 24, 0)
+    path = drifting_path(case.rng, 80, 24)
+    levels = case.levels(bases, 24, path, 0, 1.0)
+    case.window(segment, 80, 24, bases=bases, levels=levels, events_field=100, pos_field=30)
+
+    # two events far outside the 16-bit normalized range
+    bases = random_bases(case.rng)
+    case.preload(segment, bases, 20, 0)
+    levels = case.levels(bases, 20, drifting_path(case.rng, 33, 20), 0, 1.0)
+    raws = [case.raw(level) for level in levels]
+    raws[5] = 32767
+    raws[20] = -32768
+    case.window(segment, 33, 20, bases=bases, raws=raws)
+
+    # a scale below the minimum is taken as 256
+    case.header(segment, shift=-40, scale=0)
+    case.window(segment, 7, 24)
+    case.window(segment, 5, 1)
+    case.window(segment, 80, 20, bases=random_bases(case.rng, runs=2))
+    return case
+
+
+def build_tables(pore):
+    case = Case("tables", 303, pore)
+    segment = case.segment()
+    case.header(segment)
+
+    first = random_bases(case.rng, cpg_sites=2)
+    _, raws = case.window(segment, 40, 16, bases=first)
+    original = {}
+
+    # moved levels on positions 3 to 5, plus a row neighbour the window does not use
+    used = {model.kmer(first, j) for j in range(16)}
+    for j in (3, 4, 5):
+        index = model.kmer(first, j)
+        if index not in original:
+            original[index] = case.table[index]
+            case.load(segment, index, shifted_entry(case.table[index], 12.0))
+    anchor = model.kmer(first, 8)
+    for neighbour in ((anchor & ~3) | column for column in range(4)):
+        if neighbour not in used and neighbour not in case.table:
+            case.load(segment, neighbour)
+            break
+    case.window(segment, 40, 16, bases=first, raws=raws)
+
+    # loads directly behind the last event word, used by the next window
+    second = random_bases(case.rng)
+    case.preload(segment, second, 16, 0)
+    for j in (0, 7, 15):
+        index = model.kmer(second, j)
+        case.load(segment, index, shifted_entry(case.table[index], -9.0))
+    case.window(segment, 40, 16, bases=second)
+
+    for index, entry in original.items():
+        case.load(segment, index, entry)
+    case.window(segment, 40, 16, bases=first, raws=raws)
+
+    segment = case.segment((model.DEFAULT_STAY, model.DEFAULT_STEP, model.DEFAULT_SKIP, 1))
+    case.header(segment)
+    methylated = [random_bases(case.rng, cpg_sites=3) for _ in range(4)]
+    for bases in methylated[:3]:
+        case.window(segment, 40, 16, bases=bases)
+    last = methylated[3]
+    case.preload(segment, last, 16, 1)
+    for j in range(16):
+        index = model.table_index(last, j, 1)
+        if index >= 4096:
+            case.load(segment, index, shifted_entry(case.table[index], -7.0))
+            break
+    case.window(segment, 40, 16, bases=last)
+    return case
+
+
+def build_dr01(pore):
+    case = Case("dr01", 404, pore)
+    segment = case.segment()
+    case.header(segment)
+    for _ in range(4):
+        case.window(segment, 80, 24, path=wrap_path(case.rng, 80), noise=0.8)
+    return case
+
+
+def build_dr06(pore):
+    case = Case("dr06", 505, pore)
+    segment = case.segment()
+    case.header(segment)
+    for k in range(4):
+        bases = random_bases(case.rng)
+        case.preload(segment, bases, 24, 0)
+        spans = [entry_level(case.table[model.kmer(bases, j)]) for j in range(24)]
+        if k % 2 == 0:
+            edge = max(level + 6.0 * sigma for level, sigma in spans)
+            levels = [edge + abs(gauss(case.rng)) for _ in range(80)]
+        else:
+            edge = min(level - 6.0 * sigma for level, sigma in spans)
+            levels = [edge - abs(gauss(case.rng)) for _ in range(80)]
+        case.window(segment, 80, 24, bases=bases, levels=levels)
+    return case
+
+
+def build_config(pore):
+    case = Case("config", 606, pore)
+    segment = case.segment()
+    case.header(segment)
+    for _ in range(4):
+        case.window(segment, 60, 24, bases=random_bases(case.rng, cpg_sites=2))
+
+    segment = case.segment((-200, -30, -400, 1))
+    case.header(segment)
+    for _ in range(4):
+        case.window(segment, 60, 24, bases=random_bases(case.rng, cpg_sites=2))
+    return case
+
+
+BUILDERS = (build_workload, build_short, build_tables, build_dr01, build_dr06, build_config)
+
+
+# expected results
+
+def run_model(case, reset_between):
+    front_end = model.FrontEnd()
+    expected = []
+    for number, segment in enumerate(case.segments):
+        if reset_between and number:
+            front_end.reset()
+        front_end.configure(*segment.config)
+        windows = list(front_end.run(segment.words))
+        expected.append(windows)
+    return expected
+
+
+def check(condition, message):
+    if not condition:
+        raise SystemExit(f"gen_cases: {message}")
+
+
+def check_case(case, windows):
+    flat = [window for segment in windows for window in segment]
+
+    if case.name == "workload":
+        check(len(windows[0]) == 16, "workload needs 16 windows")
+        check(all(w.n_events == 80 and w.n_pos == 24 for w in flat), "workload windows must be 80 x 24")
+        check(len({tuple(w.indices) for w in windows[0]}) == 16, "workload windows must differ")
+
+    if case.name == "short":
+        shapes = [(w.n_events, w.n_pos) for w in flat]
+        check((80, 24) == shapes[0] and (80, 20) == shapes[4], "short needs a 20-position window on lane 0 after a 24-position one")
+        check({1, 2, 3, 4, 5, 7, 33, 80} <= {s[0] for s in shapes}, "short misses an event count")
+        check({1, 2, 3, 8, 9, 16, 20, 24} <= {s[1] for s in shapes}, "short misses a position count")
+        check(len(shapes) == 13, f"short gives {len(shapes)} windows, 13 expected")
+
+    if case.name == "tables":
+        first, moved, second, restored = windows[0]
+        check(first.east_halves() != moved.east_halves(), "moved table entries leave the results unchanged")
+        check(first.east_halves() == restored.east_halves(), "restored entries do not restore the results")
+        check(all(any(i >= 4096 for i in w.indices) for w in windows[1]), "methylation segment misses 5mC entries")
+
+    if case.name == "config":
+        for window in windows[1]:
+            check(window.methylation == 1 and (window.stay, window.step, window.skip) == (-200, -30, -400),
+                  "second configuration not latched")
+            check(any(i >= 4096 for i in window.indices), "config segment 1 misses 5mC entries")
+
+    if case.name == "dr01":
+        positions = [position for w in flat for _, position, _ in w.align()]
+        inside = sum(1 for p in positions if 6 <= p <= 9 or 14 <= p <= 17)
+        check(inside >= 0.7 * len(positions), "dr01 paths do not stay on the wrap positions")
+        check({7, 8, 15, 16} <= set(positions), "dr01 misses a wrap position")
+
+    if case.name == "dr06":
+        for window in flat:
+            debug = {}
+            results = window.align(debug=debug)
+            check(model.NEG_INF not in debug["forward_colmax"] + debug["backward_colmax"], "dr06 column maximum at NEG_INF")
+            check(all(value != model.NEG_INF for _, _, value in results), "dr06 result at NEG_INF")
+
+            # without column offsets the forward values would reach the floor
+            bound = 0
+            for column in debug["emission"]:
+                bound += max(column) + 71
+            check(bound < model.NEG_INF, "dr06 window is not far enough from the model")
+
+
+# files
+
+def render(case, eco):
+    with_reset = run_model(case, True)
+    windows = run_model(case, False)
+    for plain, reset in zip(windows, with_reset):
+        check(model.expected_east(plain) == model.expected_east(reset),
+              f"{case.name} depends on a reset between segments")
+    check_case(case, windows)
+
+    files = {}
+    for k, (segment, segment_windows) in enumerate(zip(case.segments, windows)):
+        files[f"seg{k}_cfg.hex"] = "".join(f"{value & 0xFFFF:04x}\n" for value in segment.config)
+        lines = [f"{len(segment.words):08x}"]
+        lines += [f"{(kind << 64) | data:017x}" for kind, data in segment.words]
+        files[f"seg{k}_west.hex"] = "\n".join(lines) + "\n"
+        halves = model.expected_east(segment_windows, eco)
+        lines = [f"{len(halves):08x}"] + [f"{half:08x}" for half in halves]
+        files[f"seg{k}_expect.hex"] = "\n".join(lines) + "\n"
+    return files, windows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the cluster test cases from the reference model.")
+    parser.add_argument("--out", type=Path)
+    parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
+    parser.add_argument("--eco", action="store_true", help="expect the rounding correction of the ECO revision")
+    args = parser.parse_args()
+    if args.eco and args.out is None:
+        parser.error("--eco needs --out, so that the base revision's cases are kept")
+    out = args.out or ROOT / "tests" / "cases"
+
+    pore = PoreModel(TABLE_SEED)
+    stale = []
+    for builder in BUILDERS:
+        case = builder(pore)
+        files, windows = render(case, args.eco)
+        folder = out / case.name
+
+        if args.check:
+            on_disk = {path.name for path in folder.glob("seg*.hex")} if folder.is_dir() else set()
+            for name, text in files.items():
+                path = folder / name
+                if not path.is_file() or path.read_text() != text:
+                    stale.append(str(path))
+            stale += [str(folder / name) for name in sorted(on_disk - set(files))]
+        else:
+            folder.mkdir(parents=True, exist_ok=True)
+            for path in folder.glob("seg*.hex"):
+                path.unlink()
+            for name, text in files.items():
+                (folder / name).write_text(text)
+
+        counts = ", ".join(f"seg{k} {len(segment.words)} words {sum(w.n_events for w in ws)} results"
+                           for k, (segment, ws) in enumerate(zip(case.segments, windows)))
+        print(f"{case.name}: {counts}")
+
+    if stale:
+        print("out of date:\n  " + "\n  ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -111,7 +111,7 @@ are named by their ``+test`` argument, and model tests by their name in
      - high
      - The position count travels with the window. Positions past it are minus
        infinity after the clamp and take no part in the reducer or the column maximum.
-     - bench ``short``, model test ``test_short_after_long``
+     - bench ``short``, model test ``test_short_window_after_long``
    * - DR-15
      - A ring reply and a forwarded command meet in one cluster in one cycle, and
        consecutive writes can overtake their handshake.

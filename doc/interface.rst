@@ -68,7 +68,11 @@ Ring reset
 
 The synchronized ring reset clears the ring node and the ring side of the
 configuration crossing. It leaves the core configuration, the lanes and the streams
-as they were.
+as they were. The ring node enters and leaves reset on the fourth rising edge of
+``ring_clk`` after ``ring_rst_n`` changes, or the fifth if the change falls inside the
+first synchronizer stage's setup window. The first beat that the ring node can take
+after a ring reset is the one present at the fifth rising edge after ``ring_rst_n``
+rises (sixth at most).
 
 * ``ring_out_valid`` is 0 while the ring node is in reset, and beats on ``ring_in`` are
   ignored. A command whose beats arrive during the reset is lost, and its reply is

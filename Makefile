@@ -1,0 +1,52 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+LEVELS := align_lane align_frontend align_cluster
+PARTITIONS := align_lane align_frontend
+BUILD := build
+PYTHON ?= python3
+
+# rtl sources
+RTL_COMMON := rtl/common/align_pkg.sv $(filter-out rtl/common/align_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_LANE := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
+RTL_FRONTEND := $(RTL_COMMON) $(sort $(wildcard rtl/frontend/*.sv))
+RTL_CLUSTER := $(RTL_COMMON) $(sort $(wildcard rtl/frontend/*.sv rtl/lane/*.sv rtl/top/*.sv))
+rtl_align_lane := $(RTL_LANE)
+rtl_align_frontend := $(RTL_FRONTEND)
+rtl_align_cluster := $(RTL_CLUSTER)
+
+# content stamps
+# A stamp is rewritten only when the contents of its inputs change, so a stage
+# that depends on it reruns on a real change and not on a newer date.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all
+all: synth
+
+-include tools/synth.mk
+-include tools/pnr.mk
+-include tools/sim.mk
+-include tools/equiv.mk
+-include tools/route.mk
+
+# reference model
+.PHONY: model-test cases
+model-test:
+	$(PYTHON) -m unittest discover -s model -v
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# sign-off
+.PHONY: bench-check early
+bench-check:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	done

@@ -1,0 +1,70 @@
+{
+  "top": "align_frontend",
+  "files": [
+    "rtl/common/align_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/frontend/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "align_tb",
+    "files": [
+      "rtl/common/sram_256x32.sv",
+      "rtl/common/sync_cell.sv",
+      "rtl/lane/*.sv",
+      "rtl/top/*.sv",
+      "tb/align_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_frontend",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=short +seed=1",
+      "+test=tables +seed=2",
+      "+test=dr01 +seed=3",
+      "+test=dr06 +seed=4",
+      "+test=config +seed=5",
+      "+test=core_reset",
+      "+test=ring_reset +seed=6",
+      "+test=reset_sweep +seed=7",
+      "+test=ring +seed=8"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/align_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/align_frontend.mk",
+    "sdc": [
+      "constraints/align_frontend.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

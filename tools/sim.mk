@@ -1,0 +1,70 @@
+# testbench runs in Verilator and Poppy
+TB_BUILD := $(BUILD)/tb
+TB_THREADS ?= 3
+TB_PERIOD_NS ?= 1.176
+TB_SEEDS ?= 1 2 3
+TB_RESET_TESTS ?= core_reset ring_reset reset_sweep
+TB_SOURCES = $(RTL_CLUSTER) $(sort $(wildcard tb/models/*.sv)) tb/align_tb.sv
+
+# run list of the sign-off bench, one entry a line
+TB_RUNS = $(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/align_cluster.json"))["bench"]["plusargs"]))'
+
+# exit status 0, last line BENCH PASS and no BENCH FAIL, past the simulator's closing report
+define tb_verdict
+if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1); then echo "PASS $(2)"; else echo "FAIL $(2) ($(1))"; failed=1; fi
+endef
+
+.PHONY: bench bench-build bench-reset-x bench-trace bench-trace-check
+
+$(TB_BUILD)/obj/align_tb: $(TB_SOURCES)
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(TB_THREADS) --Mdir $(TB_BUILD)/obj \
+	  --top-module align_tb -o align_tb $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
+	  || { tail -n 30 $(TB_BUILD)/build.log; exit 1; }
+
+bench-build: $(TB_BUILD)/obj/align_tb
+
+# every run of the sign-off list, from the project root
+bench: bench-build
+	@mkdir -p $(TB_BUILD)/logs
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(TB_BUILD)/logs/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(TB_BUILD)/obj/align_tb $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%6.2f s  ", end - start }'; \
+	  $(call tb_verdict,$$log,$$name); \
+	done < <($(TB_RUNS)); \
+	exit $$failed
+
+# reset tests in four states, from an unknown start and from random starts
+bench-reset-x:
+	@mkdir -p $(TB_BUILD)/poppy
+	@failed=0; \
+	for test in $(TB_RESET_TESTS); do \
+	  log=$(TB_BUILD)/poppy/$$test.x.log; \
+	  poppy sim --timescale 1ns/1ps --threads $(TB_THREADS) --top align_tb $(TB_SOURCES) \
+	    +test=$$test +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  $(call tb_verdict,$$log,$$test from x); \
+	  for seed in $(TB_SEEDS); do \
+	    log=$(TB_BUILD)/poppy/$$test.random$$seed.log; \
+	    poppy sim --timescale 1ns/1ps --threads $(TB_THREADS) --top align_tb $(TB_SOURCES) \
+	      --two-state=random:$$seed --two-state-module align_cluster \
+	      +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	    $(call tb_verdict,$$log,$$test from random start $$seed); \
+	  done; \
+	done; \
+	exit $$failed
+
+# east trace of the sustained workload, cycle by cycle
+$(TB_BUILD)/east_trace.txt: $(TB_BUILD)/obj/align_tb
+	@status=0; $(TB_BUILD)/obj/align_tb +test=workload +trace +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/trace.log 2>&1 || status=$$?; \
+	failed=0; $(call tb_verdict,$(TB_BUILD)/trace.log,workload with trace); exit $$failed
+	sed -n 's/^TRACE //p' $(TB_BUILD)/trace.log > $@
+
+bench-trace: $(TB_BUILD)/east_trace.txt
+
+bench-trace-check: $(TB_BUILD)/east_trace.txt
+	$(PYTHON) tests/compare_trace.py tests/cases/east_trace.txt $<

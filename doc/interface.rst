@@ -143,7 +143,7 @@ first word in ``[13:12]``). The codes are A = 0, C = 1, G = 2, T = 3.
 
 A window is two bases words followed by ``ceil(events / 4)`` event words. Events past
 the event count in the last word are ignored. An event count above 80 is taken as 80,
-a position count above 24 as 24, and the number of event words follows the count as
+a position count above 21 as 21, and the number of event words follows the count as
 taken. A window with an event count or position count of 0 is read from the stream
 and dropped: no lane receives it and it gives no result. A read header or table load
 word between the bases words and the last event word of a window is not allowed.
@@ -483,7 +483,8 @@ because the lane partition is delivered with its own views.
      - 1
      - A window is running or loaded
 
-A window on the link is a header word, ``NUM_POS / 2`` parameter words and
+A window on the link is a header word, 11 parameter words (half the 21 positions,
+rounded up) and
 ``ceil(events / 4)`` event words, in that order. The front end sends a lane at most one
 word every three cycles and starts a window only while it holds a credit for that
 lane. It holds two credits for each lane after the core reset.
@@ -498,7 +499,7 @@ lane. It holds two credits for each lane after the core reset.
        ``[43:28]`` step, ``[59:44]`` skip
    * - parameters
      - word k: entry of position 2k in ``[31:0]``, of position 2k+1 in ``[63:32]``,
-       zero past the position count
+       zero past the position count (the high half of word 10 is always zero)
    * - events
      - four normalized events, event 4k+i in ``[16i+15:16i]``, zero past the count
 

@@ -37,10 +37,23 @@ Levels
 The lane is hardened once and placed four times. Nothing in it depends on which copy it
 is: the top adds the lane number to each result.
 
+PE count
+~~~~~~~~
+
+The PE count (``NUM_PE``) sets the lane's size more than anything else, and the
+requirements accept 6 to 9 PEs against a lane estimate of 27,000 cells. The first
+synthesis of the complete lane at the slow corner gave 24,406 cells at 6 PEs, 27,749 at
+7 and 30,524 at 8 (the constraints document has the run and the other levels). The lane
+therefore has 7 PEs, which come nearest the estimate. Each PE holds three positions, so
+a window spans up to 21 positions in the same 3 cycles a column. Nine PEs would need
+14-bit values to fit a forward-store row, and are not supported. At 7 PEs a row holds
+7 x 16 bits in bits 111 to 0.
+
 Window alignment
 ----------------
 
-A window holds T events (1 to 80) and P positions (1 to 24). Log-domain values are
+A window holds T events (1 to 80) and P positions (1 to 21, three for each of the lane's
+7 PEs). Log-domain values are
 signed 16-bit fixed point in 1/64 nat. The value -32768 stands for minus infinity
 (``NEG_INF``) and ``sat16`` clamps to [-32768, 32767], so a value that saturates low
 becomes minus infinity.
@@ -131,8 +144,8 @@ For each backward column t and position j, with stored forward value f and beta'
     la2(a, b) = max(a, b) + g(|a - b|)   with the truncating g; an excluded input
                                          returns the other
 
-The log-sum is formed in a fixed order. Within each slot s the values of PEs 0 to 7
-combine as ((p0 p1)(p2 p3))((p4 p5)(p6 p7)), in la2 pairs. The slot sums then combine
+The log-sum is formed in a fixed order. Within each slot s the values of PEs 0 to 6
+combine as ((p0 p1)(p2 p3))((p4 p5) p6), in la2 pairs. The slot sums then combine
 in backward processing order: ``acc = la2(la2(S2, S1), S0)``. The best position is the
 largest p_j, the lowest j among equal values. The result is::
 
@@ -145,11 +158,11 @@ If every position is excluded, the result is position 0 with log posterior
 Pipeline
 --------
 
-Position j is held by PE ``j mod 8`` in slot ``j div 8``. Every cycle all PEs work on
+Position j is held by PE ``j mod 7`` in slot ``j div 7``. Every cycle all PEs work on
 the same slot of the same column, so a column takes three cycles. The forward pass
 runs slots 0, 1, 2 and the backward pass 2, 1, 0, so that each wrap value is produced
 one cycle before it is needed. PEs 0 and 1 take their forward predecessors j-1 and j-2
-from PEs 7 and 6 of the previous slot, and PEs 6 and 7 take their backward successors
+from PEs 6 and 5 of the previous slot, and PEs 5 and 6 take their backward successors
 j+1 and j+2 from PEs 0 and 1 of the next slot. Each wrap source keeps a one-cycle copy
 of its output, and a wrap input in the boundary slot is ``NEG_INF``.
 

@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-NUM_PE = 8
+NUM_PE = 7
 NUM_SLOTS = 3
 NUM_LANES = 4
 MAX_EVENTS = 80
@@ -53,6 +53,10 @@ def to_signed(value, bits):
 
 def max_positions(num_pe=NUM_PE):
     return NUM_SLOTS * num_pe
+
+
+def param_words(num_pe=NUM_PE):
+    return (max_positions(num_pe) + 1) // 2
 
 
 def slot_of(position, num_pe=NUM_PE):
@@ -355,7 +359,8 @@ class Window:
                   | ((self.step & 0xFFFF) << 28) | ((self.skip & 0xFFFF) << 44))
         words = [(WIN_HEADER, header)]
 
-        entries = self.entries + [0] * (max_positions(self.num_pe) - self.n_pos)
+        # every window sends the full set of parameter words, zero past its position count
+        entries = self.entries[:self.n_pos] + [0] * (2 * param_words(self.num_pe) - self.n_pos)
         for k in range(0, len(entries), 2):
             words.append((WIN_PARAMS, entries[k] | (entries[k + 1] << 32)))
 

@@ -8,6 +8,7 @@ from pathlib import Path
 import align_model as model
 
 ROOT = Path(__file__).resolve().parent.parent
+MAX_POS = model.max_positions()
 
 
 def params_for(rng, count):
@@ -101,13 +102,13 @@ class EmissionTest(unittest.TestCase):
 
     def test_offset_moves_whole_column(self):
         rng = random.Random(11)
-        params = params_for(rng, 24)
+        params = params_for(rng, MAX_POS)
         events = events_along(rng, params, 40)
         events[8] = 32767
         debug = {}
-        model.align_window(events, params, 24, -147, -14, -147, debug=debug)
+        model.align_window(events, params, MAX_POS, -147, -14, -147, debug=debug)
         for t in range(1, 40):
-            for j in range(24):
+            for j in range(MAX_POS):
                 alpha = debug["alpha"][t][j]
                 stored = debug["forward_store"][t][j]
                 if model.NEG_INF < alpha < 32767 and model.NEG_INF < stored < 32767:
@@ -137,14 +138,14 @@ class WindowTest(unittest.TestCase):
         rng = random.Random(21)
         long_bases = [rng.randrange(4) for _ in range(29)]
         short_bases = [rng.randrange(4) for _ in range(29)]
-        loads = load_words(long_bases, 24, rng) + load_words(short_bases, 20, rng)
+        loads = load_words(long_bases, MAX_POS, rng) + load_words(short_bases, 17, rng)
         header = [(model.WEST_HEADER, 300 | (1536 << 16))]
-        long_window = bases_word(80, 24, long_bases) + event_words([rng.randint(600, 1400) for _ in range(80)])
+        long_window = bases_word(80, MAX_POS, long_bases) + event_words([rng.randint(600, 1400) for _ in range(80)])
 
         # events follow the short window's own levels at 6 raw units per pA
-        means = [entry & 0x3FFF for kind, entry in loads[48::2]]
-        raws = [300 + round(6 * means[min(t // 4, 19)] / 32) for t in range(80)]
-        short_window = bases_word(80, 20, short_bases) + event_words(raws)
+        means = [entry & 0x3FFF for kind, entry in loads[2 * MAX_POS::2]]
+        raws = [300 + round(6 * means[t * 17 // 80] / 32) for t in range(80)]
+        short_window = bases_word(80, 17, short_bases) + event_words(raws)
 
         front_end = model.FrontEnd()
         after = list(front_end.run(loads + header + long_window + short_window))[1]
@@ -154,23 +155,23 @@ class WindowTest(unittest.TestCase):
 
     def test_positions_past_count_ignored(self):
         rng = random.Random(22)
-        params = params_for(rng, 24)
-        events = events_along(rng, params[:20], 80)
+        params = params_for(rng, MAX_POS)
+        events = events_along(rng, params[:17], 80)
         debug = {}
-        stale = model.align_window(events, params, 20, -147, -14, -147, debug=debug)
-        self.assertEqual(stale, model.align_window(events, params[:20], 20, -147, -14, -147))
+        stale = model.align_window(events, params, 17, -147, -14, -147, debug=debug)
+        self.assertEqual(stale, model.align_window(events, params[:17], 17, -147, -14, -147))
         for table in ("alpha", "forward_store", "beta"):
             for column in debug[table]:
-                self.assertEqual(column[20:], [model.NEG_INF] * 4)
-        self.assertTrue(all(position < 20 for _, position, _ in stale))
+                self.assertEqual(column[17:], [model.NEG_INF] * (MAX_POS - 17))
+        self.assertTrue(all(position < 17 for _, position, _ in stale))
 
     def test_far_window_stays_off_floor(self):
         rng = random.Random(23)
-        params = params_for(rng, 24)
+        params = params_for(rng, MAX_POS)
         top = max(mean + 6 * 32 * 128 / inv_sigma for mean, inv_sigma, _ in params)
         events = [round(top + abs(rng.gauss(0, 32))) for _ in range(80)]
         debug = {}
-        results = model.align_window(events, params, 24, -147, -14, -147, debug=debug)
+        results = model.align_window(events, params, MAX_POS, -147, -14, -147, debug=debug)
 
         self.assertNotIn(model.NEG_INF, debug["forward_colmax"])
         self.assertNotIn(model.NEG_INF, debug["backward_colmax"])
@@ -193,14 +194,14 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(results[0][:2], (0, 1))
 
     def test_reducer_rules(self):
-        forward = [model.NEG_INF] * 24
-        backward = [0] * 24
-        self.assertEqual(model.reduce_column(forward, backward, 24)[:2], (0, model.NEG_INF))
+        forward = [model.NEG_INF] * MAX_POS
+        backward = [0] * MAX_POS
+        self.assertEqual(model.reduce_column(forward, backward, MAX_POS)[:2], (0, model.NEG_INF))
 
-        forward = [model.NEG_INF] * 24
+        forward = [model.NEG_INF] * MAX_POS
         forward[5] = 40
         forward[13] = 40
-        position, value, _, _, _ = model.reduce_column(forward, backward, 24)
+        position, value, _, _, _ = model.reduce_column(forward, backward, MAX_POS)
         self.assertEqual(position, 5)
         self.assertEqual(value, -model.g(0))
 
@@ -209,32 +210,38 @@ class WindowTest(unittest.TestCase):
         self.assertIsNone(model.la2(None, None))
 
     def test_num_pe_slot_mapping(self):
-        self.assertEqual(model.NUM_PE, 8)
-        self.assertEqual(model.slot_of(7), (0, 7))
-        self.assertEqual(model.slot_of(8), (1, 0))
-        self.assertEqual(model.slot_of(23), (2, 7))
-        self.assertEqual(model.slot_of(16, num_pe=9), (1, 7))
-        self.assertEqual(model.max_positions(9), 27)
+        self.assertEqual(model.NUM_PE, 7)
+        self.assertEqual((MAX_POS, model.param_words()), (21, 11))
+        self.assertEqual(model.slot_of(6), (0, 6))
+        self.assertEqual(model.slot_of(7), (1, 0))
+        self.assertEqual(model.slot_of(13), (1, 6))
+        self.assertEqual(model.slot_of(14), (2, 0))
+        self.assertEqual(model.slot_of(20), (2, 6))
+        self.assertEqual(model.slot_of(16, num_pe=8), (2, 0))
+        self.assertEqual((model.max_positions(6), model.max_positions(8)), (18, 24))
+        self.assertEqual((model.param_words(6), model.param_words(8)), (9, 12))
 
+        # seven leaves, the missing eighth excluded
         rng = random.Random(25)
-        params = params_for(rng, 27)
+        params = params_for(rng, 24)
         events = events_along(rng, params, 12)
         debug = {}
-        model.align_window(events, params, 24, -147, -14, -147, debug=debug)
+        model.align_window(events, params, MAX_POS, -147, -14, -147, debug=debug)
         for t in range(12):
             p = debug["posterior"][t]
             slots = [[None] * model.NUM_PE for _ in range(model.NUM_SLOTS)]
             for j, value in enumerate(p):
                 slot, pe = model.slot_of(j)
                 slots[slot][pe] = value
+            self.assertTrue(all(value is not None for value in p))
             sums = [model.la2(model.la2(model.la2(s[0], s[1]), model.la2(s[2], s[3])),
-                              model.la2(model.la2(s[4], s[5]), model.la2(s[6], s[7]))) for s in slots]
+                              model.la2(model.la2(s[4], s[5]), s[6])) for s in slots]
             self.assertEqual(debug["slot_sums"][t], sums)
             self.assertEqual(debug["log_sum"][t], model.la2(model.la2(sums[2], sums[1]), sums[0]))
 
-        self.assertEqual(len(model.align_window(events, params, 27, -147, -14, -147, num_pe=9)), 12)
+        self.assertEqual(len(model.align_window(events, params, 24, -147, -14, -147, num_pe=8)), 12)
         with self.assertRaises(ValueError):
-            model.align_window(events, params, 25, -147, -14, -147)
+            model.align_window(events, params, MAX_POS + 1, -147, -14, -147)
 
 
 class FrontEndTest(unittest.TestCase):
@@ -282,7 +289,7 @@ class FrontEndTest(unittest.TestCase):
     def test_stream_rules(self):
         rng = random.Random(31)
         bases = [rng.randrange(4) for _ in range(29)]
-        loads = load_words(bases, 24, rng)
+        loads = load_words(bases, MAX_POS, rng)
         front_end = model.FrontEnd()
         for kind, data in loads:
             front_end.accept(kind, data)
@@ -293,7 +300,7 @@ class FrontEndTest(unittest.TestCase):
         words += bases_word(100, 30, bases) + event_words([500] * 80)
         windows = list(front_end.run(words))
         self.assertEqual(len(windows), 1)
-        self.assertEqual((windows[0].n_events, windows[0].n_pos), (80, 24))
+        self.assertEqual((windows[0].n_events, windows[0].n_pos), (80, MAX_POS))
         self.assertEqual(windows[0].events[0], model.normalize(500, 0, 8192))
 
         # configuration latched at the first bases word
@@ -317,19 +324,28 @@ class FrontEndTest(unittest.TestCase):
             front_end.accept(model.WEST_EVENTS, 0)
 
     def test_words_out(self):
-        self.assertEqual(model.east_half(79, 23, -1), 0x89F7FFFF)
+        self.assertEqual(model.east_half(79, 20, -1), 0x89F4FFFF)
         self.assertEqual(model.east_half(0, 0, model.NEG_INF), 0x80008000)
 
         window = model.Window([1, -2, 3, 4, 5], [0x11111111, 0x22222222, 0x33333333], [0, 1, 2],
                               [0] * 29, 3, -147, -14, -147, 0)
         words = window.link_words()
-        self.assertEqual(len(words), 1 + 12 + 2)
+        self.assertEqual(len(words), 1 + 11 + 2)
         self.assertEqual(words[0], (model.WIN_HEADER, 5 | (3 << 7) | (0xFF6D << 12) | (0xFFF2 << 28) | (0xFF6D << 44)))
         self.assertEqual(words[1], (model.WIN_PARAMS, 0x2222222211111111))
         self.assertEqual(words[2], (model.WIN_PARAMS, 0x33333333))
-        self.assertEqual(words[3:13], [(model.WIN_PARAMS, 0)] * 10)
-        self.assertEqual(words[13], (model.WIN_EVENTS, 0x0004_0003_FFFE_0001))
-        self.assertEqual(words[14], (model.WIN_EVENTS, 5))
+        self.assertEqual(words[3:12], [(model.WIN_PARAMS, 0)] * 9)
+        self.assertEqual(words[12], (model.WIN_EVENTS, 0x0004_0003_FFFE_0001))
+        self.assertEqual(words[13], (model.WIN_EVENTS, 5))
+
+        # a full window leaves the high half of the last parameter word empty
+        entries = [0x01000000 + j for j in range(MAX_POS)]
+        window = model.Window([7], entries, list(range(MAX_POS)), [0] * 29, MAX_POS, -147, -14, -147, 0)
+        params = [data for kind, data in window.link_words() if kind == model.WIN_PARAMS]
+        self.assertEqual(len(params), 11)
+        self.assertEqual(params[0], 0x0100000101000000)
+        self.assertEqual(params[9], 0x0100001301000012)
+        self.assertEqual(params[10], 0x01000014)
 
 
 class CaseFilesTest(unittest.TestCase):

@@ -5,7 +5,7 @@ module align_tb;
   localparam int EXPECT_DEPTH = 8192;
   localparam int MAX_WINDOWS = 512;
   localparam int MAX_EVENTS = 80;
-  localparam int MAX_POSITIONS = 24;
+  localparam int MAX_POSITIONS = 21;
   localparam int MAX_ERRORS = 20;
 
   // register map

@@ -11,6 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import align_model as model
 
 DEFAULT_CONFIG = (model.DEFAULT_STAY, model.DEFAULT_STEP, model.DEFAULT_SKIP, 0)
+MAX_POS = model.max_positions()
 TABLE_SEED = 7103
 
 
@@ -93,15 +94,15 @@ def split(rng, total, parts, least):
 
 
 def wrap_path(rng, n_events):
-    # dwell on 6 to 9, jump over 10 to 13, dwell on 14 to 17
+    # dwell on 5 to 8, skip over 9 and 11, dwell on 12 to 15
     path = []
-    for position, count in zip((6, 7, 8, 9), split(rng, 36, 4, 4)):
+    for position, count in zip((5, 6, 7, 8), split(rng, 36, 4, 4)):
         path += [position] * count
-    path += [11, 13]
-    for position, count in zip((14, 15, 16, 17), split(rng, 36, 4, 4)):
+    path += [10]
+    for position, count in zip((12, 13, 14, 15), split(rng, 36, 4, 4)):
         path += [position] * count
     tail = n_events - len(path)
-    path += [18] * (tail // 2) + [19] * (tail - tail // 2)
+    path += [16] * (tail // 2) + [17] * (tail - tail // 2)
     return path
 
 
@@ -206,10 +207,10 @@ def build_workload(pore):
     segment = case.segment()
     windows = [random_bases(case.rng, cpg_sites=k % 3, runs=2 * (k % 2)) for k in range(16)]
     for bases in windows:
-        case.preload(segment, bases, 24, 0)
+        case.preload(segment, bases, MAX_POS, 0)
     case.header(segment)
     for bases in windows:
-        case.window(segment, 80, 24, bases=bases, noise=1.2)
+        case.window(segment, 80, MAX_POS, bases=bases, noise=1.2)
 
     repeat = case.segment(segment.config)
     repeat.words = list(segment.words)
@@ -221,38 +222,38 @@ def build_short(pore):
     segment = case.segment()
     case.header(segment)
 
-    case.window(segment, 80, 24, bases=random_bases(case.rng, runs=2))
+    case.window(segment, 80, MAX_POS, bases=random_bases(case.rng, runs=2))
     case.window(segment, 1, 1)
     case.window(segment, 2, 2)
     case.window(segment, 3, 3)
     case.window(segment, 0, 8)
-    case.window(segment, 80, 20)
-    case.window(segment, 4, 8)
-    case.window(segment, 5, 9)
-    case.window(segment, 7, 16, bases=random_bases(case.rng, runs=1))
+    case.window(segment, 80, 17)
+    case.window(segment, 4, 7)
+    case.window(segment, 5, 8)
+    case.window(segment, 7, 14, bases=random_bases(case.rng, runs=1))
 
     case.window(segment, 33, 0)
 
     bases = random_bases(case.rng)
-    case.preload(segment, bases, 24, 0)
-    path = drifting_path(case.rng, 80, 24)
-    levels = case.levels(bases, 24, path, 0, 1.0)
-    case.window(segment, 80, 24, bases=bases, levels=levels, events_field=100, pos_field=30)
+    case.preload(segment, bases, MAX_POS, 0)
+    path = drifting_path(case.rng, 80, MAX_POS)
+    levels = case.levels(bases, MAX_POS, path, 0, 1.0)
+    case.window(segment, 80, MAX_POS, bases=bases, levels=levels, events_field=100, pos_field=30)
 
     # two events far outside the 16-bit normalized range
     bases = random_bases(case.rng)
-    case.preload(segment, bases, 20, 0)
-    levels = case.levels(bases, 20, drifting_path(case.rng, 33, 20), 0, 1.0)
+    case.preload(segment, bases, 17, 0)
+    levels = case.levels(bases, 17, drifting_path(case.rng, 33, 17), 0, 1.0)
     raws = [case.raw(level) for level in levels]
     raws[5] = 32767
     raws[20] = -32768
-    case.window(segment, 33, 20, bases=bases, raws=raws)
+    case.window(segment, 33, 17, bases=bases, raws=raws)
 
     # a scale below the minimum is taken as 256
     case.header(segment, shift=-40, scale=0)
-    case.window(segment, 7, 24)
+    case.window(segment, 7, MAX_POS)
     case.window(segment, 5, 1)
-    case.window(segment, 80, 20, bases=random_bases(case.rng, runs=2))
+    case.window(segment, 80, 17, bases=random_bases(case.rng, runs=2))
     return case
 
 
@@ -312,7 +313,7 @@ def build_dr01(pore):
     segment = case.segment()
     case.header(segment)
     for _ in range(4):
-        case.window(segment, 80, 24, path=wrap_path(case.rng, 80), noise=0.8)
+        case.window(segment, 80, MAX_POS, path=wrap_path(case.rng, 80), noise=0.8)
     return case
 
 
@@ -322,15 +323,15 @@ def build_dr06(pore):
     case.header(segment)
     for k in range(4):
         bases = random_bases(case.rng)
-        case.preload(segment, bases, 24, 0)
-        spans = [entry_level(case.table[model.kmer(bases, j)]) for j in range(24)]
+        case.preload(segment, bases, MAX_POS, 0)
+        spans = [entry_level(case.table[model.kmer(bases, j)]) for j in range(MAX_POS)]
         if k % 2 == 0:
             edge = max(level + 6.0 * sigma for level, sigma in spans)
             levels = [edge + abs(gauss(case.rng)) for _ in range(80)]
         else:
             edge = min(level - 6.0 * sigma for level, sigma in spans)
             levels = [edge - abs(gauss(case.rng)) for _ in range(80)]
-        case.window(segment, 80, 24, bases=bases, levels=levels)
+        case.window(segment, 80, MAX_POS, bases=bases, levels=levels)
     return case
 
 
@@ -339,12 +340,12 @@ def build_config(pore):
     segment = case.segment()
     case.header(segment)
     for _ in range(4):
-        case.window(segment, 60, 24, bases=random_bases(case.rng, cpg_sites=2))
+        case.window(segment, 60, MAX_POS, bases=random_bases(case.rng, cpg_sites=2))
 
     segment = case.segment((-200, -30, -400, 1))
     case.header(segment)
     for _ in range(4):
-        case.window(segment, 60, 24, bases=random_bases(case.rng, cpg_sites=2))
+        case.window(segment, 60, MAX_POS, bases=random_bases(case.rng, cpg_sites=2))
     return case
 
 
@@ -375,14 +376,15 @@ def check_case(case, windows):
 
     if case.name == "workload":
         check(len(windows[0]) == 16, "workload needs 16 windows")
-        check(all(w.n_events == 80 and w.n_pos == 24 for w in flat), "workload windows must be 80 x 24")
+        check(all(w.n_events == 80 and w.n_pos == MAX_POS for w in flat), f"workload windows must be 80 x {MAX_POS}")
         check(len({tuple(w.indices) for w in windows[0]}) == 16, "workload windows must differ")
 
     if case.name == "short":
         shapes = [(w.n_events, w.n_pos) for w in flat]
-        check((80, 24) == shapes[0] and (80, 20) == shapes[4], "short needs a 20-position window on lane 0 after a 24-position one")
+        check((80, MAX_POS) == shapes[0] and (80, 17) == shapes[4],
+              f"short needs a 17-position window on lane 0 after a {MAX_POS}-position one")
         check({1, 2, 3, 4, 5, 7, 33, 80} <= {s[0] for s in shapes}, "short misses an event count")
-        check({1, 2, 3, 8, 9, 16, 20, 24} <= {s[1] for s in shapes}, "short misses a position count")
+        check({1, 2, 3, 7, 8, 14, 17, MAX_POS} <= {s[1] for s in shapes}, "short misses a position count")
         check(len(shapes) == 13, f"short gives {len(shapes)} windows, 13 expected")
 
     if case.name == "tables":
@@ -399,9 +401,10 @@ def check_case(case, windows):
 
     if case.name == "dr01":
         positions = [position for w in flat for _, position, _ in w.align()]
-        inside = sum(1 for p in positions if 6 <= p <= 9 or 14 <= p <= 17)
+        inside = sum(1 for p in positions if 5 <= p <= 8 or 12 <= p <= 15)
         check(inside >= 0.7 * len(positions), "dr01 paths do not stay on the wrap positions")
-        check({7, 8, 15, 16} <= set(positions), "dr01 misses a wrap position")
+        wrap = {position for k in (1, 2) for position in (k * model.NUM_PE - 1, k * model.NUM_PE)}
+        check(wrap <= set(positions), "dr01 misses a wrap position")
 
     if case.name == "dr06":
         for window in flat:
@@ -465,6 +468,7 @@ def main():
             stale += [str(folder / name) for name in sorted(on_disk - set(files))]
         else:
             folder.mkdir(parents=True, exist_ok=True)
+            # remove old segment files only, because tests/cases also holds the recorded east trace
             for path in folder.glob("seg*.hex"):
                 path.unlink()
             for name, text in files.items():

@@ -1,7 +1,7 @@
 package align_pkg;
 
   // array shape
-  localparam int NUM_PE = 8;
+  localparam int NUM_PE = 7;
   localparam int NUM_SLOTS = 3;
   localparam int NUM_POS = NUM_SLOTS * NUM_PE;
   localparam int MAX_EVENTS = 80;

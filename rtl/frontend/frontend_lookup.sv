@@ -151,12 +151,13 @@ module frontend_lookup
     end
   end
 
-  assign param_word = {value, low_half};
+  // an odd position count leaves the last word with its high half empty
+  assign param_word = stage_tag[STAGES-1].odd ? {value, low_half} : {32'd0, value};
   assign param_done = stage_tag[STAGES-1].last;
 
   always_comb begin
     param_shift = '0;
-    if (stage_valid[STAGES-1] && stage_tag[STAGES-1].odd) begin
+    if (stage_valid[STAGES-1] && (stage_tag[STAGES-1].odd || stage_tag[STAGES-1].last)) begin
       param_shift[stage_tag[STAGES-1].slot] = 1'b1;
     end
   end

@@ -29,7 +29,7 @@ module frontend_window_buffer
   output logic [63:0] head_word
 );
 
-  localparam int PARAM_WORDS = NUM_POS / 2;
+  localparam int PARAM_WORDS = (NUM_POS + 1) / 2;
   localparam int EVENT_WORDS = (MAX_EVENTS + 3) / 4;
 
   typedef enum logic [1:0] {

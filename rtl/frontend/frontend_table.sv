@@ -38,9 +38,9 @@ module frontend_table (
   logic               read_valid;
   logic [2:0]         read_bank;
   logic [1:0]         read_field;
-  logic [127:0]       bank_data [BANKS];
-  logic [127:0]       row;
-  logic [127:0]       merged;
+  logic [BANKS-1:0][127:0] bank_data;
+  logic [3:0][31:0]   row;
+  logic [3:0][31:0]   merged;
 
   // a load word holds the entry in [31:0] and its index in [44:32]
   assign access = lookup || load;
@@ -147,7 +147,7 @@ module frontend_table (
 
   always_comb begin
     merged = row;
-    merged[32*read_field +: 32] = load_value;
+    merged[read_field] = load_value;
   end
 
   clock_gate u_entry_gate (
@@ -158,7 +158,7 @@ module frontend_table (
   );
 
   always_ff @(posedge entry_clk) begin
-    entry <= row[32*read_field +: 32];
+    entry <= row[read_field];
   end
 
   assign idle = load_state == LOAD_IDLE && bank_enable == '0 && !read_valid;

@@ -42,8 +42,8 @@ PE count
 
 The PE count (``NUM_PE``) sets the lane's size more than anything else, and the
 requirements accept 6 to 9 PEs against a lane estimate of 27,000 cells. The first
-synthesis of the complete lane at the slow corner gave 24,406 cells at 6 PEs, 27,749 at
-7 and 30,524 at 8 (the constraints document has the run and the other levels). The lane
+synthesis of the complete lane at the slow corner gave 24,018 cells at 6 PEs, 26,852 at
+7 and 30,026 at 8 (the constraints document has the run and the other levels). The lane
 therefore has 7 PEs, which come nearest the estimate. Each PE holds three positions, so
 a window spans up to 21 positions in the same 3 cycles a column. Nine PEs would need
 14-bit values to fit a forward-store row, and are not supported. At 7 PEs a row holds

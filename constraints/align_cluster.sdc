@@ -1,0 +1,86 @@
+# mode
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clk and ring_clk
+set core_period [expr {$mode eq "shift" ? 10000 : 1176}]
+set ring_period 10000
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan_en selects the scan input of every flip-flop and holds the clock gates open, so each mode fixes it
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+# in shift mode every port has 40% of the shift period outside
+proc budget {ps} {
+  global mode core_period
+  expr {$mode eq "shift" ? 0.4 * $core_period : $ps}
+}
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# west stream, the dispatcher across the die
+set_input_delay {*}$core_outside -max [budget 530] [get_ports {west_valid west_kind west_data}]
+set_input_delay {*}$core_outside -min 0 [get_ports {west_valid west_kind west_data}]
+set_output_delay {*}$core_outside -max [budget 530] [get_ports west_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports west_ready]
+
+# east stream, the aggregator abutting
+set_output_delay {*}$core_outside -max [budget 470] [get_ports {east_valid east_data}]
+set_output_delay {*}$core_outside -min 0 [get_ports {east_valid east_data}]
+
+# register ring, 40% of the ring period outside
+set ring_budget [expr {0.4 * $ring_period}]
+set_input_delay {*}$ring_outside -max $ring_budget [get_ports {ring_in_valid ring_in_data}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data}]
+set_output_delay {*}$ring_outside -max $ring_budget [get_ports {ring_out_valid ring_out_data}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data}]
+
+# scan chains, 40% of the period outside
+set scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+
+# asynchronous resets
+# rst_n feeds only the first stage of its synchronizer, so it is bounded to one core period and has no hold check
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# the synchronizer on rst_n resolves an edge at any time
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n feeds only the first stage of its synchronizer, so it is bounded like rst_n
+set_max_delay 1176 -ignore_clock_latency -from [get_ports ring_rst_n]
+# the synchronizer on ring_rst_n resolves an edge at any time
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# clock crossings
+# ring_clk and clk come from unrelated sources. Every word crosses in the ring handshake, held stable while two
+# synchronizer stages pass its request, so each direction is bounded to one core period and has no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# the request synchronizer waits two core cycles before the held word is taken
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# the acknowledge and the read word return to the ring domain in the same way
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# the acknowledge synchronizer waits two ring cycles before the read word is taken
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

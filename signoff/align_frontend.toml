@@ -1,5 +1,69 @@
 include = "signoff/align_frontend.limits.toml"
 design = "designs/align_frontend.json"
 
+[files]
+synth = "build/align_frontend/synth/synth.v"
+def = "build/align_frontend/pnr/3_place.def"
+
 [[macro]]
 name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/align_frontend.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/align_frontend.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the placement flow"
+
+[[timing.port]]
+name = "west_*"
+modes = ["func"]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "win_*"
+modes = ["func"]
+input_ns = [0.0, 0.24]
+output_ns = [0.0, 0.21]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

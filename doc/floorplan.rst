@@ -1,0 +1,266 @@
+Floorplan
+=========
+
+The cluster is laid out in three levels. The front end and the lane are hardened
+partitions, and the top places them as blocks: the front end on the west edge at full
+height, the four lanes in two columns of two, and the result collector in a strip along
+the east edge. Every outline follows from the synthesized cell area, so the numbers
+below move with each synthesis. They are given here for the netlists that the tables
+name, and the flow recomputes them on every run (``flow/floorplan.py``).
+
+Sizing
+------
+
+A partition's core holds its cells at a starting utilization of 52% and its memories
+with their halos::
+
+    core area = cell area / 0.52 + sum over memories of (width + 2) * (height + 2)
+
+The halo is 2 um. It is counted on two sides of each memory only, because every memory
+is placed against a corner or an edge of the core, where its other sides have no rows.
+The core is inset 0.54 um (two rows) from the block edge. Block widths are rounded up
+to 0.432 um, which is eight placement sites and nine M5 tracks, and heights to 0.54 um.
+The cell area is that of the synthesized netlist, before the scan flops are swapped in.
+
+Heights are set by the memories. The 84 um forward store with its halo and a band for
+the lane's result pins gives a lane height of 94.5 um. Two lanes and the 11.88 um
+channel between them give 200.88 um, which is the height of the front end and of the
+top's core. The front end's two rows of 84 um table memories leave a 32.9 um gap
+between them at that height. Widths then follow from the area.
+
+Lane
+----
+
+.. list-table:: Lane outline (seven PEs, synthesized area 3,985.1 um2)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - memories with halos
+     - 2,065.8 um2
+   * - core needed
+     - 3,985.1 / 0.52 + 2,065.8 = 9,729.5 um2
+   * - block
+     - 105.408 x 94.5 um
+   * - starting utilization
+     - 51.9% of the free core
+
+.. list-table:: Lane placement
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Orientation
+   * - forward store (``fakeram_256x128``)
+     - south-east corner, flush with the east and south edges
+     - R0, pins west toward the PE array
+   * - event store (``fakeram7_256x32``)
+     - south-west corner, flush with the west and south edges
+     - MY, pins east toward the loader and the PEs
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``win_*`` inputs
+     - west edge, above the event store
+     - M4
+   * - ``res_*``, ``win_credit``, ``sts_busy``, ``scan_out``
+     - east edge, above the forward store
+     - M4
+   * - PEs 0 to 3
+     - north row, west to east
+     -
+   * - PEs 4 to 6
+     - south row, east to west, under PEs 3 to 1
+     -
+
+The PEs fold into two rows: the first half of them eastwards on the north row, the rest
+westwards on the south row. PE 3 then sits above PE 4 and PE 6 diagonally below PE 0,
+so every ring link, the wraps into PE 0 and PE 1 included, spans at most two columns.
+With eight PEs the south row is full and PE 7 sits below PE 0.
+Each PE is held by a fence during global placement. A fence holds the cells named
+``g_pe[N]`` and the logic that feeds only them, and its width is set by the largest PE
+at 62% fill (15.07 um at this netlist). The array is centred at 45% of the logic width
+from the event store, which leaves the east side to the reducer beside the forward
+store. The fences are removed after global placement, because repair buffers join no
+fence and the legalizer would carry them out of it.
+
+Front end
+---------
+
+.. list-table:: Front-end outline (synthesized area 3,896.6 um2)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - memories with halos
+     - 12,879.4 um2
+   * - core needed
+     - 3,896.6 / 0.52 + 12,879.4 = 20,372.7 um2
+   * - block
+     - 103.248 x 200.88 um
+   * - starting utilization
+     - 51.7% of the free core
+   * - channel between facing memories
+     - 17.6 um
+
+The eight table memories stand in two rows of four, flush with the south and north
+edges. In each row the first memory is flush with the west edge and faces east, the
+second and third stand back to back and face west and east, and the fourth is flush
+with the east edge and faces west. Each memory's pins thus face one of two vertical
+channels of rows, which meet the horizontal gap between the rows. The north row is
+flipped (R180 and MX) so that the address and control pins of both rows lie next to
+the gap. Each channel keeps at least 8 um of rows between the halos, which
+sets a lower bound on the width when the logic is small.
+
+.. list-table:: Front-end pins
+   :header-rows: 1
+
+   * - Ports
+     - Place
+   * - ``west_*``
+     - west edge, in the gap between the memory rows
+   * - ``win_*``, ``cfg_*``, ``sts_*``, ``clk``, ``rst_n``, ``scan_*``
+     - east edge, in the gap between the memory rows
+
+Top
+---
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - core height
+     - 200.88 um, the front end's height
+   * - die
+     - 410.4 x 205.2 um (2:1), with a 2.16 um margin
+   * - channels between partitions
+     - 11.88 um
+   * - east strip
+     - 68.3 um
+   * - top's own logic
+     - 411.8 um2 synthesized
+
+.. list-table:: Top placement
+   :header-rows: 1
+
+   * - Object
+     - Place
+   * - ``u_frontend``
+     - west edge of the core, full height
+   * - ``u_lane0``, ``u_lane1``
+     - west column, south and north, R0
+   * - ``u_lane2``, ``u_lane3``
+     - east column, south and north, R0
+   * - result collector
+     - east strip
+   * - ring node and its reset synchronizer (``u_ring*``)
+     - fence at the north end of the east strip, 6 um deep
+   * - ``west_*`` ports
+     - west edge, each in line with its front-end pin, on M4
+   * - ``east_*`` ports
+     - east edge
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - north edge, above the east strip
+   * - ``clk``, ``rst_n``, ``scan_*``
+     - north edge, west of the east strip
+
+All lanes have the same orientation, so their link inputs face west and their results
+east. The top's link registers are placed in the channel in front of each lane's link
+pins: the channel west of the lane columns for lanes 0 and 1, and the channel between
+the columns for lanes 2 and 3. The result registers of lanes 0 and 1 also sit in the
+channel between the columns, and those of lanes 2 and 3 in the east strip beside the
+collector.
+
+Power grid
+----------
+
+.. list-table:: Supply layers
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shape
+   * - partitions
+     - M1, M2
+     - rails along the rows
+   * - partitions
+     - M5
+     - 0.12 um straps at 2.976 um, which are the block's supply pins
+   * - top
+     - M1, M2, M5
+     - as in the partitions, in the top's own rows
+   * - top
+     - M6
+     - 0.288 um straps at 4.32 um
+   * - top
+     - M7
+     - 0.544 um straps at 10.8 um
+   * - top
+     - M8, M9
+     - 1.6 um straps at 25 um, the M9 straps being the supply pins
+
+The memories' M4 supply rails are joined by vias to the M5 straps that cross them. At
+the top the M6 straps cross the partitions and join their M5 pins. The vias between M6
+and M7 are cut at a 0.078 um pitch and those between M8 and M9 at 0.114 um, because the
+default arrays break the cut spacing of the kit's rule deck. M8 and M9 are given
+resistances of 8.4 and 8.9 mOhm a square for the tools' drop analysis.
+
+Routing layers
+--------------
+
+The partitions route signals on M2 to M5 and bring their pins out on M4 (west and east)
+and M5 (north and south). Their abstracts block M1 to M5 over the whole block, so the
+top routes across them on M6 and M7 only. The top routes signals on M2 to M7 in its own
+channels. M8 and M9 carry supply only.
+
+Scan
+----
+
+Every flip-flop is replaced after the floorplan by the SDFH flip-flop of the same drive
+and threshold voltage, under the same name. The SDFH has only an inverted output, so
+each chain inverts at every stage. The chains are stitched by location after global
+placement. The flip-flops are taken by clock domain, then in horizontal bands of 2.7 um
+whose direction alternates, and the sequence is cut into chains of equal length.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+   * - lane
+     - 4
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - front end
+     - 4
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - top
+     - 2
+     - ``scan_in[21:20]``, ``scan_out[21:20]``
+
+A synchronizer's first stage is stitched directly ahead of its second stage, so that it
+feeds no flip-flop but the next stage and never ends a chain. The top's second chain
+holds the ring-clock flip-flops after the core-clock ones, so it changes clock once.
+The clock gates keep their test enable on ``scan_en``, which gets a buffer tree in
+placement.
+
+Spare cells
+-----------
+
+Each PE has eleven spare gates (NAND2, NOR2 and INV twice each, AOI21, OAI21, XOR2,
+XNOR2 and BUF) and one tie-low cell, placed at the centre of the logic that feeds the
+PE's first correction register (``u_recurrence.near_correction_q``). Their inputs are
+tied low and their outputs are open, and they are marked dont_touch. There are no
+spare flip-flops.
+
+Checks
+------
+
+``flow/check_floorplan.py`` holds a placed DEF and the flow's settings to the targets
+above: a starting utilization of 52% within 2 points, no cell within a memory's halo,
+every port on its planned edge, each memory in its planned orientation with its pins
+away from the edge it is flush with, the chain count of ``align_pkg``, chains that run
+from each ``scan_in`` to its ``scan_out`` and cover every scan flip-flop, lengths
+within 1%, every scan and gate enable on ``scan_en``, fences whose cells centre inside
+them, signal pins within the level's top routing layer and supply on the grid's
+layers. At the top it also checks the 2:1 outline, the front end on the west edge at
+full height, channels of at most 12 um, and partition abstracts that block M1 to M5 and
+nothing above.

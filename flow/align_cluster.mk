@@ -1,0 +1,17 @@
+export DESIGN_NAME = align_cluster
+export SDC_FILE = constraints/align_cluster.sdc
+export BLOCKS = align_frontend align_lane
+
+# floorplan
+export CORE_ASPECT_RATIO = 0.5
+export CHANNEL_WIDTH = 12
+export MAX_ROUTING_LAYER = M7
+export RING_INSTANCES = u_ring*
+export RING_DEPTH = 6
+
+# power grid
+export PDN_TCL = flow/pdn_top.tcl
+
+# scan
+export SCAN_CHAINS = 2
+export SCAN_FIRST_BIT = 20

@@ -1,0 +1,21 @@
+export DESIGN_NAME = align_lane
+export SDC_FILE = constraints/align_lane.sdc
+
+# floorplan
+export CORE_HEIGHT = 94
+export MAX_ROUTING_LAYER = M5
+export PE_INSTANCES = g_pe
+export FENCE_DENSITY = 0.62
+
+# power grid
+export PDN_TCL = flow/pdn_partition.tcl
+
+# scan
+export SCAN_CHAINS = 4
+
+# placement: spares beside each PE's first correction register
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_ANCHORS = u_recurrence.near_correction_q*
+
+# reports
+export LOOP_REGISTERS = g_pe*.u_pe.u_recurrence.*

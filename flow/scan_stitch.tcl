@@ -1,0 +1,109 @@
+# flops by clock domain, then in bands of alternating direction
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set band [expr {round(2.7 * $dbu)}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] clocks]
+  set domain [lsort [lmap clock $clocks {get_full_name $clock}]]
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  lappend flops [list $domain $row $key [$inst getName]]
+}
+set order [lmap flop [lsort -index 0 [lsort -index 1 -integer \
+  [lsort -index 2 -integer $flops]]] {lindex $flop 3}]
+
+# a synchronizer's first stage goes right ahead of its second, so that it
+# never ends a chain and feeds no flop but the next stage
+set first [lsearch -all -inline -glob $order $::env(SYNC_FIRST_STAGE)]
+foreach name $first {
+  set second [string map {stage1 stage2} $name]
+  set order [lsearch -all -inline -not -exact $order $name]
+  set index [lsearch -exact $order $second]
+  if {$index < 0} {
+    error "scan: no second stage $second for $name"
+  }
+  set order [linsert $order $index $name]
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# the scan outputs are tied low in the netlist: drop the tie and its buffers
+proc free_output {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    $iterm disconnect
+    set loads 0
+    foreach other [$driver getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      set inputs {}
+      foreach other [$driver getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+          lappend inputs [$other getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      foreach input $inputs {
+        if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+          free_output $input
+          odb::dbNet_destroy $input
+        }
+      }
+    }
+  }
+}
+
+# equal chains from scan_in to scan_out
+set total [llength $order]
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set begin [expr {$chain * $total / $chains}]
+  set end [expr {($chain + 1) * $total / $chains - 1}]
+  set members [lrange $order $begin $end]
+
+  set bit [expr {$::env(SCAN_FIRST_BIT) + $chain}]
+  set port [$block findBTerm $::env(SCAN_IN_PORT)\[$bit\]]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $::env(SCAN_IN_PORT)\[$bit\]]
+    $port connect $net
+  }
+  foreach name $members {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+  }
+
+  set port [$block findBTerm $::env(SCAN_OUT_PORT)\[$bit\]]
+  set old [$port getNet]
+  free_output $old
+  $port disconnect
+  if {[llength [$old getITerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
+  $port connect $net
+  puts $report "chain $bit [llength $members] [lindex $members 0] [lindex $members end]"
+}
+close $report
+puts "scan: $total flops in $chains chains"

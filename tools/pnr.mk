@@ -1,0 +1,103 @@
+# layout sessions
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PNR_THREADS ?= 4
+
+pnr_dir = $(BUILD)/$(1)/pnr
+pnr_settings = flow/common.mk flow/$(1).mk flow/load.tcl flow/reports.tcl flow/set_rc.tcl tools/pnr.mk
+
+# one laypnr session: level, script, log, more settings
+define pnr_session
+	@echo "layout: $(2) for $(1)"
+	@mkdir -p $(call pnr_dir,$(1))/reports
+	@$(4) DESIGN_NAME=$(1) BUILD_DIR=$(BUILD) RESULTS_DIR=$(call pnr_dir,$(1)) \
+	  REPORTS_DIR=$(call pnr_dir,$(1))/reports SYNTH_NETLIST=$(BUILD)/$(1)/synth/synth.v \
+	  NUM_CORES=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
+	  || { tail -n 30 $(3); exit 1; }
+endef
+
+# the top waits for the partitions' abstracts and slow-corner models
+pnr_blocks_align_lane :=
+pnr_blocks_align_frontend :=
+pnr_blocks_align_cluster := $(foreach block,$(PARTITIONS),$(call pnr_dir,$(block))/$(block).lef \
+  $(call pnr_dir,$(block))/$(block)_ss.lib)
+pnr_levels_align_lane := align_lane
+pnr_levels_align_frontend := align_frontend align_lane align_cluster
+pnr_levels_align_cluster := align_cluster
+
+define pnr_level
+$(call pnr_dir,$(1))/floorplan.sha: $(BUILD)/$(1)/synth/synth.v constraints/$(1).sdc flow/floorplan.py \
+  flow/settings.py flow/floorplan.tcl flow/scan_swap.tcl flow/fences.tcl $(foreach level,$(pnr_levels_$(1)),flow/$(level).mk) \
+  $(pnr_blocks_$(1)) $(call pnr_settings,$(1)) FORCE
+	$$(content_stamp)
+
+$(call pnr_dir,$(1))/1_floorplan.odb: $(call pnr_dir,$(1))/floorplan.sha
+	@mkdir -p $(call pnr_dir,$(1))/reports
+	$(PYTHON) flow/floorplan.py $(1) $(BUILD)/$(1)/synth/synth.v $(call pnr_dir,$(1))/floorplan_plan.tcl \
+	  --figures $(call pnr_dir,$(1))/reports/1_floorplan.json \
+	  $(foreach block,$(filter %.lef,$(pnr_blocks_$(1))),--block-lef $(block)) > /dev/null
+	$(call pnr_session,$(1),flow/floorplan.tcl,$(call pnr_dir,$(1))/1_floorplan.log)
+
+$(call pnr_dir,$(1))/pdn.sha: $(call pnr_dir,$(1))/1_floorplan.odb flow/pdn.tcl \
+  $(if $(filter align_cluster,$(1)),flow/pdn_top.tcl,flow/pdn_partition.tcl) $(call pnr_settings,$(1)) FORCE
+	$$(content_stamp)
+
+$(call pnr_dir,$(1))/2_pdn.odb: $(call pnr_dir,$(1))/pdn.sha
+	$(call pnr_session,$(1),flow/pdn.tcl,$(call pnr_dir,$(1))/2_pdn.log)
+
+$(call pnr_dir,$(1))/global.sha: $(call pnr_dir,$(1))/2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl \
+  $(call pnr_settings,$(1)) FORCE
+	$$(content_stamp)
+
+$(call pnr_dir,$(1))/3_1_global.odb: $(call pnr_dir,$(1))/global.sha
+	$(call pnr_session,$(1),flow/global_place.tcl,$(call pnr_dir,$(1))/3_1_global.log)
+
+$(call pnr_dir,$(1))/reports/3_1_setup_shift.rpt: $(call pnr_dir,$(1))/3_1_global.odb flow/check_mode.tcl
+	$(call pnr_session,$(1),flow/check_mode.tcl,$(call pnr_dir,$(1))/3_1_check_shift.log,SIGNOFF_MODE=shift)
+
+$(call pnr_dir,$(1))/place.sha: $(call pnr_dir,$(1))/3_1_global.odb flow/place.tcl flow/spares.tcl \
+  $(call pnr_settings,$(1)) FORCE
+	$$(content_stamp)
+
+$(call pnr_dir,$(1))/3_place.odb: $(call pnr_dir,$(1))/place.sha
+	$(call pnr_session,$(1),flow/place.tcl,$(call pnr_dir,$(1))/3_place.log)
+
+$(call pnr_dir,$(1))/3_place.def $(call pnr_dir,$(1))/3_place.v: $(call pnr_dir,$(1))/3_place.odb
+
+# placement picture for runs/
+runs/$(1)_place.png: $(call pnr_dir,$(1))/3_place.odb flow/picture.tcl $(filter %.lef,$(pnr_blocks_$(1)))
+	@echo "picture: $(1)"
+	@DESIGN_NAME=$(1) RESULTS_DIR=$(call pnr_dir,$(1)) BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	  PICTURE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) \
+	  -exit flow/picture.tcl > $(call pnr_dir,$(1))/picture.log 2>&1 || { tail -n 20 $(call pnr_dir,$(1))/picture.log; exit 1; }
+
+.PHONY: pnr-$(1) check-floorplan-$(1) pnr-early-$(1)
+pnr-$(1): $(call pnr_dir,$(1))/3_place.odb runs/$(1)_place.png check-floorplan-$(1)
+
+check-floorplan-$(1): $(call pnr_dir,$(1))/3_place.odb
+	$(PYTHON) flow/check_floorplan.py $(1) $(call pnr_dir,$(1))/3_place.def
+
+pnr-early-$(1): $(call pnr_dir,$(1))/3_place.odb
+	signoff run signoff/$(1).toml --early $(call pnr_dir,$(1))/3_place.def --out $(BUILD)/$(1)/early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call pnr_level,$(level))))
+
+# partition views for the top: abstract and slow-corner model
+define pnr_abstract
+$(call pnr_dir,$(1))/$(1).lef $(call pnr_dir,$(1))/$(1)_ss.lib &: $(call pnr_dir,$(1))/3_place.odb flow/abstract.tcl
+	$(call pnr_session,$(1),flow/abstract.tcl,$(call pnr_dir,$(1))/abstract.log)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call pnr_abstract,$(level))))
+
+.PHONY: pnr
+pnr: $(foreach level,$(LEVELS),pnr-$(level))
+
+# continuous integration: the lane from synthesis through global placement,
+# held to its constraints, macros and supplies
+.PHONY: ci-lane-place
+ci-lane-place: $(call pnr_dir,align_lane)/3_1_global.odb $(call pnr_dir,align_lane)/reports/3_1_setup_shift.rpt
+	$(PYTHON) flow/check_stage.py align_lane $(call pnr_dir,align_lane)
+	$(PYTHON) flow/check_floorplan.py align_lane $(call pnr_dir,align_lane)/3_1_global.def --stage global

@@ -45,8 +45,21 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 # sign-off
-.PHONY: bench-check early
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: bench-check early check
 bench-check:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
+
+# constraints and taps before routing: the lane on its global placement, the others on their netlists
+early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
+	signoff run signoff/align_lane.toml --early $(BUILD)/align_lane/pnr/3_1_global.def --out $(BUILD)/signoff/align_lane.early
+	signoff run signoff/align_frontend.toml --early $(BUILD)/align_frontend/synth/synth.v --out $(BUILD)/signoff/align_frontend.early
+	signoff run signoff/align_cluster.toml --early $(BUILD)/align_cluster/synth/synth.v --out $(BUILD)/signoff/align_cluster.early
+
+# the test command: what continuous integration runs on every landing
+check: model-test bench-trace-check bench-check ci-lane-place
+	$(MAKE) equiv-align_lane-place placed_align_lane=$(BUILD)/align_lane/pnr/3_1_global.v
+	$(MAKE) early

@@ -194,3 +194,50 @@ Each backward column gives one result. The reducer takes 5 cycles from the last 
 of a backward column leaving S3, the lane's output register 1, the top's result
 register 1, the wait for the lane's east phase at most 1, and the east register 1, so
 a result leaves the east pins at most 9 cycles after its column.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - front end, lanes, the top's link stages, collector and register file
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - ring node and the ring side of the configuration handshake
+
+The two clocks are asynchronous. Every crossing passes the four-phase handshake of the
+register ring, whose request and acknowledge each pass a two-stage synchronizer while
+the address and data they qualify are held. Each reset has its own synchronizer in the
+domain it resets. In ``shift`` mode ``scan_en`` is 1, which also holds every clock gate
+open, and no scan chain crosses between the two clocks.
+
+Clock gates (``clock_gate``, an integrated gate with its test enable on ``scan_en``)
+sit on each PE's parameter sets, on the loop and emission registers while a lane is
+idle, on the reducer outside the backward pass, on the front end's divider, window
+buffers and table registers. Every gate's enable comes from a register.
+
+Each partition builds its own ``clk`` tree from its clock pin, with the memories'
+clock pins on the register tree. The top builds the trees of its own registers and
+balances them against the partitions' insertion delays from their timing models. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps at every level, with 5% derates on
+cells and nets and 10% on the memories, which have a typical view only.
+
+Floorplan
+---------
+
+The floorplan document gives the outlines, memory and pin placement and power grid of
+every level with their derivation. The cluster is 2:1, long west to east, with the
+front end on the west edge at full height, the lanes in two columns of two (lanes 0
+and 1 west, 2 and 3 east) with channels of at most 12 um, and the collector in a strip
+along the east edge, with the ring logic at its north end beside the ring pins.
+Partitions route on M1 to M5 and the top on M6 and M7 as well; M8 and M9 carry power
+only.

@@ -24,7 +24,7 @@ are named by their ``+test`` argument, and model tests by their name in
      - high
      - Backward slots run 2, 1, 0. Each wrap source keeps a one-cycle copy, and the
        boundary slot's wrap inputs are minus infinity.
-     - bench ``dr01`` (paths across positions 6 to 9 and 14 to 17, both passes)
+     - bench ``dr01`` (paths across the wraps at positions 6/7 and 13/14, both passes)
    * - DR-02
      - The event store is read in both passes while the next window arrives back to
        back: 80 writes of 32 bits would need 40 cycles with 27 free port cycles.
@@ -89,8 +89,9 @@ are named by their ``+test`` argument, and model tests by their name in
    * - DR-11
      - Nine PEs need 144-bit forward-store rows, more than one 256x128 holds.
      - medium
-     - Nine PEs would need 14-bit values. The lane uses 8 PEs, so 16 bits stay.
-     - cell counts at 6, 7 and 8 PEs in the constraints document
+     - Nine PEs would need 14-bit values. The lane uses 7 PEs (112-bit rows), so 16 bits
+       stay.
+     - run S1 (cell counts at 6, 7 and 8 PEs)
    * - DR-12
      - Three equal predecessor sums of 0 give 0 + 0.693 + 0.693 = 1.386 where log 3
        is 1.099. The error depends on position and accumulates over the window.

@@ -8,6 +8,10 @@ def = "build/align_frontend/pnr/3_place.def"
 [[macro]]
 name = "fakeram_256x128"
 
+# the lanes around the front end in the bench use the event store
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/align_frontend.sdc"]

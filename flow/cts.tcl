@@ -1,0 +1,120 @@
+source flow/corners.tcl
+
+load_stage $build/$level/pnr/3_place.odb
+set block [ord::get_db_block]
+
+# a buffer or inverter between every port and its logic where placement left
+# none, but not on constant outputs or clock ports
+proc cell_of {pin} {
+  get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name
+}
+set index 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  set bare 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == $side"] {
+    if {![regexp {^(BUF|INV|TIE)} [cell_of $pin]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_full_name $net] \
+      -buffer_name port_buffer$index -net_name port_net$index
+    incr index
+  }
+}
+puts "ports: $index buffers added"
+
+# memories leave the clock until the tree stands, or the tree builder gives
+# them a macro tree of their own that runs well ahead of the registers
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend memory_clocks [list [$inst getName] [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# clock trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_ARGS)
+
+# memories: each joins the tree at the nearest buffer that drives registers of
+# its own clock net without a gate between
+proc tree_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$output getNet]]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set hookup [open $reports/4_cts_memories.rpt w]
+foreach entry $memory_clocks {
+  lassign $entry name root
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found px py
+  set best ""
+  foreach net [tree_leaves [$block findNet $root]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$best eq "" || $distance < $nearest} {
+          set best $net
+          set nearest $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf of $root for $name"
+  }
+  $pin connect $best
+  puts $hookup [format "%s on %s, driver %.1f um away" $name [$best getName] [expr {$nearest / double($dbu)}]]
+}
+close $hookup
+
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage 4_cts_tree
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+detailed_placement
+check_placement -verbose -report_file_name $reports/4_cts_legality.rpt
+
+estimate_parasitics -placement
+report_stage 4_cts
+source flow/clock_report.tcl
+report_clocks $reports/4_cts_clocks.rpt
+
+write_db $results/4_cts.odb

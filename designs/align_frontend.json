@@ -44,7 +44,8 @@
       "+test=core_reset",
       "+test=ring_reset +seed=6",
       "+test=reset_sweep +seed=7",
-      "+test=ring +seed=8"
+      "+test=ring +seed=8",
+      "+test=logadd +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -709,6 +709,16 @@ module align_tb;
     end
   endtask
 
+  // a ring_clk falling edge in the first or second half of the clk period
+  task automatic ring_edge_in_half(input bit second_half);
+    real phase;
+    do begin
+      @(negedge ring_clk);
+      phase = ($realtime - clk_period / 2.0) / clk_period;
+      phase = phase - $floor(phase);
+    end while ((phase >= 0.5) != second_half);
+  endtask
+
   task automatic ring_reset_minimum();
     @(negedge ring_clk);
     #(0.23 * ring_period);
@@ -892,6 +902,11 @@ module align_tb;
     int handshake_clk_cycles;
     int start_cycle;
     int outcome [3];
+    int long_window;
+    int long_lane;
+    int lead;
+    int ahead;
+    int last_offset;
 
     prepare_probe(1'b0);
     for (int index = 0; index < 4; index++) begin
@@ -1007,6 +1022,79 @@ module align_tb;
       check_access_and_probe(1'b1);
     end
     $display("core reset in cycles 0 to %0d of a write: %0d cleared it, %0d performed it after the reset", handshake_clk_cycles + 1, outcome[0], outcome[1]);
+
+    // core reset in the lookups of a short window, behind a long window that keeps its
+    // lane busy, with a status read held across it. Each reset edge is tried with the
+    // read's beats in both halves of the clk period, so that one trial has the request
+    // reach the core on the edge that ends the reset. The read starts three ring cycles
+    // late to put that trial well inside the sweep, which stops once replies show the
+    // busy lane, taken ahead of the reset.
+    long_window = 0;
+    for (int window = 1; window < window_total; window++) begin
+      if (window_events[window] > window_events[long_window]) begin
+        long_window = window;
+      end
+    end
+    for (int index = 1; index <= west_count; index++) begin
+      if (west_memory[index][65:64] == 2'd3) begin
+        west_queue.push_back(west_memory[index][65:0]);
+      end
+    end
+    wait_words_sent();
+    west_gap_percent = 0;
+    outcome = '{0, 0, 0};
+    ahead = 0;
+    for (int offset = 20; offset < 200 && ahead < 6; offset++) begin
+      for (int half = 0; half < 2; half++) begin
+        long_lane = next_lane;
+        queue_words(window_first_word[long_window], window_end_word[long_window], 1'b0);
+        wait_words_sent();
+        reply = '0;
+        for (int poll = 0; poll < 8 && !reply[long_lane]; poll++) begin
+          ring_access(1'b0, ADDRESS_STATUS, '0, 12, reply);
+        end
+        if (!reply[long_lane]) begin
+          fail($sformatf("STATUS reads %04h with a window sent to lane %0d", reply, long_lane));
+        end
+
+        ring_edge_in_half(1'(half));
+        lead = 4 + offset % 13;
+        fork
+          ring_transfer({4'd0, 1'b0, 1'b0, 2'b00, ADDRESS_STATUS}, 16'(next_ring_random()), ring_cycle + 3, 60, got_header, got_data, reply);
+          begin
+            repeat (offset - lead) begin
+              @(posedge clk);
+            end
+            queue_words(window_first_word[probe_window], window_end_word[probe_window], 1'b0);
+            repeat (lead) begin
+              @(posedge clk);
+            end
+            pulse_core_reset(3.0);
+            core_reset_settled();
+          end
+        join
+        if (!got_header || !got_data) begin
+          fail($sformatf("no reply to a status read with a core reset %0d cycles in", offset));
+        end else if (reply === STATUS_IDLE) begin
+          outcome[1]++;
+          ahead = 0;
+        end else if ((reply & ~STATUS_IDLE) === 16'(1 << long_lane)) begin
+          outcome[0]++;
+          ahead++;
+        end else begin
+          fail($sformatf("status read with a core reset %0d cycles in replies %04h, expected %04h or lane %0d busy",
+                         offset, reply, STATUS_IDLE, long_lane));
+        end
+        check_access_and_probe(1'b1);
+      end
+      last_offset = offset;
+    end
+    if (ahead < 6) begin
+      fail("no status read was replied to ahead of the core reset");
+    end
+    west_gap_percent = 30;
+    $display("core reset 20 to %0d cycles into a status read, in a window's lookups: %0d replied before, %0d after the reset",
+             last_offset, outcome[0], outcome[1]);
   endtask
 
   task automatic test_ring();
@@ -1169,7 +1257,7 @@ module align_tb;
         watchdog_cycles = 6000;
         test_workload();
       end
-      "short", "tables", "dr01", "dr06": begin
+      "short", "tables", "dr01", "dr06", "logadd": begin
         watchdog_cycles = 6000;
         west_gap_percent = 30;
         test_case(test_name);
@@ -1189,7 +1277,7 @@ module align_tb;
         test_ring_reset();
       end
       "reset_sweep": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 120000;
         west_gap_percent = 30;
         test_reset_sweep();
       end

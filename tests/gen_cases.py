@@ -349,7 +349,101 @@ def build_config(pore):
     return case
 
 
-BUILDERS = (build_workload, build_short, build_tables, build_dr01, build_dr06, build_config)
+REDUCER_DISTANCE = 342
+
+
+def chained_distances(window):
+    # d1, d2 and d2 + c1 of every recurrence cell, by pass and PE
+    debug = {}
+    window.align(debug=debug)
+    terms = (window.stay, window.step, window.skip)
+    width = model.max_positions(window.num_pe)
+    distances = {}
+    passes = (("forward", debug["alpha"], -1), ("backward", debug["beta"][::-1], 1))
+    for name, columns, direction in passes:
+        for previous in columns[:-1]:
+            for j in range(window.n_pos):
+                sources = [j + direction * k for k in range(3)]
+                q = [previous[i] if 0 <= i < width else model.NEG_INF for i in sources]
+                if all(value == model.NEG_INF for value in q):
+                    continue
+                sums = [model.NEG_SUM if value == model.NEG_INF else value + term for value, term in zip(q, terms)]
+                v0, v1, v2 = sorted(sums, reverse=True)
+                cell = (v0 - v1, v0 - v2, v0 - v2 + model.g(v0 - v1))
+                distances.setdefault((name, j % window.num_pe), []).append(cell)
+    return distances
+
+
+def reducer_pair_hits(window, distance):
+    # columns where PE 0 of a slot leads PE 1 by exactly the distance and an error
+    # of one in that pair's correction would move the column's log-sum
+    debug = {}
+    window.align(debug=debug)
+    num_pe = window.num_pe
+    hits = []
+    for t, p in enumerate(debug["posterior"]):
+        for s in range(model.NUM_SLOTS):
+            first, second = p[s * num_pe], p[s * num_pe + 1]
+            if first is None or second is None or first - second != distance:
+                continue
+            slot_sums = []
+            for k in range(model.NUM_SLOTS):
+                values = p[k * num_pe:(k + 1) * num_pe]
+                pairs = [model.la2(*values[i:i + 2]) if i + 1 < num_pe else values[i] for i in range(0, num_pe, 2)]
+                if k == s:
+                    pairs[0] += 1
+                slot_sums.append(model.tree_sum(pairs))
+            total = slot_sums[-1]
+            for k in range(model.NUM_SLOTS - 2, -1, -1):
+                total = model.la2(total, slot_sums[k])
+            if total != debug["log_sum"][t]:
+                hits.append((t, s))
+    return hits
+
+
+def pair_window(case, config):
+    # a drifting window with one reducer pair exactly REDUCER_DISTANCE apart
+    recip = model.reciprocal(case.scale)
+    for _ in range(2000):
+        bases = random_bases(case.rng)
+        indices = [model.kmer(bases, j) for j in range(MAX_POS)]
+        entries = [case.pore.entries[index] for index in indices]
+        path = drifting_path(case.rng, 80, MAX_POS)
+        levels = []
+        for position in path:
+            level, sigma = entry_level(entries[position])
+            levels.append(level + sigma * gauss(case.rng))
+        raws = [case.raw(level) for level in levels]
+        events = [model.normalize(raw, case.shift, recip) for raw in raws]
+        window = model.Window(events, entries, indices, bases, MAX_POS, *config[:3], 0)
+        if reducer_pair_hits(window, REDUCER_DISTANCE):
+            return bases, raws
+    raise SystemExit("gen_cases: no window puts a reducer pair at the chosen distance")
+
+
+def build_logadd(pore):
+    case = Case("logadd", 707, pore)
+
+    # a homopolymer gives every position the same entry, so equal terms give three equal
+    # predecessor sums, and both settings put d2 + c1 between 32 and 95. Every position
+    # counts in the results, and a lane loads each window after the first of a segment
+    # while the one before runs, so parameters written to the wrong set show.
+    segment = case.segment((-100, -100, -100, 0))
+    case.header(segment)
+    for k in range(3 * model.NUM_LANES):
+        case.window(segment, 40, MAX_POS, bases=[(k + k // model.NUM_LANES) % 4] * model.NUM_BASES)
+
+    segment = case.segment((-60, -30, -60, 0))
+    case.header(segment)
+    for k in range(model.NUM_LANES):
+        case.window(segment, 40, MAX_POS, bases=[(k + 3) % 4] * model.NUM_BASES)
+    bases, raws = pair_window(case, segment.config)
+    for _ in range(model.NUM_LANES):
+        case.window(segment, 80, MAX_POS, bases=bases, raws=raws)
+    return case
+
+
+BUILDERS = (build_workload, build_short, build_tables, build_dr01, build_dr06, build_config, build_logadd)
 
 
 # expected results
@@ -418,6 +512,29 @@ def check_case(case, windows):
             for column in debug["emission"]:
                 bound += max(column) + 71
             check(bound < model.NEG_INF, "dr06 window is not far enough from the model")
+
+    if case.name == "logadd":
+        lanes = model.NUM_LANES
+        homopolymers = windows[0] + windows[1][:lanes]
+        paired = windows[1][lanes:]
+        for number, window in enumerate(homopolymers):
+            segment = 0 if number < 3 * lanes else 1
+            check(len(set(window.entries)) == 1, "logadd homopolymer window has more than one entry")
+            for key, cells in sorted(chained_distances(window).items()):
+                chained = [distance for _, _, distance in cells]
+                check(any(32 <= d < 64 for d in chained) and any(64 <= d < 96 for d in chained),
+                      f"logadd segment {segment} misses d2 + c1 from 32 to 95 in the {key[0]} pass of PE {key[1]}")
+                if segment == 0:
+                    check(any(d1 == d2 == 0 for d1, d2, _ in cells),
+                          f"logadd segment 0 has no three equal sums in the {key[0]} pass of PE {key[1]}")
+        check(len(paired) == lanes and len({tuple(w.events) for w in paired}) == 1,
+              "logadd pair window must run once on every lane")
+        for lane in range(lanes):
+            run = homopolymers[lane::lanes] + [paired[lane]]
+            check(all(a.entries[0] != b.entries[0] for a, b in zip(run, run[1:])),
+                  f"logadd lane {lane} runs two windows in a row with the same entries")
+        check(reducer_pair_hits(paired[0], REDUCER_DISTANCE) != [],
+              f"logadd has no reducer pair {REDUCER_DISTANCE} apart that moves the log-sum")
 
 
 # files

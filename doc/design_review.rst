@@ -98,7 +98,7 @@ are named by their ``+test`` argument, and model tests by their name in
      - high
      - The correction is the chained exact form g(d1) + g(d2 + g(d1)). S2 forms the
        first lookup and S3 the second.
-     - model test ``test_three_equal_sums``, every bench run
+     - model test ``test_three_equal_sums``, bench ``logadd``
    * - DR-13
      - Two 80-event windows on lanes picked by credit timing give results that the
        aggregator cannot tell apart.

@@ -35,6 +35,7 @@ all: synth
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/route.mk
+-include tools/checks.mk
 
 # reference model
 .PHONY: model-test cases

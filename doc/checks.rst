@@ -1,0 +1,118 @@
+Design checks
+=============
+
+Sign-off judges the cluster by its own rules. Some rules of the specification, the
+interface and the floorplan lie outside them: the scan chains in shift mode, unknown
+control outputs after reset, the share of SLVT cells, the floorplan's sizes and the
+posterior latency. The project checks these itself. Each check is a make target that
+exits with an error on a violation, and also when it cannot run because a file is
+missing or unreadable, a build fails or a simulation ends early or times out.
+``make checks`` runs them all, and they work in ``build/checks/``.
+
+The checks of netlists and layouts read the placed layout of each level
+(``build/<level>/pnr/3_place.v`` and ``.def``). With ``CHECK_STAGE=final`` they read the
+routed one (``build/<level>/route/6_final.v`` and ``.def``). Any level's netlist or DEF
+can be named instead on the command line, as ``netlist_align_lane=FILE`` or
+``def_align_cluster=FILE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Limit
+     - Bad input and its result
+   * - ``check-scan``
+     - netlist of each level, and at the top also those of the partitions
+     - every chain shows its pattern at its ``scan_out`` after exactly its length, inverted
+       when the length is odd, with lengths of an equal cut that hold every scan flip-flop
+     - A lane netlist with one ``SI`` moved to the flip-flop's ``D`` net broke chain 2, with
+       4,232 of 5,642 flip-flops left on chains. With one flip-flop left out, chain 0 held
+       1,409 flip-flops where 1,410 to 1,411 are expected
+   * - ``check-xprop``
+     - RTL of the top, ``tests/xprop_tb.sv`` and the case ``short``
+     - no X or Z on ``west_ready``, ``east_valid``, ``east_data[31]`` or ``east_data[63]``
+       from the fifth ``clk`` edge, nor on ``ring_out_valid`` from the fifth ``ring_clk``
+       edge, and every result of the case seen
+     - A collector whose phase register has no reset gave 1,119 unknown outputs and 381 of
+       387 results
+   * - ``check-slvt``
+     - netlist of each level
+     - SLVT cells at most 25% of the level's own standard cells
+     - The lane netlist with its RVT ``INVx1`` and ``FAx1`` cells made SLVT gave 32.8%
+   * - ``check-utilization``
+     - DEF of each partition, its synthesized netlist and the LEF of cells and memories
+     - starting utilization from 50% to 52%
+     - The lane DEF without its top 24 rows gave 56.9%, and the front-end DEF made 8.64 um
+       wider gave 42.1%
+   * - ``check-channels``
+     - DEF of the top and of both partitions
+     - every channel between facing partitions at most 12 um wide, and an outline of 2:1
+       within 1%
+     - The top DEF with lanes 2 and 3 moved 5 um east gave two channels of 16.88 um, and a
+       die 10 um wider gave 2.049:1
+   * - ``check-latency``
+     - the bench's runs without a core reset, with ``checks/latency_probe.sv`` bound in
+     - at most 9 cycles from the last slot of a backward column in the recurrence's result
+       registers to the east pins, for every result
+     - A collector with a second east register gave 10 cycles, while the testbench still
+       passed in each of these runs
+
+Scan shift
+----------
+
+Every level's netlist is simulated in Verilator with cell models that are read from the
+kit's slow-corner Liberty at run time and kept in ``build/checks/cells/``. Liberty gives
+the clock gate no function, so the check models ``ICGx2`` as a latch that is open while
+the clock is low and passes ``ENA | SE``. The memories are empty models. Cells without
+pins in the netlist (taps, fill and decaps) are empty modules, and any other cell without
+a model stops the check.
+
+The testbench holds ``scan_en`` at 1, runs ``clk`` (and ``ring_clk`` at the top) with the
+10 ns shift period, and changes every other input at random in each cycle. It pushes a
+random sequence into each ``scan_in`` for the longest chain plus 512 cycles. A chain
+passes when its ``scan_out`` shows the sequence after exactly one length, inverted once
+for every ``SDFH`` (which has only an inverted output). The expected length follows from
+cutting the level's scan flip-flops into its chains equally, and the lengths of each
+level's chains must add up to its scan flip-flops. At the top, ``scan_in[19:0]`` run
+through the partitions' netlists, so the top's run also checks how the top connects to
+their chains. A simulator build is kept until one of its files changes.
+
+Unknown outputs after reset
+---------------------------
+
+The testbench ``tests/xprop_tb.sv`` runs the top RTL in the four-state simulator with
+every register unknown. It holds ``rst_n`` low for 3 periods of ``clk`` and ``ring_rst_n``
+for 3 periods of ``ring_clk`` from time zero, the minimum low times in Aligner cluster
+interface (Clocks and resets). Outputs are judged from the fifth rising
+edge after each reset falls, the latest edge on which the reset takes effect. The
+testbench then reads ``ID`` over the ring and sends the west stream of the case, and the
+RTL's assertions are on once both resets have acted. The check fails as well when the
+outputs were already known before the core reset acted, because the start would then
+not have been unknown.
+
+Utilization, channels and outline
+---------------------------------
+
+The starting utilization is defined in Floorplan (Sizing). The cell area is
+that of the synthesized netlist with the LEF sizes of its standard cells. The free core
+is the box of the DEF's rows less each memory with one 2 um halo in each direction. A
+channel is the gap between two partitions of the top that face each other with no third
+partition between them. The sizes of the partitions are taken from their own DEF files.
+
+SLVT share
+----------
+
+The share counts the level's own standard cells by threshold voltage. Tap, fill and decap
+cells, memories and partitions are left out, as in the counts of synthesis.
+
+Posterior latency
+-----------------
+
+``checks/latency_probe.sv`` is bound into the testbench for this check alone and is not
+part of the sign-off bench. For each lane it notes the cycle in which the last slot of a
+backward column is in the PEs' result registers (the sequencer's result stage with a
+backward token of slot 0). It matches the lane's results on ``east_data`` to these
+columns in order, by lane and event index, and fails on a result without a column or a
+column without a result. Runs that pulse the core reset (``core_reset`` and
+``reset_sweep``) are left out, because a core reset drops the results in flight.

@@ -1,0 +1,127 @@
+# the project's own checks beside sign-off, run in build/checks
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 900
+# place reads build/<level>/pnr/3_place.*, final reads build/<level>/route/6_final.*
+CHECK_STAGE ?= place
+
+CHECK_PERIOD_NS ?= 1.176
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+CHECK_VERILATOR = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS)
+
+# a simulator build in a folder from its files.f, done again only when a listed file changes: folder, top, check
+define check_build
+@cd $(1) && xargs sha256sum < files.f > inputs.sha.new && \
+	  if [ -x obj/$(2) ] && cmp -s inputs.sha.new inputs.sha; then rm inputs.sha.new; else \
+	    rm -rf obj inputs.sha; \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_VERILATOR) --Mdir obj --top-module $(2) -o $(2) -f files.f > build.log 2>&1 \
+	      || { tail -n 20 build.log; echo "FAIL $(3): the simulator build failed, see $(1)/build.log"; exit 1; }; \
+	    mv inputs.sha.new inputs.sha; \
+	  fi
+endef
+
+checked_netlist = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/route/6_final.v,$(BUILD)/$(1)/pnr/3_place.v)
+checked_def = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/route/6_final.def,$(BUILD)/$(1)/pnr/3_place.def)
+# any level's netlist or layout can be named on the command line, as netlist_align_lane=FILE
+$(foreach level,$(LEVELS),$(eval netlist_$(level) ?= $(call checked_netlist,$(level))))
+$(foreach level,$(LEVELS),$(eval def_$(level) ?= $(call checked_def,$(level))))
+
+.PHONY: checks check-scan check-xprop check-slvt check-utilization check-channels check-latency
+checks: check-scan check-xprop check-slvt check-utilization check-channels check-latency
+
+# scan shift through every chain, with cell models read from the slow-corner Liberty
+ASAP7_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+ASAP7_MACRO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+scan_clocks_align_lane := clk
+scan_clocks_align_frontend := clk
+scan_clocks_align_cluster := clk ring_clk
+scan_blocks_align_lane :=
+scan_blocks_align_frontend :=
+scan_blocks_align_cluster := $(foreach block,$(PARTITIONS),$(netlist_$(block)))
+
+$(CHECKS)/cells/cells.v: $(ASAP7_LIBERTY) $(ASAP7_MACRO_LIBERTY) checks/scan.py
+	@$(PYTHON) -B checks/scan.py cells --out $(CHECKS)/cells $(addprefix --liberty ,$(ASAP7_LIBERTY)) \
+	  $(addprefix --macro ,$(ASAP7_MACRO_LIBERTY))
+
+SCAN_DIR ?= $(CHECKS)/scan
+
+define scan_level
+.PHONY: check-scan-$(1)
+check-scan-$(1): $(CHECKS)/cells/cells.v
+	@echo "scan shift: $(1) ($(netlist_$(1)) $(scan_blocks_$(1)))"
+	@$(PYTHON) -B checks/scan.py prepare --top $(1) --netlist $(netlist_$(1)) \
+	  $(addprefix --block ,$(scan_blocks_$(1))) $(addprefix --clock ,$(scan_clocks_$(1))) \
+	  --cells $(CHECKS)/cells --out $(SCAN_DIR)/$(1)
+	$(call check_build,$(SCAN_DIR)/$(1),scan_harness,scan $(1))
+	@cd $(SCAN_DIR)/$(1) && timeout $(CHECK_TIMEOUT) obj/scan_harness +verilator+seed+7 > shift.log 2>&1 \
+	  || { tail -n 20 shift.log; echo "FAIL scan $(1): the simulation ended with an error"; exit 1; }
+	@$(PYTHON) -B checks/scan.py judge --out $(SCAN_DIR)/$(1) $(SCAN_DIR)/$(1)/shift.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_level,$(level))))
+
+check-scan: $(foreach level,$(LEVELS),check-scan-$(level))
+
+# threshold voltages of each level's own cells
+define slvt_level
+.PHONY: check-slvt-$(1)
+check-slvt-$(1):
+	@$(PYTHON) -B checks/slvt.py $(1) $(netlist_$(1)) $(addprefix --block ,$(PARTITIONS))
+endef
+$(foreach level,$(LEVELS),$(eval $(call slvt_level,$(level))))
+
+check-slvt: $(foreach level,$(LEVELS),check-slvt-$(level))
+
+# starting utilization of the partitions, channels and outline of the top
+ASAP7_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+define utilization_level
+.PHONY: check-utilization-$(1)
+check-utilization-$(1):
+	@$(PYTHON) -B checks/utilization.py $(1) $(def_$(1)) $(BUILD)/$(1)/synth/synth.v \
+	  $(addprefix --lef ,$(ASAP7_LEF))
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call utilization_level,$(level))))
+
+check-utilization: $(foreach level,$(PARTITIONS),check-utilization-$(level))
+
+check-channels:
+	@$(PYTHON) -B checks/channels.py $(def_align_cluster) \
+	  $(foreach block,$(PARTITIONS),--block $(block)=$(def_$(block)))
+
+# unknown control outputs of the top after both resets, in four states
+XPROP_SOURCES = $(RTL_CLUSTER) $(sort $(wildcard tb/models/*.sv)) tests/xprop_tb.sv
+XPROP_CASE ?= short
+
+check-xprop:
+	@mkdir -p $(CHECKS)/xprop
+	@status=0; timeout $(CHECK_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --top xprop_tb \
+	  $(XPROP_SOURCES) +case=$(XPROP_CASE) +period_ns=$(CHECK_PERIOD_NS) > $(CHECKS)/xprop/xprop.log 2>&1 || status=$$?; \
+	  $(PYTHON) -B checks/xprop.py $(CHECKS)/xprop/xprop.log --status $$status
+
+# posterior latency over the bench's runs without a core reset, with an own probe bound into the bench
+LATENCY_SKIP := core_reset reset_sweep
+LATENCY_SOURCES = $(RTL_CLUSTER) $(sort $(wildcard tb/models/*.sv)) tb/align_tb.sv checks/latency_probe.sv
+LATENCY_RUNS = $(PYTHON) -c 'import json, sys; bench = json.load(open("designs/align_cluster.json"))["bench"]; \
+  print("\n".join(run for run in bench["plusargs"] if run.split()[0][6:] not in sys.argv[1:]))' $(LATENCY_SKIP)
+
+LATENCY_DIR ?= $(CHECKS)/latency
+
+check-latency:
+	@mkdir -p $(LATENCY_DIR)
+	@printf '%s\n' $(abspath $(LATENCY_SOURCES)) > $(LATENCY_DIR)/files.f
+	$(call check_build,$(LATENCY_DIR),align_tb,latency)
+	@rm -rf $(LATENCY_DIR)/runs && mkdir -p $(LATENCY_DIR)/runs
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  timeout $(CHECK_TIMEOUT) $(LATENCY_DIR)/obj/align_tb $$args +period_ns=$(CHECK_PERIOD_NS) \
+	    > $(LATENCY_DIR)/runs/$$name.log 2>&1 || { echo "FAIL latency: run $$name exited with $$?"; failed=1; }; \
+	done < <($(LATENCY_RUNS)); \
+	$(PYTHON) -B checks/latency.py $(LATENCY_DIR)/runs/*.log && exit $$failed

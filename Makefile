@@ -64,3 +64,17 @@ early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)
 check: model-test bench-trace-check bench-check ci-lane-place
 	$(MAKE) equiv-align_lane-place placed_align_lane=$(BUILD)/align_lane/pnr/3_1_global.v
 	$(MAKE) early
+
+# every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) route-align_lane route-align_frontend
+	$(MAKE) views-align_lane views-align_frontend
+	$(MAKE) route-align_cluster
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	$(MAKE) check-flat-timing || status=1; \
+	exit $$status

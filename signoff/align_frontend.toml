@@ -3,7 +3,8 @@ design = "designs/align_frontend.json"
 
 [files]
 synth = "build/align_frontend/synth/synth.v"
-def = "build/align_frontend/pnr/3_place.def"
+def = "build/align_frontend/route/6_final.def"
+gds = "build/align_frontend/route/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

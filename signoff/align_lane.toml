@@ -3,7 +3,8 @@ design = "designs/align_lane.json"
 
 [files]
 synth = "build/align_lane/synth/synth.v"
-def = "build/align_lane/pnr/3_place.def"
+def = "build/align_lane/route/6_final.def"
+gds = "build/align_lane/route/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -45,7 +45,8 @@
       "+test=ring_reset +seed=6",
       "+test=reset_sweep +seed=7",
       "+test=ring +seed=8",
-      "+test=logadd +seed=9"
+      "+test=logadd +seed=9",
+      "+test=saturation +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -854,6 +854,34 @@ module align_tb;
     end
     ring_read(ADDRESS_WINDOWS, 16'(windows_dispatched));
     ring_read(ADDRESS_STATUS, STATUS_IDLE);
+    reset_in_backward_pass();
+  endtask
+
+  // A core reset discards the results in flight, so none may follow it. The reset falls once
+  // in each of the three cycles of a backward column, which covers every slot in flight.
+  task automatic reset_in_backward_pass();
+    int checked_before;
+    prepare_probe(1'b1);
+    for (int offset = 0; offset < 3; offset++) begin
+      ensure_config(probe_config);
+      if (probe_has_header) begin
+        west_queue.push_back(probe_header);
+      end
+      queue_words(window_first_word[probe_window], window_end_word[probe_window], 1'b0);
+      checked_before = results_checked;
+      queue_results(probe_window);
+      while (results_checked < checked_before + 4) begin
+        @(negedge clk);
+      end
+      repeat (offset) begin
+        @(posedge clk);
+      end
+      pulse_core_reset(3.0);
+      core_reset_settled();
+      settle(40);
+    end
+    send_probe(1'b1);
+    ring_read(ADDRESS_STATUS, STATUS_IDLE);
   endtask
 
   task automatic test_ring_reset();
@@ -1257,7 +1285,7 @@ module align_tb;
         watchdog_cycles = 6000;
         test_workload();
       end
-      "short", "tables", "dr01", "dr06", "logadd": begin
+      "short", "tables", "dr01", "dr06", "logadd", "saturation": begin
         watchdog_cycles = 6000;
         west_gap_percent = 30;
         test_case(test_name);

@@ -350,6 +350,7 @@ def build_config(pore):
 
 
 REDUCER_DISTANCE = 342
+NODE_DISTANCE = 284
 
 
 def chained_distances(window):
@@ -421,6 +422,125 @@ def pair_window(case, config):
     raise SystemExit("gen_cases: no window puts a reducer pair at the chosen distance")
 
 
+def slot_node_hits(p, num_pe, distance):
+    # slots where la2(p4, p5) leads p6 by exactly the distance and a correction one
+    # short in that node would move the column's log-sum
+    def total(slot, shift):
+        sums = []
+        for s in range(model.NUM_SLOTS):
+            values = p[s * num_pe:(s + 1) * num_pe]
+            low = model.la2(model.la2(values[0], values[1]), model.la2(values[2], values[3]))
+            high = model.la2(values[4], values[5])
+            node = model.la2(high, values[6])
+            if s == slot:
+                node += shift
+            sums.append(model.la2(low, node))
+        result = sums[-1]
+        for s in range(model.NUM_SLOTS - 2, -1, -1):
+            result = model.la2(result, sums[s])
+        return result
+
+    hits = []
+    for s in range(model.NUM_SLOTS):
+        high = model.la2(p[s * num_pe + 4], p[s * num_pe + 5])
+        last = p[s * num_pe + 6]
+        if high is not None and last is not None and high - last == distance and total(s, -1) != total(s, 0):
+            hits.append(s)
+    return hits
+
+
+def backward_sums(window, debug, t):
+    # backward sums before the emission of column t, None where every predecessor is NEG_INF
+    terms = (window.stay, window.step, window.skip)
+    width = model.max_positions(window.num_pe)
+    sums = []
+    for j in range(window.n_pos):
+        if t == window.n_events - 1:
+            sums.append(0)
+            continue
+        q = [debug["beta"][t + 1][j + k] if j + k < width else model.NEG_INF for k in range(3)]
+        if all(value == model.NEG_INF for value in q):
+            sums.append(None)
+            continue
+        sums.append(model.log_add3(*[model.NEG_SUM if value == model.NEG_INF else value + term
+                                     for value, term in zip(q, terms)]))
+    return sums
+
+
+def node_window(case, config):
+    # a drifting window with one event moved so that a level-two reducer node of PEs 4, 5
+    # against PE 6 is exactly NODE_DISTANCE apart. Column t's forward sums and backward sums
+    # do not depend on event t, so only that column's emissions need to be recomputed.
+    recip = model.reciprocal(case.scale)
+    num_pe = model.NUM_PE
+    for _ in range(200):
+        bases = random_bases(case.rng)
+        indices = [model.kmer(bases, j) for j in range(MAX_POS)]
+        entries = [case.pore.entries[index] for index in indices]
+        levels = []
+        for position in drifting_path(case.rng, 80, MAX_POS):
+            level, sigma = entry_level(entries[position])
+            levels.append(level + sigma * gauss(case.rng))
+        raws = [case.raw(level) for level in levels]
+        events = [model.normalize(raw, case.shift, recip) for raw in raws]
+        window = model.Window(events, entries, indices, bases, MAX_POS, *config[:3], 0)
+        debug = {}
+        window.align(debug=debug)
+        params = window.params
+        for t in range(window.n_events):
+            sums = backward_sums(window, debug, t)
+            forward = debug["forward_store"][t]
+            offset = debug["backward_offset"][t]
+            for raw in range(raws[t] - 120, raws[t] + 121):
+                x = model.normalize(raw, case.shift, recip)
+                p = [None] * MAX_POS
+                for j in range(MAX_POS):
+                    if sums[j] is not None and forward[j] != model.NEG_INF:
+                        beta = model.sat16(sums[j] + model.emission(x, *params[j]) - offset)
+                        if beta != model.NEG_INF:
+                            p[j] = forward[j] + beta
+                if slot_node_hits(p, num_pe, NODE_DISTANCE):
+                    raws[t] = raw
+                    return bases, raws
+    raise SystemExit("gen_cases: no window puts a reducer node at the chosen distance")
+
+
+def node_distance_hits(window):
+    debug = {}
+    window.align(debug=debug)
+    return [t for t, p in enumerate(debug["posterior"]) if slot_node_hits(p, window.num_pe, NODE_DISTANCE)]
+
+
+def pe_sums(window, pe):
+    # stay, step and skip sums of one PE's cells after the first column, both passes
+    debug = {}
+    window.align(debug=debug)
+    terms = (window.stay, window.step, window.skip)
+    width = model.max_positions(window.num_pe)
+    cells = []
+    for columns, direction in ((debug["alpha"], -1), (debug["beta"][::-1], 1)):
+        for previous in columns[:-1]:
+            for j in range(pe, window.n_pos, window.num_pe):
+                q = [previous[j + direction * k] if 0 <= j + direction * k < width else model.NEG_INF for k in range(3)]
+                if all(value == model.NEG_INF for value in q):
+                    continue
+                cells.append([model.NEG_SUM if value == model.NEG_INF else value + term for value, term in zip(q, terms)])
+    return cells
+
+
+def skip_lead_distances(window):
+    # distances from a leading skip sum to the stay and step sums on PE 6, both passes
+    leads = set()
+    for cells in pe_sums(window, window.num_pe - 1):
+        stay, step, skip = cells
+        if skip > stay and skip > step:
+            if skip - stay < 512:
+                leads.add("stay")
+            if skip - step < 512:
+                leads.add("step")
+    return leads
+
+
 def build_logadd(pore):
     case = Case("logadd", 707, pore)
 
@@ -440,10 +560,176 @@ def build_logadd(pore):
     bases, raws = pair_window(case, segment.config)
     for _ in range(model.NUM_LANES):
         case.window(segment, 80, MAX_POS, bases=bases, raws=raws)
+
+    # skip the largest term, so that the skip sum often leads on PE 6
+    segment = case.segment((-100, -100, -40, 0))
+    case.header(segment)
+    for k in range(model.NUM_LANES):
+        case.window(segment, 40, MAX_POS, bases=[(k + 1) % 4] * model.NUM_BASES)
+    bases, raws = node_window(case, segment.config)
+    case.window(segment, 80, MAX_POS, bases=bases, raws=raws)
     return case
 
 
-BUILDERS = (build_workload, build_short, build_tables, build_dr01, build_dr06, build_config, build_logadd)
+# what-if alignment
+
+def realign(window, cell=None, maximum=None):
+    # the window's results with some cells' sums before the emission, or the column
+    # maximum, found another way. cell(j, q, terms) gives a sum or None for the usual one,
+    # and maximum(column, n_pos) the value that the offset four columns later takes.
+    terms = (window.stay, window.step, window.skip)
+    n_pos = window.n_pos
+    width = model.max_positions(window.num_pe)
+    raw = [[model.emission(x, *window.params[j]) for j in range(n_pos)] for x in window.events]
+    passes = []
+    for direction, columns in ((-1, raw), (1, raw[::-1])):
+        outputs = []
+        stored = []
+        colmax = []
+        previous = None
+        for n, raw_column in enumerate(columns):
+            offset = model.column_offset(n, colmax)
+            out_column = [model.NEG_INF] * width
+            pre_column = [model.NEG_INF] * width
+            for j in range(n_pos):
+                if previous is None:
+                    pre = 0
+                else:
+                    q = [previous[i] if 0 <= i < n_pos else model.NEG_INF for i in (j + direction * k for k in range(3))]
+                    pre = cell(j, q, terms) if cell else None
+                    if pre is None:
+                        if all(value == model.NEG_INF for value in q):
+                            continue
+                        pre = model.log_add3(*[model.NEG_SUM if value == model.NEG_INF else value + term
+                                               for value, term in zip(q, terms)])
+                pre_column[j] = model.sat16(pre)
+                out_column[j] = model.sat16(pre + raw_column[j] - offset)
+            outputs.append(out_column)
+            stored.append(pre_column)
+            colmax.append(maximum(out_column, n_pos) if maximum else max(out_column[:n_pos]))
+            previous = out_column
+        passes.append((outputs, stored))
+
+    (_, stored), (backward, _) = passes
+    beta = backward[::-1]
+    results = []
+    for t in range(window.n_events - 1, -1, -1):
+        position, log_posterior, *_ = model.reduce_column(stored[t], beta[t], n_pos, window.num_pe)
+        results.append((t, position, log_posterior))
+    return results
+
+
+def chained_for_all_infinite(j, q, terms):
+    # PE 1 takes the chained form where every predecessor is NEG_INF
+    if j % model.NUM_PE == 1 and all(value == model.NEG_INF for value in q):
+        return model.log_add3(model.NEG_SUM, model.NEG_SUM, model.NEG_SUM)
+    return None
+
+
+def stay_floor_on_top(j, q, terms):
+    # PE 1 sorts a NEG_INF stay predecessor above finite step and skip ones
+    if j % model.NUM_PE == 1 and q[0] == model.NEG_INF and model.NEG_INF not in q[1:]:
+        return model.NEG_SUM
+    return None
+
+
+def unsigned_last_pe(column, n_pos):
+    # PE 6 of each slot compared with PEs 4 and 5 without its sign
+    num_pe = model.NUM_PE
+    values = [column[j] if j < n_pos else model.NEG_INF for j in range(len(column))]
+    best = None
+    for s in range(model.NUM_SLOTS):
+        slot = values[s * num_pe:(s + 1) * num_pe]
+        high = max(slot[4], slot[5])
+        if (slot[6] & 0x7FFF) > high:
+            high = slot[6]
+        slot_best = max(max(slot[:4]), high)
+        best = slot_best if best is None else max(best, slot_best)
+    return best
+
+
+SATURATION_CHECKS = {
+    "all predecessors at NEG_INF on PE 1": {"cell": chained_for_all_infinite},
+    "a NEG_INF stay predecessor on PE 1": {"cell": stay_floor_on_top},
+    "the sign of PE 6 in the column maximum": {"maximum": unsigned_last_pe},
+}
+
+
+def saturation_hits(window):
+    results = window.align()
+    return {name: realign(window, **change) != results for name, change in SATURATION_CHECKS.items()}
+
+
+def sharp_entry_window(case, entry, terms):
+    # A homopolymer of one entry with a high log term. Strong negative terms take a pass to
+    # the floor within a few columns, and the offset four columns on is then large enough to
+    # lift the chained form of all-NEG_INF predecessors above -32768.
+    mean, inv_sigma, _ = model.entry_fields(entry)
+    recip = model.reciprocal(case.scale)
+    bases = [0] * model.NUM_BASES
+    for _ in range(2000):
+        n_events = case.rng.randint(9, 16)
+        levels = []
+        for _ in range(n_events):
+            kind = case.rng.random()
+            distance = 0.0 if kind < 0.6 else 20.0 if kind < 0.8 else 4.0 * case.rng.random()
+            levels.append(mean / 32.0 + distance)
+        raws = [case.raw(level) for level in levels]
+        events = [model.normalize(raw, case.shift, recip) for raw in raws]
+        window = model.Window(events, [entry] * MAX_POS, [0] * MAX_POS, bases, MAX_POS, *terms, 0)
+        if saturation_hits(window)["all predecessors at NEG_INF on PE 1"]:
+            return bases, raws
+    raise SystemExit("gen_cases: no window lifts a PE 1 position off the floor")
+
+
+def floor_windows(case, terms, count):
+    # drifting windows under strong negative terms, which bring positions to NEG_INF
+    # beside finite ones and put column maxima at every PE
+    recip = model.reciprocal(case.scale)
+    wanted = {"a NEG_INF stay predecessor on PE 1", "the sign of PE 6 in the column maximum"}
+    chosen = []
+    for _ in range(400):
+        n_pos = case.rng.choice((MAX_POS, MAX_POS - 1, MAX_POS - 2, 13, 12))
+        n_events = case.rng.choice((20, 40, 80))
+        bases = random_bases(case.rng)
+        indices = [model.kmer(bases, j) for j in range(n_pos)]
+        entries = [case.pore.entries[index] for index in indices]
+        levels = []
+        for position in drifting_path(case.rng, n_events, n_pos):
+            level, sigma = entry_level(entries[position])
+            levels.append(level + 2.0 * sigma * gauss(case.rng))
+        raws = [case.raw(level) for level in levels]
+        events = [model.normalize(raw, case.shift, recip) for raw in raws]
+        window = model.Window(events, entries, indices, bases, n_pos, *terms, 0)
+        hits = {name for name, hit in saturation_hits(window).items() if hit}
+        if hits & wanted or len(chosen) < count - len(wanted):
+            chosen.append((bases, n_events, n_pos, raws))
+            wanted -= hits
+        if not wanted and len(chosen) >= count:
+            return chosen
+    raise SystemExit("gen_cases: floor windows miss " + ", ".join(sorted(wanted)))
+
+
+def build_saturation(pore):
+    case = Case("saturation", 808, pore)
+
+    segment = case.segment((-4000, -4000, -4000, 0))
+    case.header(segment)
+    for bases, n_events, n_pos, raws in floor_windows(case, segment.config[:3], 2 * model.NUM_LANES):
+        case.window(segment, n_events, n_pos, bases=bases, raws=raws)
+
+    # a log term of 480 lets a matching event give a positive emission
+    segment = case.segment((-8000, -8000, -8000, 0))
+    case.header(segment)
+    entry = model.make_entry(3200, 64, 480)
+    case.load(segment, 0, entry)
+    bases, raws = sharp_entry_window(case, entry, segment.config[:3])
+    case.window(segment, len(raws), MAX_POS, bases=bases, raws=raws)
+    return case
+
+
+BUILDERS = (build_workload, build_short, build_tables, build_dr01, build_dr06, build_config, build_logadd,
+            build_saturation)
 
 
 # expected results
@@ -535,6 +821,17 @@ def check_case(case, windows):
                   f"logadd lane {lane} runs two windows in a row with the same entries")
         check(reducer_pair_hits(paired[0], REDUCER_DISTANCE) != [],
               f"logadd has no reducer pair {REDUCER_DISTANCE} apart that moves the log-sum")
+        leads = set()
+        for window in windows[2][:lanes]:
+            leads |= skip_lead_distances(window)
+        check(leads == {"stay", "step"}, "logadd segment 2 misses a leading skip sum on PE 6 near the stay and step sums")
+        check(node_distance_hits(windows[2][lanes]) != [],
+              f"logadd has no reducer node {NODE_DISTANCE} apart that moves the log-sum")
+
+    if case.name == "saturation":
+        hits = {name for window in flat for name, hit in saturation_hits(window).items() if hit}
+        for name in SATURATION_CHECKS:
+            check(name in hits, f"saturation has no window whose results depend on {name}")
 
 
 # files

@@ -25,18 +25,20 @@ link_design align_cluster
 
 # parasitics, the partitions' under each instance
 read_spef $build/align_cluster/route/6_final.spef
+set lane_spef [expr {[info exists ::env(FLAT_LANE_SPEF)] ? $::env(FLAT_LANE_SPEF) : "$build/align_lane/route/6_final.spef"}]
 foreach instance {u_lane0 u_lane1 u_lane2 u_lane3} {
-  read_spef -path $instance $build/align_lane/route/6_final.spef
+  read_spef -path $instance $lane_spef
 }
 read_spef -path u_frontend $build/align_frontend/route/6_final.spef
+report_parasitic_annotation -report_unannotated
 
 # the top's functional constraints with the tree built
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source constraints/align_cluster.sdc
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -digits 1

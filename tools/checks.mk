@@ -126,13 +126,13 @@ check-latency:
 	done < <($(LATENCY_RUNS)); \
 	$(PYTHON) -B checks/latency.py $(LATENCY_DIR)/runs/*.log && exit $$failed
 
-# flat timing across the hierarchy, one corner a session, with OpenROAD's timer
+# flat timing across the hierarchy, one corner a session, with OpenSTA
 .PHONY: check-flat-timing
 check-flat-timing:
 	@mkdir -p $(BUILD)/checks/flat
 	@for corner in ss ff; do \
 	  FLAT_CORNER=$$corner BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -no_splash -threads 4 -exit checks/flat_timing.tcl \
+	    sta -no_init -no_splash -threads 4 -exit checks/flat_timing.tcl \
 	    > $(BUILD)/checks/flat/$$corner.log 2>&1; status=$$?; \
 	  grep -E "^(flat|PASS|FAIL)" $(BUILD)/checks/flat/$$corner.log || tail -n 20 $(BUILD)/checks/flat/$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \

@@ -61,8 +61,12 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[20]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[20]}]
+# The second chain ends on the ring-clock flip-flops, so its output is timed on ring_clk. Timed on clk it would
+# fall under the crossing bound below, which is meant for register-to-register paths.
+set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_out[21]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[21]}]
 
 # asynchronous resets
 # rst_n feeds only the first stage of its synchronizer, so it is bounded to one core period and has no hold check

@@ -37,8 +37,13 @@ tree is built.
 ring handshake, whose request and acknowledge each pass a two-stage synchronizer while
 the word they qualify is held. Each direction is bounded by a maximum delay of one core
 period (1176 ps) without clock latency and has no hold check. No clock group or full
-false path is used, so every crossing keeps its bound. In shift mode no scan chain may
-run from one clock to the other, because such a step has no hold check.
+false path is used, so every crossing keeps its bound. The bound is meant for paths
+between registers. A port is timed on the clock of the registers behind it, so that no
+port path falls under it. The top's second scan chain ends on ``ring_clk`` flip-flops,
+and its output ``scan_out[21]`` is therefore timed on ``ring_clk``. In shift mode no
+other scan chain may run from one clock to the other, because such a step has no hold
+check. The top's second chain steps once from ``clk`` to ``ring_clk`` flip-flops, and
+that step is not checked for hold by these constraints.
 
 ``rst_n`` and ``ring_rst_n`` feed only the first stage of their synchronizers. They have
 no input delay and are bounded like the crossings.
@@ -79,9 +84,13 @@ The top's budgets are those of the locked limits. Every input is driven by
      - ``ring_clk``
      -
      - 0 to 4000
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out[20]``
      - ``clk``
      - 40% of the period
+     - 40% of the period
+   * - ``scan_out[21]``
+     - ``ring_clk``
+     -
      - 40% of the period
 
 Partition budgets
@@ -195,8 +204,9 @@ with the variable ``no_port_drivers`` set, which leaves the drivers out, because
 driver on ``clk`` would be counted into every arc of the view.
 
 In shift mode every port of every level has 40% of the 10 ns period outside. The scan
-ports (``scan_in``, ``scan_out``) have 40% of the period in both modes, which is 470 ps
-in functional mode and 4 ns in shift mode.
+ports (``scan_in``, ``scan_out``) have 40% of their clock's period in both modes, which
+is 470 ps in functional mode and 4 ns in shift mode on ``clk``, and 4 ns in both modes
+for ``scan_out[21]`` on ``ring_clk``.
 
 Synthesis results
 -----------------

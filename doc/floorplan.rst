@@ -12,20 +12,44 @@ Sizing
 ------
 
 A partition's core holds its cells at a starting utilization of 52% and its memories
-with their halos::
+with their halos and keep-outs::
 
     core area = cell area / 0.52 + sum over memories of (width + 2) * (height + 2)
+                + keep-outs
 
 The halo is 2 um. It is counted on two sides of each memory only, because every memory
 is placed against a corner or an edge of the core, where its other sides have no rows.
-The core is inset 0.54 um (two rows) from the block edge. Block widths are rounded up
-to 0.432 um, which is eight placement sites and nine M5 tracks, and heights to 0.54 um.
-The cell area is that of the synthesized netlist, before the scan flops are swapped in.
+Keep-outs are areas of the core without rows that serve routing only. The front end has
+two kinds, the pin lanes and the pockets, which are described with its outline. The lane
+has none. The core is inset 0.54 um (two rows) from the block edge. Block widths are
+rounded up to 0.432 um, which is eight placement sites and nine M5 tracks, and heights
+to 0.54 um. The cell area is that of the synthesized netlist, before the scan flops are
+swapped in. The 52% is thus the share of the free core, which is the core less the
+memories, their halos and the keep-outs.
+
+Memory pins on tracks
+---------------------
+
+The router reaches a memory pin only if the pin lies on a track of its layer. Every
+memory pin is on M4, whose tracks lie at 0.012 + n x 0.048 um, and the pins of a memory
+all share one offset from that grid. The floorplan reads the track offset and pitch from
+the platform's track definitions and the pin shapes from the memory's LEF, and places
+each memory at the nearest position, away from the edge it is flush with, at which its
+pins are on tracks. A memory in R0 or MY then stands at a multiple of 0.048 um (0.576 um
+from the die edge), and one in R180 or MX at 0.024 um above a multiple. A memory's M4
+supply rails keep their offset from its pins, so they keep their vias to the M5 straps.
+The check counts a memory as flush with an edge while it stands less than 0.048 um off.
+
+The same holds for the partitions at the top. A partition's pins and its memories' pins
+lie on its own track grid, which is the top's grid only where the partition stands at a
+multiple of 0.048 um. Partitions must also keep their rows on the top's rows (0.27 um),
+so every partition is placed at a multiple of 2.16 um in y, the least common multiple of
+the two. Partitions stand at most one such step short of the edge they are flush with.
 
 Heights are set by the memories. The 84 um forward store with its halo and a band for
 the lane's result pins gives a lane height of 94.5 um. Two lanes and the 11.88 um
 channel between them give 200.88 um, which is the height of the front end and of the
-top's core. The front end's two rows of 84 um table memories leave a 32.9 um gap
+top's core. The front end's two rows of 84 um table memories leave a 31.7 um gap
 between them at that height. Widths then follow from the area.
 
 Lane
@@ -52,10 +76,10 @@ Lane
      - Place
      - Orientation
    * - forward store (``fakeram_256x128``)
-     - south-east corner, flush with the east and south edges
+     - south-east corner, flush with the east edge, 0.036 um above the south edge
      - R0, pins west toward the PE array
    * - event store (``fakeram7_256x32``)
-     - south-west corner, flush with the west and south edges
+     - south-west corner, flush with the west edge, 0.036 um above the south edge
      - MY, pins east toward the loader and the PEs
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``win_*`` inputs
      - west edge, above the event store
@@ -91,14 +115,18 @@ Front end
      - Value
    * - memories with halos
      - 12,879.4 um2
+   * - pockets
+     - 920.9 um2
+   * - pin lanes
+     - 3,682.2 um2
    * - core needed
-     - 3,896.6 / 0.52 + 12,879.4 = 20,372.7 um2
+     - 3,896.6 / 0.52 + 12,879.4 + 920.9 + 3,682.2 = 24,976.0 um2
    * - block
-     - 103.248 x 200.88 um
+     - 126.144 x 200.88 um
    * - starting utilization
-     - 51.7% of the free core
+     - 52.1% of the free core
    * - channel between facing memories
-     - 17.6 um
+     - 29.09 um, of which 14.4 um are rows
 
 The eight table memories stand in two rows of four, flush with the south and north
 edges. In each row the first memory is flush with the west edge and faces east, the
@@ -106,8 +134,28 @@ second and third stand back to back and face west and east, and the fourth is fl
 with the east edge and faces west. Each memory's pins thus face one of two vertical
 channels of rows, which meet the horizontal gap between the rows. The north row is
 flipped (R180 and MX) so that the address and control pins of both rows lie next to
-the gap. Each channel keeps at least 8 um of rows between the halos, which
+the gap. Each channel keeps at least 8 um of rows between the pin lanes, which
 sets a lower bound on the width when the logic is small.
+
+Every table memory has 267 signal pins on one edge, and their wires leave the channel
+upright to reach the logic in the gap. A pin lane in front of each pin edge carries
+them. It is as wide as those wires need on M3 and M5 at the capacity that global
+routing leaves (75% of the tracks, 36.5 tracks a micron), so 267 pins take 7.344 um,
+rounded up to sites, from the memory's edge. The lane spans the memory's height and
+halo toward the gap and holds no rows. Within the lane, the 2 um next to the memory are
+its halo, and the rest is counted as a keep-out.
+
+The part of the gap over the two memories that stand back to back in each row is a
+pocket. It is closed north and south by memories and opens only sideways into the two
+channels, so logic placed in it can leave only along the gap, which is crowded with
+the wires between the channels. The pocket (33.44 x 27.54 um) holds no rows and is
+counted as a keep-out. Its wires run along the gap between the channels.
+
+A first layout without pin lanes and pockets, on a block of 103.248 um, left the gap over
+the back-to-back memories and the mouths of the channels about 16,700 tracks over the
+capacity of global routing. With both, and the scan order below, the same netlist left
+680 tracks over the adjusted capacity and none over the real one, and routed without
+violations.
 
 .. list-table:: Front-end pins
    :header-rows: 1
@@ -132,9 +180,9 @@ Top
    * - die
      - 410.4 x 205.2 um (2:1), with a 2.16 um margin
    * - channels between partitions
-     - 11.88 um
+     - 11.88 um across, 11.34 um between the lanes of a column
    * - east strip
-     - 68.3 um
+     - 45.4 um
    * - top's own logic
      - 411.8 um2 synthesized
 
@@ -146,9 +194,9 @@ Top
    * - ``u_frontend``
      - west edge of the core, full height
    * - ``u_lane0``, ``u_lane1``
-     - west column, south and north, R0
+     - west column, south at y = 2.16 um and north at y = 108.0 um, R0
    * - ``u_lane2``, ``u_lane3``
-     - east column, south and north, R0
+     - east column, south at y = 2.16 um and north at y = 108.0 um, R0
    * - result collector
      - east strip
    * - ring node and its reset synchronizer (``u_ring*``)
@@ -163,7 +211,9 @@ Top
      - north edge, west of the east strip
 
 All lanes have the same orientation, so their link inputs face west and their results
-east. The top's link registers are placed in the channel in front of each lane's link
+east. The north lanes stand on the block grid, 0.54 um short of the core's north edge.
+The top is laid out with the partitions' views from their routed layouts: the abstract,
+and a timing model for each corner. The top's link registers are placed in the channel in front of each lane's link
 pins: the channel west of the lane columns for lanes 0 and 1, and the channel between
 the columns for lanes 2 and 3. The result registers of lanes 0 and 1 also sit in the
 channel between the columns, and those of lanes 2 and 3 in the east strip beside the
@@ -220,6 +270,15 @@ each chain inverts at every stage. The chains are stitched by location after glo
 placement. The flip-flops are taken by clock domain, then in horizontal bands of 2.7 um
 whose direction alternates, and the sequence is cut into chains of equal length.
 
+Once the clock tree is built, each chain is reordered by clock leaf. A chain keeps its
+flip-flops and its ports, and takes the flip-flops of one leaf buffer in a row, leaves
+in the order in which the stitched chain reached them. A shift step between flip-flops
+of one leaf has almost no skew, so it needs no hold buffer. In the front end the chains
+crossed between leaves about 7,400 times before the reordering and about 470 times after
+it, and hold repair added about 600 buffers in place of 5,900. Repair buffers that only
+served the old links are removed. ``build/<level>/route/reports/4_cts_scan.rpt`` lists
+the crossings of each chain.
+
 .. list-table:: Scan chains
    :header-rows: 1
 
@@ -255,7 +314,8 @@ Checks
 ------
 
 ``flow/check_floorplan.py`` holds a placed DEF and the flow's settings to the targets
-above: a starting utilization of 52% within 2 points, no cell within a memory's halo,
+above: a starting utilization of 52% within 2 points, no cell within a memory's halo or
+a keep-out,
 every port on its planned edge, each memory in its planned orientation with its pins
 away from the edge it is flush with, the chain count of ``align_pkg``, chains that run
 from each ``scan_in`` to its ``scan_out`` and cover every scan flip-flop, lengths

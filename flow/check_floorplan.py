@@ -7,12 +7,15 @@ from collections import defaultdict
 from pathlib import Path
 
 from settings import ROOT, platform_dir, read_lef, read_settings
-from floorplan import logic_area
+from floorplan import block_grid, logic_area
 
 # targets
 UTILIZATION_TOLERANCE = 2.0
 MAX_CHANNEL = 12.0
 ASPECT_TOLERANCE = 0.02
+# a memory counts as flush while it stands less than one M4 pitch off the edge,
+# the most it is moved to put its pins on tracks
+FLUSH = 0.048 + 1e-6
 CHAIN_PACKAGE = {"align_lane": "LANE_CHAINS", "align_frontend": "FRONTEND_CHAINS",
                  "align_cluster": "TOP_CHAINS"}
 ROUTING_LAYER = {"align_lane": "M5", "align_frontend": "M5", "align_cluster": "M7"}
@@ -128,7 +131,8 @@ def check_macros(check, design, lefs, settings, plan_text, legal):
     dbu = design["dbu"]
     die = design["die"]
     halo = round(float(settings["MACRO_PLACE_HALO"].split()[0]) * dbu)
-    slots = re.findall(r"^  \{(\S+) ([\d.]+) ([\d.]+) (\S+)\}$", plan_text, re.M)
+    slot_block = re.search(r"^set macro_slots \{\n(.*?)^\}", plan_text, re.M | re.S).group(1)
+    slots = re.findall(r"^  \{(\S+) ([\d.]+) ([\d.]+) (\S+)\}$", slot_block, re.M)
     orient_names = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
     macros = {name: (master, where) for name, (master, where) in design["components"].items()
               if lefs.get(master, {}).get("class") == "BLOCK"}
@@ -150,9 +154,11 @@ def check_macros(check, design, lefs, settings, plan_text, legal):
     for name, box in boxes.items():
         master, where = macros[name]
         check.expect(where[3] in ("FIXED", "FIRM"), "macros", f"{name} is {where[3]}")
+        # partitions stand on the block grid, up to one step short of an edge
+        limit = (FLUSH if master.startswith("fakeram") else block_grid()) * dbu
         flush = [side for side, gap in (("west", box[0] - core[0]), ("east", core[2] - box[2]),
                                          ("south", box[1] - core[1]), ("north", core[3] - box[3]))
-                 if abs(gap) <= 1]
+                 if 0 <= gap < limit]
         check.expect(bool(flush), "macros", f"{name} flush with the {'/'.join(flush) or 'no'} edge")
         if master.startswith("fakeram"):
             side = memory_pin_side(where[2])
@@ -173,7 +179,18 @@ def check_macros(check, design, lefs, settings, plan_text, legal):
                 intruders[macro] += 1
     for macro in boxes:
         check.expect(intruders[macro] == 0, "keep-outs", f"{intruders[macro]} cells within the halo of {macro}")
+    for box in keepouts(plan_text, dbu):
+        inside = sum(1 for master, where in design["components"].values()
+                     if where and master in lefs and lefs[master]["class"] != "BLOCK"
+                     and box[0] <= where[0] < box[2] and box[1] <= where[1] < box[3])
+        check.expect(inside == 0, "keep-outs", f"{inside} cells in the pocket at {box[0] / dbu:.1f} {box[1] / dbu:.1f}")
     return boxes
+
+
+def keepouts(plan_text, dbu):
+    block = re.search(r"^set keepouts \{\n(.*?)^\}", plan_text, re.M | re.S)
+    boxes = re.findall(r"\{([\d. ]+)\}", block.group(1)) if block else []
+    return [[round(float(value) * dbu) for value in box.split()] for box in boxes]
 
 
 def check_pins(check, design, plan_text):
@@ -308,7 +325,7 @@ def main():
     lef_files = [platform / "lef" / name for name in settings["SC_LEF"].split()]
     lef_files += sorted((platform / "lef").glob("fakeram*.lef"))
     for block in settings.get("BLOCKS", "").split():
-        lef_files.append(ROOT / "build" / block / "pnr" / f"{block}.lef")
+        lef_files.append(ROOT / "build" / block / "views" / f"{block}.lef")
     lefs = read_lef(lef_files)
     design = read_def(args.def_file)
     dbu = design["dbu"]
@@ -365,6 +382,8 @@ def main():
         macro_area = 0.0
         for name, box in boxes.items():
             macro_area += ((box[2] - box[0]) / dbu + halo) * ((box[3] - box[1]) / dbu + halo)
+        for box in keepouts(plan_text, dbu):
+            macro_area += (box[2] - box[0]) * (box[3] - box[1]) / dbu / dbu
         margin = 2 * 0.54
         free = (width - margin) * (height - margin) - macro_area
         utilization = 100 * area / free

@@ -74,6 +74,10 @@ proc report_stage {stage} {
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
+  if {[info exists ::env(LOOP_REGISTERS)]} {
+    puts $out [format "loop setup_wns %.1f" [loop_slack]]
+  }
+  puts $out [cell_count]
   close $out
   report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout capacitance slew} \
     -format full_clock_expanded >> $::reports/${stage}_timing.rpt
@@ -81,4 +85,38 @@ proc report_stage {stage} {
     >> $::reports/${stage}_timing.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::reports/${stage}_timing.rpt
   report_design_area > $::reports/${stage}_area.rpt
+}
+
+# the PE loop: worst setup at ss on paths into or out of its registers
+proc loop_slack {} {
+  set loop {}
+  foreach cell [all_registers -cells] {
+    if {[string match $::env(LOOP_REGISTERS) [get_full_name $cell]]} {
+      lappend loop $cell
+    }
+  }
+  set worst {}
+  foreach direction {-from -to} {
+    set path [lindex [find_timing_paths $direction $loop -path_delay max -scenes ss] 0]
+    if {$path ne ""} {
+      lappend worst [get_property $path slack]
+    }
+  }
+  tcl::mathfunc::min {*}$worst
+}
+
+# placed cells and their area, fill, taps and memories aside
+proc cell_count {} {
+  set count 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  format "cells %d cell_area %.1f" $count $area
 }

@@ -16,14 +16,24 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
   set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
   set bare 0
+  set synchronized 0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == $side"] {
     if {![regexp {^(BUF|INV|TIE)} [cell_of $pin]]} {
       set bare 1
+    }
+    if {[string match $::env(SYNC_FIRST_STAGE) [get_full_name [get_cells -of_objects $pin]]]} {
+      set synchronized 1
     }
   }
   if {$bare} {
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_full_name $net] \
       -buffer_name port_buffer$index -net_name port_net$index
+    # setup repair takes out the buffer on a port that only a bound times, such as
+    # a reset into its synchronizer, and sign-off wants one at every port
+    if {$synchronized} {
+      set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] \
+        -filter "direction == input"]]
+    }
     incr index
   }
 }
@@ -46,7 +56,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_ARGS)
 
 # memories: each joins the tree at the nearest buffer that drives registers of
-# its own clock net without a gate between
+# its own clock net without a gate between. A memory's clock pin loads a leaf
+# like fifty flip-flops, so no two memories share one.
 proc tree_leaves {net} {
   set leaves {}
   set registers 0
@@ -74,12 +85,16 @@ proc tree_leaves {net} {
 
 set dbu [$block getDbUnitsPerMicron]
 set hookup [open $reports/4_cts_memories.rpt w]
+set hooked {}
 foreach entry $memory_clocks {
   lassign $entry name root
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found px py
   set best ""
   foreach net [tree_leaves [$block findNet $root]] {
+    if {[lsearch -exact $hooked [$net getName]] >= 0} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [$iterm getAvgXY] found dx dy
@@ -95,9 +110,12 @@ foreach entry $memory_clocks {
     error "no register leaf of $root for $name"
   }
   $pin connect $best
+  lappend hooked [$best getName]
   puts $hookup [format "%s on %s, driver %.1f um away" $name [$best getName] [expr {$nearest / double($dbu)}]]
 }
 close $hookup
+
+source flow/scan_order.tcl
 
 # port budgets count from the built tree
 set ::clock_tree_built 1

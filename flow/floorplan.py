@@ -15,6 +15,8 @@ BLOCK_X = 0.432
 BLOCK_Y = 0.54
 PARTITION_MARGIN = 0.54
 TOP_MARGIN = 2.16
+# orientations that mirror a macro top to bottom
+FLIPPED_Y = ("MX", "R180")
 
 
 def up(value, step):
@@ -23,6 +25,51 @@ def up(value, step):
 
 def down(value, step):
     return round(math.floor(value / step + 1e-9) * step, 4)
+
+
+def tracks(layer, axis="y"):
+    """Offset and pitch of the layer's tracks along an axis, as the platform makes them."""
+    text = (platform_dir() / "openRoad" / "make_tracks.tcl").read_text()
+    match = re.search(rf"^make_tracks {layer} .*-{axis}_offset ([\d.]+) -{axis}_pitch ([\d.]+)", text, re.M)
+    return float(match.group(1)), float(match.group(2))
+
+
+def pin_lane(macro, halo):
+    """Width in front of a memory's pin edge that takes all its pins upright on M3
+    and M5 at the capacity that global routing leaves."""
+    adjustment = float(read_settings("closing")["ROUTING_LAYER_ADJUSTMENT"])
+    per_um = sum(1 / tracks(layer, "x")[1] for layer in ("M3", "M5")) * (1 - adjustment)
+    pins = sum(1 for name in macro["pins"] if name not in ("VDD", "VSS"))
+    return max(halo, up(pins / per_um, SITE))
+
+
+def on_tracks(y, macro, orient, direction):
+    """The nearest y, up or down from the given one, at which every signal pin of the
+    memory lies on a track of its layer. The memories' pins and supply rails keep one
+    offset from each other, so the rails keep their vias to the straps."""
+    residues = set()
+    for name, shapes in macro["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        for layer, box in shapes:
+            centre = (box[1] + box[3]) / 2
+            if orient in FLIPPED_Y:
+                centre = macro["height"] - centre
+            offset, pitch = (round(value * 1000) for value in tracks(layer))
+            residues.add(((offset - round(centre * 1000)) % pitch, pitch))
+    if len(residues) != 1:
+        sys.exit(f"floorplan: pins of {macro['name']} need {len(residues)} track offsets")
+    residue, pitch = (value / 1000 for value in residues.pop())
+    steps = (y - residue) / pitch
+    steps = math.ceil(steps - 1e-6) if direction > 0 else math.floor(steps + 1e-6)
+    return round(residue + steps * pitch, 4)
+
+
+def block_grid():
+    """Rows and M4 tracks of a partition meet those of the top every 2.16 um."""
+    _, pitch = tracks("M4")
+    step = round(ROW * 1000) * round(pitch * 1000) // math.gcd(round(ROW * 1000), round(pitch * 1000))
+    return step / 1000
 
 
 def natural_key(name):
@@ -38,6 +85,7 @@ class Plan:
         self.pins = []
         self.pin_places = []
         self.regions = []
+        self.keepouts = []
         self.region_grid = None
         self.figures = {}
 
@@ -71,6 +119,10 @@ class Plan:
             else:
                 place = " ".join(str(value) for value in place)
             lines.append(f"  {{{name} {{{pattern}}} {place}}}")
+        lines.append("}")
+        lines.append("set keepouts {")
+        for box in self.keepouts:
+            lines.append("  {" + " ".join(f"{value:.4f}" for value in box) + "}")
         lines.append("}")
         if self.region_grid:
             lines.append(f"set region_grid {{{' '.join(f'{v:.4f}' for v in self.region_grid)}}}")
@@ -111,8 +163,8 @@ def plan_lane(settings, area, lefs, cells):
 
     # forward store south-east facing the PEs, event store south-west
     edge = PARTITION_MARGIN
-    plan.macro("fakeram_256x128", width - edge - forward["width"], edge, "R0")
-    plan.macro("fakeram7_256x32", edge, edge, "MY")
+    plan.macro("fakeram_256x128", width - edge - forward["width"], on_tracks(edge, forward, "R0", 1), "R0")
+    plan.macro("fakeram7_256x32", edge, on_tracks(edge, event, "MY", 1), "MY")
 
     # link in west, results out east
     plan.pin_group("west", edge + event["height"] + halo, height,
@@ -152,9 +204,26 @@ def plan_frontend(settings, area, blocks, lefs, lane_settings, cluster_settings)
     channel = down(float(cluster_settings["CHANNEL_WIDTH"]), BLOCK_Y)
     height = 2 * lane_height + channel
     macro_area = count * (table["width"] + halo) * (table["height"] + halo)
-    width = up((area / util + macro_area) / (height - 2 * PARTITION_MARGIN) + 2 * PARTITION_MARGIN, BLOCK_X)
+
+    # the band over each back-to-back pair opens only sideways, into the pin
+    # channels, so it is kept free of rows and counted with the memories
+    edge = PARTITION_MARGIN
+    south_y = on_tracks(edge, table, "R0", 1)
+    north_y = on_tracks(height - edge - table["height"], table, "MX", -1)
+    pocket_low = up(south_y + table["height"] + halo - edge, ROW) + edge
+    pocket_high = down(north_y - halo - edge, ROW) + edge
+    pocket_area = 2 * table["width"] * (pocket_high - pocket_low)
+
+    # in front of each pin edge a lane without rows, beyond the halo, carries the
+    # memory's pins to the band
+    lane = pin_lane(table, halo)
+    lane_length = pocket_low - edge
+    lane_area = count * (lane - halo) * lane_length
+
+    width = up((area / util + macro_area + pocket_area + lane_area) / (height - 2 * PARTITION_MARGIN)
+               + 2 * PARTITION_MARGIN, BLOCK_X)
     # each channel between facing memories keeps at least 8 um of rows
-    width = max(width, up(4 * table["width"] + 2 * (2 * halo + 8) + 2 * PARTITION_MARGIN, BLOCK_X))
+    width = max(width, up(4 * table["width"] + 2 * (2 * lane + 8) + 2 * PARTITION_MARGIN, BLOCK_X))
     gap = (width - 2 * PARTITION_MARGIN - 4 * table["width"]) / 2
 
     plan = Plan("align_frontend")
@@ -162,15 +231,22 @@ def plan_frontend(settings, area, blocks, lefs, lane_settings, cluster_settings)
     plan.core = (PARTITION_MARGIN, PARTITION_MARGIN, width - PARTITION_MARGIN, height - PARTITION_MARGIN)
 
     # two rows of four, each pair of facing memories sharing a channel of rows
-    edge = PARTITION_MARGIN
     columns = [edge, edge + table["width"] + gap, edge + 2 * table["width"] + gap,
                width - edge - table["width"]]
     south = ["MY", "R0", "MY", "R0"]
     north = ["R180", "MX", "R180", "MX"]
     for x, orient in zip(columns, south):
-        plan.macro("fakeram_256x128", x, edge, orient)
+        plan.macro("fakeram_256x128", x, south_y, orient)
     for x, orient in zip(columns, north):
-        plan.macro("fakeram_256x128", x, height - edge - table["height"], orient)
+        plan.macro("fakeram_256x128", x, north_y, orient)
+    plan.keepouts.append((columns[1], pocket_low, columns[2] + table["width"], pocket_high))
+    top = height - edge
+    for x, orient in zip(columns, south):
+        front = x + table["width"] + halo if orient == "MY" else x - lane
+        plan.keepouts.append((front, edge, front + lane - halo, pocket_low))
+    for x, orient in zip(columns, north):
+        front = x + table["width"] + halo if orient == "R180" else x - lane
+        plan.keepouts.append((front, pocket_high, front + lane - halo, top))
 
     # west stream in and lane link out through the gap between the rows
     low = edge + table["height"] + halo
@@ -181,7 +257,8 @@ def plan_frontend(settings, area, blocks, lefs, lane_settings, cluster_settings)
                     "scan_in*", "scan_out*", "cfg_*", "sts_*"])
 
     plan.figures = {"logic_area_um2": round(area, 1), "macro_area_um2": round(macro_area, 1),
-                    "channel_um": round(gap, 3)}
+                    "pocket_area_um2": round(pocket_area, 1), "pin_lane_um": lane,
+                    "lane_area_um2": round(lane_area, 1), "channel_um": round(gap, 3)}
     return plan
 
 
@@ -213,9 +290,13 @@ def plan_cluster(settings, area, blocks, lefs):
     x += frontend["width"] + channel
     west_column = x
     east_column = x + lane["width"] + channel
+    # the upper lanes stand on the block grid, a little short of the core's north edge
+    grid = block_grid()
+    upper = down(TOP_MARGIN + core_height - lane["height"], grid)
+    stack = upper - TOP_MARGIN - lane["height"]
     for column in (west_column, east_column):
         plan.macro("align_lane", column, TOP_MARGIN, "R0")
-        plan.macro("align_lane", column, TOP_MARGIN + lane["height"] + stack, "R0")
+        plan.macro("align_lane", column, upper, "R0")
     strip_x = east_column + lane["width"]
 
     # west stream ports in line with the front end's own pins

@@ -35,6 +35,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# keep-outs: rows are cut where they cross one
+foreach box $keepouts {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1 || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set left [expr {($x0 - $origin_x) / $step}]
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $step
+    }
+    set start [expr {($x1 - $origin_x + $step - 1) / $step}]
+    if {$start < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $start * $step}] $origin_y $orient \
+        HORIZONTAL [expr {$sites - $start}] $step
+    }
+  }
+}
+
 # rows and taps
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \

@@ -38,8 +38,8 @@ foreach vt $::env(ASAP7_USE_VT) {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}] {
-  read_lef $::env(BUILD_DIR)/$block/pnr/$block.lef
-  read_liberty $::env(BUILD_DIR)/$block/pnr/${block}_ss.lib
+  read_lef $::env(BUILD_DIR)/$block/views/$block.lef
+  read_liberty $::env(BUILD_DIR)/$block/views/${block}_ss.lib
 }
 
 source flow/reports.tcl

@@ -9,7 +9,7 @@ foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t
 }
 if {$level eq "align_cluster"} {
   foreach block {align_frontend align_lane} {
-    read_lef $::env(BUILD_DIR)/$block/pnr/$block.lef
+    read_lef $::env(BUILD_DIR)/$block/views/$block.lef
   }
 }
 read_def $def

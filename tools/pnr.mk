@@ -18,11 +18,11 @@ define pnr_session
 	  || { tail -n 30 $(3); exit 1; }
 endef
 
-# the top waits for the partitions' abstracts and slow-corner models
+# the top waits for the routed partitions' abstracts and slow-corner models
 pnr_blocks_align_lane :=
 pnr_blocks_align_frontend :=
-pnr_blocks_align_cluster := $(foreach block,$(PARTITIONS),$(call pnr_dir,$(block))/$(block).lef \
-  $(call pnr_dir,$(block))/$(block)_ss.lib)
+pnr_blocks_align_cluster := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).lef \
+  $(BUILD)/$(block)/views/$(block)_ss.lib)
 pnr_levels_align_lane := align_lane
 pnr_levels_align_frontend := align_frontend align_lane align_cluster
 pnr_levels_align_cluster := align_cluster

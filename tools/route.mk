@@ -32,7 +32,7 @@ define route_session
 endef
 
 define route_level
-$(call route_dir,$(1))/cts.sha: $(BUILD)/$(1)/pnr/3_place.odb flow/cts.tcl flow/clock_report.tcl \
+$(call route_dir,$(1))/cts.sha: $(BUILD)/$(1)/pnr/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl \
   $(route_views_$(1)) $(call route_settings,$(1)) FORCE
 	$$(content_stamp)
 
@@ -71,7 +71,7 @@ $(call route_dir,$(1))/6_final.gds: $(call route_dir,$(1))/gds.sha
 	  -rd blocks="$(filter %.lef,$(route_views_$(1)))" -rd block_gds="$(route_gds_$(1))" \
 	  > $(call route_dir,$(1))/gds.log 2>&1 || { tail -n 20 $(call route_dir,$(1))/gds.log; exit 1; }
 
-$(call route_dir,$(1))/$(1)_route.png: $(call route_dir,$(1))/6_final.def flow/route_picture.tcl
+$(call route_dir,$(1))/$(1)_route.png: $(call route_dir,$(1))/6_final.odb flow/route_picture.tcl
 	@echo "picture: $(1)"
 	@DESIGN_NAME=$(1) BUILD_DIR=$(BUILD) RESULTS_DIR=$(call route_dir,$(1)) FLOW_HOME=$(FLOW_HOME) \
 	  PICTURE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) \

@@ -9,6 +9,7 @@ proc cell_of {pin} {
   get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name
 }
 set index 0
+set output_buffers {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set net [get_nets -quiet -of_objects $port]
   if {$net eq ""} {
@@ -25,6 +26,27 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
       set synchronized 1
     }
   }
+  if {$bare && $side eq "output"} {
+    # A scan output shares its flip-flop's net with functional logic. Its buffer
+    # drives the port alone, because the chains are reordered after the tree and
+    # would otherwise move that logic to another flip-flop with the buffer.
+    set bterm [$block findBTerm [get_full_name $port]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] port_buffer$index]
+    set port_net [odb::dbNet_create $block port_net$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect [$block findNet [get_full_name $net]]
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend output_buffers port_buffer$index
+    incr index
+    continue
+  }
   if {$bare} {
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_full_name $net] \
       -buffer_name port_buffer$index -net_name port_net$index
@@ -38,6 +60,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
 }
 puts "ports: $index buffers added"
+global_connect
 
 # memories leave the clock until the tree stands, or the tree builder gives
 # them a macro tree of their own that runs well ahead of the registers
@@ -116,6 +139,12 @@ foreach entry $memory_clocks {
 close $hookup
 
 source flow/scan_order.tcl
+
+# the output buffers stay through repair, once the chains have their final order
+foreach buffer $output_buffers {
+  set_dont_touch [get_cells $buffer]
+}
+
 
 # port budgets count from the built tree
 set ::clock_tree_built 1

@@ -241,3 +241,41 @@ and 1 west, 2 and 3 east) with channels of at most 12 um, and the collector in a
 along the east edge, with the ring logic at its north end beside the ring pins.
 Partitions route on M1 to M5 and the top on M6 and M7 as well; M8 and M9 carry power
 only.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen. From the freeze on, the RTL and scripts of the base revision stay
+as they are, a change to the recurrence loop must reproduce the sustained workload's
+east trace (``tests/cases/east_trace.txt``) exactly, value and cycle, and the ECO
+revision's change is kept as a patch in ``eco/``.
+
+The outline follows from the frozen RTL's first synthesis at 52% starting utilization
+in each partition, with the memories, their halos and the routing keep-outs added, as
+the floorplan document derives in full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Derivation
+     - Outline
+   * - lane
+     - 3,985.1 um2 of cells / 0.52 + 2,065.8 um2 of memories with halos = 9,729.5 um2
+       of core, 94.5 um high for the 84 um forward store and the result pins
+     - 105.408 x 94.5 um
+   * - front end
+     - 3,896.6 um2 / 0.52 + 12,879.4 um2 of memories with halos + 4,603.1 um2 of
+       keep-outs = 24,976.0 um2, as high as two lanes and their channel
+     - 126.144 x 200.88 um
+   * - top
+     - front end, two lane columns and two 11.88 um channels across a 200.88 um core,
+       a 2.16 um margin, and the east strip for the collector and the ring node that
+       the 2:1 outline leaves (45.4 um)
+     - 410.4 x 205.2 um
+
+The die is 410.4 um wide and 205.2 um high, 84,214 um2 (0.084 mm2). Its height is two
+lanes (2 x 94.5 um) with an 11.88 um channel and two 2.16 um margins, rounded to the
+2.16 um block grid. Its width is twice the height. The top's own logic (2,768 cells,
+412 um2 synthesized) sits in the channels (7,164 um2 in all) and the east strip
+(45.4 x 200.88 um, 9,120 um2).

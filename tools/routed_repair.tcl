@@ -1,8 +1,9 @@
 # timing and limit repair on extracted wires where a corner misses after detailed
-# routing, or a slew or load comes within 2% of its limit, in rounds of
+# routing, hold at the fast corner is inside its margin (sign-off read a port's
+# hold 6.5 ps below the flow's), or a slew or load comes within 2% of its limit, in rounds of
 # extraction, repair and routing, each undone if it loses. Sign-off extracts
 # afresh and read one slew 1.7% over the flow's, so limits are kept 2% in hand.
-if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ff] < 0
+if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ff] < $::env(HOLD_SLACK_MARGIN)
     || [sta::max_slew_check_slack_limit] < 0.02 || [sta::max_capacitance_check_slack_limit] < 0.02} {
   repair_routed_timing -more_rounds -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \

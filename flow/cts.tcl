@@ -30,12 +30,16 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     # A scan output shares its flip-flop's net with functional logic. Its buffer
     # drives the port alone, because the chains are reordered after the tree and
     # would otherwise move that logic to another flip-flop with the buffer.
+    # the driver and the logic move to a new net, so the port keeps its own name
     set bterm [$block findBTerm [get_full_name $port]]
+    set port_net [$bterm getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] port_buffer$index]
-    set port_net [odb::dbNet_create $block port_net$index]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect [$block findNet [get_full_name $net]]
+    set inner [odb::dbNet_create $block port_net$index]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $port_net
     set box [$bterm getBBox]
     set core [$block getCoreArea]

@@ -46,7 +46,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 # sign-off
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench-check early check
 bench-check:

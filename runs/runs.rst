@@ -86,7 +86,64 @@ recurrence registers. Area is the placed cell area including memories.
      -
      -
      - ``mutants_first.rst``
+   * - R1
+     - lane
+     - GDS
+     - +14.2
+     - 0
+     - +7.6 (FF)
+     - 17 over adjusted capacity, none over real tracks
+     - 0
+     - 4,617 cells
+     - +25.6
+     - ``routing_first.rst``
+   * - R1
+     - front end
+     - GDS
+     - +58.8
+     - 0
+     - +9.4 (FF)
+     - 680 over adjusted capacity, none over real tracks
+     - 0
+     - 5,128 cells
+     -
+     - ``routing_first.rst``
+   * - R1
+     - top
+     - GDS
+     - +75.3
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 726 cells
+     -
+     - ``routing_first.rst``
+   * - L1
+     - lane
+     - sign-off
+     - +30.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,617 cells
+     - +25.6 (flow)
+     - ``signoff_lane.rst``
+   * - L3
+     - lane
+     - sign-off, PASS
+     - +28.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,636 cells
+     - +29.5 (flow)
+     - ``signoff_lane.rst``
 
 Hold slack before the clock tree is judged at the slow corner with ideal clocks only, so
-the negative figures above are not yet hold results; hold is repaired after the tree at
-the fast corner.
+the negative figures of the placement runs are not hold results; hold is repaired after
+the tree at the fast corner, and the routed and sign-off rows give hold at FF. Cell
+areas of the routed rows leave out memories, fill and taps. Sign-off rows give the
+sign-off command's own figures.

@@ -68,3 +68,19 @@ reason = "asynchronous reset pins, each synchronized by two flip-flops in the do
 [[goal]]
 figure = "die_area_um2"
 max = 84215
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge", "u_ring_node.request"]
+reason = "four-phase handshake of the register ring: request into the core, acknowledge back, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+to = ["u_ring_node.reply_data"]
+reason = "read data is held in the core while the acknowledge is high and taken by the ring node after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_data", "u_ring_node.header"]
+reason = "address, write flag and data are held in the ring node while the request is high and used by the core after its synchronized request"

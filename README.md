@@ -8,29 +8,30 @@ one hardened block of a methylation and polishing accelerator, built in ASAP7 fo
 the 6-mer table in eight SRAMs, four copies of a lane partition with 7 PEs, a forward
 store and an event store each, and a top with the result collector and a register ring.
 
-![Top level after placement](runs/align_cluster_place.png)
+![Top level after routing](runs/align_cluster_route.png)
 
-The design is not signed off. The trial netlist is placed at every level; routing,
-GDS and the whole sign-off run are the next work (see Status).
+The RTL is frozen and every level is routed to GDS. The lane is signed off
+(SIGNOFF PASS); the front end and the top are not, and their open items stand in
+`signoff/pending` with their figures (see Status).
 
 ## Targets and results
 
 | Target | Specification | Result | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns | placed WNS: lane +20.1 ps, front end +48.9 ps, top +218.4 ps (ideal clock) | P2 (f3bb063) |
-| Recurrence loop slack | reported in every run | +25.5 ps placed, 60 ps held back in synthesis | P2 (f3bb063) |
-| Rounding ECO reserve (DR-09) | rounding delay plus margin | rounding adds about 30 ps a correction; 25.5 ps left at placement | S1 (a066ec9) |
-| Window throughput | at most 500 cycles | 490 cycles (`FIGURE window_cycles`) | bench workload (4ea43f9) |
-| Posterior latency | at most 9 cycles | RTL assertions hold on every result of every bench run | bench (4ea43f9) |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns | lane setup +28.2 ps, hold at FF +14.1 ps (sign-off) | lane sign-off, third run (see `runs/signoff_lane.rst`) |
+| Recurrence loop slack | in every run record | +29.5 ps after routing (flow report) | lane route, same run |
+| Rounding ECO reserve (DR-09) | rounding delay plus margin | rounding adds about 30 ps a correction; 29.5 ps left | S1 (a066ec9), lane route |
+| Window throughput | at most 500 cycles | 490 cycles (`FIGURE window_cycles`) | bench workload, every run |
+| Posterior latency | at most 9 cycles | at most 9 over 5,427 results, measured by `make check-latency`; RTL assertions hold on every bench run | checks (eafe012) |
 | Lane size | about 27,000 cells | 26,852 cells at 7 PEs (synthesis) | S1 (a066ec9) |
 | Front-end size | about 18,000 cells | 23,272 cells (synthesis) | S1 (a066ec9) |
 | Top size | about 8,000 cells | 2,768 cells (synthesis) | S1 (a066ec9) |
 | SRAMs | 16 | 16 (8 in the front end, 2 in each lane) | RTL |
-| SLVT share | at most 25% of cells | lane 14.2%, front end 1.8%, top 0% (placed) | P2 (f3bb063) |
-| Starting utilization | 52% | lane 51.9%, front end 51.7% | P2 (f3bb063) |
-| Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um | P2 (f3bb063) |
-| Static IR drop | 3% a rail | not run yet | |
-| Setup at SS, hold at SS and FF after routing | no violation | not run yet | |
+| SLVT share | at most 25% of cells | lane 10.9%, front end 3.0%, top 0% (placed) | checks (eafe012) |
+| Starting utilization | 52% | lane 51.9%, front end 52.1% | P2, routing pass |
+| Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um | routing pass |
+| Static IR drop | 3% a rail (0.75% a partition) | lane 0.14% | lane sign-off |
+| Setup at SS, hold at SS and FF | no violation | lane met; front end and top in `signoff/pending` | sign-off runs |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided something.
 
@@ -39,34 +40,38 @@ Runs are listed in `runs/runs.rst`, with a record for each run that decided some
     make check
 
 It runs the reference model's tests, the testbench and the comparison of the sustained
-workload's east trace, `signoff run --only lock,design,bench,mutants` at every level,
+workload's east trace, `signoff run --only lock,design,bench,coverage,mutants` at every level,
 the lane from synthesis through global placement with its constraint, macro and supply
 checks and the floorplan and scan check, an equivalence proof of that netlist against
 the RTL, and `signoff run --early` at every level. Continuous integration runs
-`.ci/run`, which calls it.
+`.ci/run`, which calls it. `make signoff` rebuilds every level to GDS and runs the whole
+sign-off and the project's own checks (`doc/checks.rst`); it runs outside CI.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges every level
 (`signoff/<level>.toml`, with the specification's locked limits in
 `signoff/<level>.limits.toml`), and the synthesis, place-and-route, simulation and
-equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD (pictures),
-Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD and OpenSTA,
+KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, constraints, floorplan, design review |
+| `doc/` | specification, interface, integration notes, constraints, floorplan, checks, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/`, `model/` | testbench, generated cases, bit-exact reference model |
 | `constraints/` | SDC for every level, both modes |
-| `flow/` | floorplan, power grid, scan, placement and later stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views |
+| `checks/` | the project's own checks: scan shift, four-state reset, SLVT, utilization, channels, latency, flat timing |
 | `tools/` | make includes and scripts for the tools, and their versions |
-| `signoff/` | sign-off configurations and locked limits |
+| `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | run table, run records and layout pictures |
 | `eco/` | the round-to-nearest change, kept for the ECO revision |
 
 ## Status
 
-Open items stand in `signoff/pending` once the whole sign-off run has been made.
+RTL freeze is declared in the specification (RTL freeze and outline). The lane passes
+the whole sign-off. Each item that the front end and the top still miss stands in
+`signoff/pending` with its figure and cause; the ECO revision has not been started.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 import layout
@@ -15,6 +16,7 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--highest", type=float, default=52.0)
     parser.add_argument("--lowest", type=float, default=50.0)
+    parser.add_argument("--plan", help="floorplan plan whose keep-outs leave the free core")
     args = parser.parse_args()
 
     try:
@@ -58,11 +60,28 @@ def main():
             memory_area += (width + args.halo) * (height + args.halo)
             memories += 1
 
+    # keep-outs: core areas without rows that serve routing alone
+    keepout_area = 0.0
+    if args.plan:
+        try:
+            text = open(args.plan).read()
+        except OSError as error:
+            print(f"FAIL utilization {args.level}: {error}")
+            sys.exit(1)
+        block = re.search(r"^set keepouts \{\n(.*?)^\}", text, re.M | re.S)
+        if block is None:
+            print(f"FAIL utilization {args.level}: {args.plan} has no keep-out list")
+            sys.exit(1)
+        for box in re.findall(r"\{([\d. ]+)\}", block.group(1)):
+            x0, y0, x1, y1 = (float(value) for value in box.split())
+            keepout_area += (x1 - x0) * (y1 - y0)
+
     core_area = (right - left) * (top - bottom) / dbu ** 2
-    free = core_area - memory_area
+    free = core_area - memory_area - keepout_area
     utilization = 100 * cell_area / free
     print(f"     {args.level}: {cells} cells of {cell_area:.1f} um2, core {(right - left) / dbu:.3f} x "
-          f"{(top - bottom) / dbu:.3f} um, {memories} memories with halos {memory_area:.1f} um2")
+          f"{(top - bottom) / dbu:.3f} um, {memories} memories with halos {memory_area:.1f} um2, "
+          f"keep-outs {keepout_area:.1f} um2")
     verdict = "PASS" if args.lowest <= utilization <= args.highest else "FAIL"
     print(f"{verdict} utilization {args.level}: {utilization:.1f}% of the free core "
           f"({free:.1f} um2), limits {args.lowest:g}% to {args.highest:g}%")

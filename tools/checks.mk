@@ -85,7 +85,7 @@ define utilization_level
 .PHONY: check-utilization-$(1)
 check-utilization-$(1):
 	@$(PYTHON) -B checks/utilization.py $(1) $(def_$(1)) $(BUILD)/$(1)/synth/synth.v \
-	  $(addprefix --lef ,$(ASAP7_LEF))
+	  --plan $(BUILD)/$(1)/pnr/floorplan_plan.tcl $(addprefix --lef ,$(ASAP7_LEF))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call utilization_level,$(level))))
 

@@ -61,8 +61,13 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[20]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[20]}]
+# the partitions' chains (0 to 19) and the top's first chain end on clk flip-flops
+set core_scan_outputs {}
+for {set bit 0} {$bit <= 20} {incr bit} {
+  lappend core_scan_outputs "scan_out\[$bit\]"
+}
+set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
 # The second chain ends on the ring-clock flip-flops, so its output is timed on ring_clk. Timed on clk it would
 # fall under the crossing bound below, which is meant for register-to-register paths.
 set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_out[21]}]

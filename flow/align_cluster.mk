@@ -15,3 +15,7 @@ export PDN_TCL = flow/pdn_top.tcl
 # scan
 export SCAN_CHAINS = 2
 export SCAN_FIRST_BIT = 20
+
+# setup repair by sizing and swaps alone: a buffering move at the top once fed a
+# lane's link input from the wrong register, which the equivalence check caught
+export SETUP_REPAIR_ARGS = -skip_buffering

@@ -30,3 +30,6 @@ export SYNC_FIRST_STAGE = *.stage1*
 export PLACE_DENSITY = 0.66
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# setup repair
+export SETUP_REPAIR_ARGS =

@@ -158,7 +158,7 @@ report_stage 4_cts_tree
 
 # repair at both corners
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 detailed_placement
 check_placement -verbose -report_file_name $reports/4_cts_legality.rpt

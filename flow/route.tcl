@@ -15,7 +15,7 @@ report_stage 5_global
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 detailed_placement
 check_placement -verbose -report_file_name $reports/5_global_legality.rpt

@@ -57,6 +57,12 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        registers to the east pins, for every result
      - A collector with a second east register gave 10 cycles, while the testbench still
        passed in each of these runs
+   * - ``check-flat-timing``
+     - final netlists and parasitics of every level in one session (each lane's and the
+       front end's under their instances), the top's functional SDC, one corner a session
+     - no negative setup or hold slack at SS and at FF
+     - The lane's parasitics with every capacitance times 40 gave -7.9 ns of setup slack
+       at SS
 
 Scan shift
 ----------
@@ -96,7 +102,8 @@ Utilization, channels and outline
 
 The starting utilization is defined in Floorplan (Sizing). The cell area is
 that of the synthesized netlist with the LEF sizes of its standard cells. The free core
-is the box of the DEF's rows less each memory with one 2 um halo in each direction. A
+is the box of the DEF's rows less each memory with one 2 um halo in each direction and
+less the keep-outs of the floorplan plan. A
 channel is the gap between two partitions of the top that face each other with no third
 partition between them. The sizes of the partitions are taken from their own DEF files.
 
@@ -116,3 +123,10 @@ backward token of slot 0). It matches the lane's results on ``east_data`` to the
 columns in order, by lane and event index, and fails on a result without a column or a
 column without a result. Runs that pulse the core reset (``core_reset`` and
 ``reset_sweep``) are left out, because a core reset drops the results in flight.
+
+Flat timing
+-----------
+
+``checks/flat_timing.tcl`` runs in OpenSTA, which links the netlists without a
+technology. It lists the drivers without parasitics; on the routed levels these are the
+unloaded carry outputs of adders, the unused memory outputs and the spare cells' outputs.

@@ -141,6 +141,28 @@ recurrence registers. Area is the placed cell area including memories.
      - 4,636 cells
      - +29.5 (flow)
      - ``signoff_lane.rst``
+   * - F2
+     - front end
+     - sign-off
+     - +81.5
+     - 0
+     - +12.2
+     - 680 over adjusted capacity, none over real tracks
+     - 0
+     - 5,123 cells
+     -
+     - ``signoff_frontend.rst``
+   * - T2
+     - top
+     - sign-off
+     - +62.1 (flow)
+     - 0
+     - +17.5 (flow, FF)
+     - 0
+     - 0
+     - 737 cells
+     -
+     - ``signoff_top.rst``
 
 Hold slack before the clock tree is judged at the slow corner with ideal clocks only, so
 the negative figures of the placement runs are not hold results; hold is repaired after

@@ -1,4 +1,31 @@
 name,figure,value
+align_cluster,bench_window_cycles,490
+align_cluster,cell_area_um2,737.296
+align_cluster,core_area_um2,55821.3
+align_cluster,die_area_um2,84214.1
+align_cluster,excepted_endpoints,540
+align_cluster,exceptions,9
+align_cluster,hold_slack_ns,0.017291
+align_cluster,max_delays_ns,1.176
+align_cluster,period_ns,1.176
+align_cluster,power_mw,56.3768
+align_cluster,setup_slack_ns,0.103171
+align_cluster,synth_cells,2768
+align_cluster,timed_endpoints,4446
+align_cluster,wire_length_um,98911.2
+align_frontend,bench_window_cycles,490
+align_frontend,cell_area_um2,5122.65
+align_frontend,core_area_um2,24987.8
+align_frontend,die_area_um2,25339.8
+align_frontend,excepted_endpoints,0
+align_frontend,exceptions,1
+align_frontend,hold_slack_ns,0.012165
+align_frontend,period_ns,1.176
+align_frontend,power_mw,54.6412
+align_frontend,setup_slack_ns,0.081542
+align_frontend,synth_cells,23272
+align_frontend,timed_endpoints,41968
+align_frontend,wire_length_um,341194
 align_lane,bench_window_cycles,490
 align_lane,cell_area_um2,4636.47
 align_lane,core_area_um2,9746.32

@@ -11,14 +11,15 @@ store and an event store each, and a top with the result collector and a registe
 ![Top level after routing](runs/align_cluster_route.png)
 
 The RTL is frozen and every level is routed to GDS. The lane is signed off
-(SIGNOFF PASS); the front end and the top are not, and their open items stand in
-`signoff/pending` with their figures (see Status).
+(SIGNOFF PASS); the front end and the top are not signed off, and their open items
+stand in `signoff/pending` with their figures (see Status).
 
 ## Targets and results
 
 | Target | Specification | Result | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns | lane setup +28.2 ps, hold at FF +14.1 ps (sign-off) | lane sign-off, third run (see `runs/signoff_lane.rst`) |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns | setup at SS / hold at FF by sign-off: lane +28.2 / +14.1 ps, front end +81.5 / +12.2 ps, top +103.2 / +17.3 ps | runs L3, F2, T2 (`runs/signoff_*.rst`) |
+| Flat timing of all levels | no violation | SS setup +22.1, hold +31.0 ps; FF setup +332.6, hold +12.4 ps | `make check-flat-timing` after T2 |
 | Recurrence loop slack | in every run record | +29.5 ps after routing (flow report) | lane route, same run |
 | Rounding ECO reserve (DR-09) | rounding delay plus margin | rounding adds about 30 ps a correction; 29.5 ps left | S1 (a066ec9), lane route |
 | Window throughput | at most 500 cycles | 490 cycles (`FIGURE window_cycles`) | bench workload, every run |
@@ -30,8 +31,8 @@ The RTL is frozen and every level is routed to GDS. The lane is signed off
 | SLVT share | at most 25% of cells | lane 10.9%, front end 3.0%, top 0% (placed) | checks (eafe012) |
 | Starting utilization | 52% | lane 51.9%, front end 52.1% | P2, routing pass |
 | Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um | routing pass |
-| Static IR drop | 3% a rail (0.75% a partition) | lane 0.14% | lane sign-off |
-| Setup at SS, hold at SS and FF | no violation | lane met; front end and top in `signoff/pending` | sign-off runs |
+| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.14%, top 1.70%; front end not computed (split grid, `signoff/pending`) | L3, T2, F2 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS; front end 24 checks pass, 4 open; top 27 pass, 2 open | L3, F2, T2 |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided something.
 
@@ -73,5 +74,9 @@ KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME
 ## Status
 
 RTL freeze is declared in the specification (RTL freeze and outline). The lane passes
-the whole sign-off. Each item that the front end and the top still miss stands in
-`signoff/pending` with its figure and cause; the ECO revision has not been started.
+the whole sign-off. The front end misses its supply grid, which the routing pocket
+between its memory rows splits in two (and with it the middle memories' supply and the
+IR drop), and two slews by 1.7%; the top misses one slew on a front-end output by 4%,
+and its check of the levels waits for the front end. Each item stands in
+`signoff/pending` with its figure and cause, and the run records in `runs/` give the
+attempts. The ECO revision has not been started.

@@ -141,6 +141,17 @@ recurrence registers. Area is the placed cell area including memories.
      - 4,636 cells
      - +29.5 (flow)
      - ``signoff_lane.rst``
+   * - L4
+     - lane
+     - sign-off, PASS
+     - +27.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 4,640 cells
+     - +29.5 (flow)
+     - ``signoff_lane.rst``
    * - F2
      - front end
      - sign-off

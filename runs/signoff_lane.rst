@@ -55,7 +55,10 @@ also runs while hold is inside that margin. The third run passed::
      - 29,353, 66%
      - 29,582, 66%
 
-The figures of the third run are in ``runs/signoff.csv``. The DR-09 reserve for the
+The lane was rebuilt once more after the scan-output buffer kept the port's own net
+name (the front end needed it), and a fourth run on that GDS passed again with setup
++27.3 ps at SS and hold +13.1 ps at FF. The figures of that run are in
+``runs/signoff.csv``. The DR-09 reserve for the
 ECO's rounding is about 30 ps on each correction of the loop; the loop keeps +29.5 ps
 in the flow's last report, so the reserve is met only to within a picosecond and stays
 open for the ECO run.

@@ -18,7 +18,7 @@ stand in `signoff/pending` with their figures (see Status).
 
 | Target | Specification | Result | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns | setup at SS / hold at FF by sign-off: lane +28.2 / +14.1 ps, front end +81.5 / +12.2 ps, top +103.2 / +17.3 ps | runs L3, F2, T2 (`runs/signoff_*.rst`) |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns | setup at SS / hold at FF by sign-off: lane +27.3 / +13.1 ps, front end +81.5 / +12.2 ps, top +103.2 / +17.3 ps | runs L4, F2, T2 (`runs/signoff_*.rst`) |
 | Flat timing of all levels | no violation | SS setup +22.1, hold +31.0 ps; FF setup +332.6, hold +12.4 ps | `make check-flat-timing` after T2 |
 | Recurrence loop slack | in every run record | +29.5 ps after routing (flow report) | lane route, same run |
 | Rounding ECO reserve (DR-09) | rounding delay plus margin | rounding adds about 30 ps a correction; 29.5 ps left | S1 (a066ec9), lane route |
@@ -32,7 +32,7 @@ stand in `signoff/pending` with their figures (see Status).
 | Starting utilization | 52% | lane 51.9%, front end 52.1% | P2, routing pass |
 | Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um | routing pass |
 | Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.14%, top 1.70%; front end not computed (split grid, `signoff/pending`) | L3, T2, F2 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS; front end 24 checks pass, 4 open; top 27 pass, 2 open | L3, F2, T2 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS; front end 24 checks pass, 4 open; top 27 pass, 2 open | L4, F2, T2 |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided something.
 

@@ -26,8 +26,11 @@ horizontal supply paths are rails. The band east of the pocket and the M5 straps
 cross memories 1, 2, 5 and 6 are then joined to nothing else. Two repairs were tried:
 a 2.16 um strip of rows across the pocket under a placement blockage restored the path
 but left the global route 30 edges short of tracks, and a 0.54 um strip stopped in
-legalization on the taps beside it. The next attempt is a pair of horizontal supply
-straps across the pocket on a layer the pocket's wires do not need, or a floorplan in
-which the pocket reaches a memory edge. The items stand in ``signoff/pending``.
+legalization on the taps beside it. A third attempt put one pair of M4 supply straps
+along the gap between the memory rows, between the rails; the grid generator then
+found the M2 rails beside the straps without a path up (a channel from y = 99.9 to
+101.3 um on both sides of the pocket) and stopped. The next attempt is a floorplan in
+which the pocket reaches a memory edge, or straps above M5 at the top over the front
+end. The items stand in ``signoff/pending``.
 
 Not run: the IR drop, which needs a grid in one piece.

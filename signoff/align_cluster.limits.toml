@@ -66,3 +66,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_window_cycles"
 max = 500
+
+# outline frozen with the rtl: 410.4 x 205.2 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 84215

@@ -64,10 +64,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flip-flops in the domain it resets"
 
-# the outline frozen with the RTL (specification, RTL freeze and outline)
-[[goal]]
-figure = "die_area_um2"
-max = 84215
 
 [[crossing]]
 scheme = "synchroniser"

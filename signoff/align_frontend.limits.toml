@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline frozen with the rtl: 126.144 x 200.88 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25340

@@ -73,7 +73,3 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# the outline frozen with the RTL (specification, RTL freeze and outline)
-[[goal]]
-figure = "die_area_um2"
-max = 25340

@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline frozen with the rtl: 105.408 x 94.5 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9962

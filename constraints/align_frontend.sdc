@@ -33,6 +33,9 @@ if {!([info exists ::no_port_drivers] && $::no_port_drivers)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
+# west_ready crosses the top to its port buffer east of the front end (15.1 fF of wire
+# in the top's routed run T2), so it is budgeted above the common load
+set_load 20 [get_ports west_ready]
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -6,6 +6,7 @@ export MAX_ROUTING_LAYER = M5
 
 # power grid
 export PDN_TCL = flow/pdn_partition.tcl
+export PDN_BRIDGES = 2
 
 # scan
 export SCAN_CHAINS = 4

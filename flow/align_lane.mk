@@ -17,5 +17,10 @@ export SCAN_CHAINS = 4
 export SPARE_CELLS = NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export SPARE_ANCHORS = u_recurrence.near_correction_q*
 
+# setup kept in hand for the rounding ECO on the registers behind both corrections:
+# the constraints' 35 ps of uncertainty and 20 ps more (design review, DR-09)
+export LOOP_RESERVE_REGISTERS = g_pe*.u_recurrence.near_correction_q* g_pe*.u_recurrence.result* g_pe*.u_recurrence.stored*
+export LOOP_RESERVE_UNCERTAINTY = 55
+
 # reports
 export LOOP_REGISTERS = g_pe*.u_pe.u_recurrence.*

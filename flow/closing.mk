@@ -4,6 +4,12 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CLOCK_WIRE_LAYER = M5
 export HOLD_SLACK_MARGIN = 12
+export PORT_BUFFER_REACH = 20
+
+# design rules: sign-off's extraction read slews up to 1.7% above the flow's, and
+# routing adds more to nets repaired on placed wires, so repair keeps 10% in hand
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4

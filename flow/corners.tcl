@@ -52,6 +52,7 @@ proc read_constraints {} {
   source flow/set_rc.tcl
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
+  loop_reserve
 }
 
 proc load_stage {odb} {

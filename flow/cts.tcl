@@ -22,6 +22,17 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     if {![regexp {^(BUF|INV|TIE)} [cell_of $pin]]} {
       set bare 1
     }
+    # a repair buffer far from its output port leaves the whole wire to the port
+    # inside the partition's output slew, which the top reads from the model
+    if {$side eq "output" && ![regexp {^TIE} [cell_of $pin]]} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found px py
+      set box [[$block findBTerm [get_full_name $port]] getBBox]
+      set reach [expr {(abs($px - [$box xCenter]) + abs($py - [$box yCenter])) / double([$block getDbUnitsPerMicron])}]
+      if {$reach > $::env(PORT_BUFFER_REACH)} {
+        set bare 1
+      }
+    }
     if {[string match $::env(SYNC_FIRST_STAGE) [get_full_name [get_cells -of_objects $pin]]]} {
       set synchronized 1
     }
@@ -157,7 +168,7 @@ estimate_parasitics -placement
 report_stage 4_cts_tree
 
 # repair at both corners
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 detailed_placement

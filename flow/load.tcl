@@ -50,4 +50,5 @@ proc read_constraints {} {
   }
   source flow/set_rc.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+  loop_reserve
 }

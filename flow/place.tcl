@@ -11,7 +11,7 @@ if {[info exists ::env(SPARE_CELLS)]} {
 
 # repair: scan_en is held by case analysis, so its net needs -case_ports to get a tree
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 
 detailed_placement

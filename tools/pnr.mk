@@ -40,7 +40,7 @@ $(call pnr_dir,$(1))/1_floorplan.odb: $(call pnr_dir,$(1))/floorplan.sha
 	  $(foreach block,$(filter %.lef,$(pnr_blocks_$(1))),--block-lef $(block)) > /dev/null
 	$(call pnr_session,$(1),flow/floorplan.tcl,$(call pnr_dir,$(1))/1_floorplan.log)
 
-$(call pnr_dir,$(1))/pdn.sha: $(call pnr_dir,$(1))/1_floorplan.odb flow/pdn.tcl \
+$(call pnr_dir,$(1))/pdn.sha: $(call pnr_dir,$(1))/1_floorplan.odb flow/pdn.tcl flow/pdn_bridge.tcl \
   $(if $(filter align_cluster,$(1)),flow/pdn_top.tcl,flow/pdn_partition.tcl) $(call pnr_settings,$(1)) FORCE
 	$$(content_stamp)
 

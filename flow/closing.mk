@@ -6,11 +6,6 @@ export CLOCK_WIRE_LAYER = M5
 export HOLD_SLACK_MARGIN = 12
 export PORT_BUFFER_REACH = 20
 
-# design rules: sign-off's extraction read slews up to 1.7% above the flow's, and
-# routing adds more to nets repaired on placed wires, so repair keeps 10% in hand
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
-
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -31,5 +31,10 @@ export PLACE_DENSITY = 0.66
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
+# design rules: sign-off's extraction read slews up to 1.7% above the flow's, and
+# routing adds more to nets repaired on placed wires, so repair keeps 10% in hand
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # setup repair
 export SETUP_REPAIR_ARGS =

@@ -42,6 +42,8 @@ foreach corner $corners {
   }
 }
 
+source flow/loop_reserve.tcl
+
 # the SDC fixes scan_en for each mode, and the layout leaves it free, so that
 # the shift paths into the scan inputs get hold repair in the same session
 proc read_constraints {} {

@@ -44,6 +44,8 @@ foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}] {
 
 source flow/reports.tcl
 
+source flow/loop_reserve.tcl
+
 proc read_constraints {} {
   foreach sdc $::env(SDC_FILE) {
     read_sdc $sdc

@@ -114,17 +114,6 @@ proc report_timing_summary {file} {
   report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} >> $file
 }
 
-# layout keeps setup slack in hand on the loop registers for the rounding ECO, by a
-# larger setup uncertainty at their clock pins; the sign-off constraints and the
-# partition's views never carry it
-proc loop_reserve {} {
-  if {![info exists ::env(LOOP_RESERVE_REGISTERS)] || [info exists ::env(VIEWS_DIR)]} {
-    return
-  }
-  set pins [get_pins -of_objects [get_cells $::env(LOOP_RESERVE_REGISTERS)] -filter "is_clock"]
-  set_clock_uncertainty -setup $::env(LOOP_RESERVE_UNCERTAINTY) $pins
-}
-
 proc loop_registers {} {
   set loop {}
   foreach cell [all_registers -cells] {

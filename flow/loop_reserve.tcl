@@ -1,0 +1,10 @@
+# layout keeps setup slack in hand on the loop registers for the rounding ECO, by a
+# larger setup uncertainty at their clock pins; the sign-off constraints and the
+# partition's views never carry it
+proc loop_reserve {} {
+  if {![info exists ::env(LOOP_RESERVE_REGISTERS)] || [info exists ::env(VIEWS_DIR)]} {
+    return
+  }
+  set pins [get_pins -of_objects [get_cells $::env(LOOP_RESERVE_REGISTERS)] -filter "is_clock"]
+  set_clock_uncertainty -setup $::env(LOOP_RESERVE_UNCERTAINTY) $pins
+}

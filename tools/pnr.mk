@@ -5,7 +5,7 @@ OPENROAD ?= openroad
 PNR_THREADS ?= 4
 
 pnr_dir = $(BUILD)/$(1)/pnr
-pnr_settings = flow/common.mk flow/$(1).mk flow/load.tcl flow/reports.tcl flow/set_rc.tcl tools/pnr.mk
+pnr_settings = flow/common.mk flow/$(1).mk flow/load.tcl flow/reports.tcl flow/loop_reserve.tcl flow/set_rc.tcl tools/pnr.mk
 
 # one laypnr session: level, script, log, more settings
 define pnr_session

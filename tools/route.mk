@@ -13,7 +13,7 @@ POST_DETAIL_ROUTE_TCL ?= tools/routed_repair.tcl
 
 route_dir = $(BUILD)/$(1)/route
 views_dir = $(BUILD)/$(1)/views
-route_settings = flow/common.mk flow/$(1).mk flow/closing.mk flow/corners.tcl flow/load.tcl flow/reports.tcl flow/set_rc.tcl constraints/$(1).sdc \
+route_settings = flow/common.mk flow/$(1).mk flow/closing.mk flow/corners.tcl flow/load.tcl flow/reports.tcl flow/loop_reserve.tcl flow/set_rc.tcl constraints/$(1).sdc \
   /opt/signoff/sdc.tcl tools/route.mk
 
 # the top is timed with the partitions' views and streamed with their layouts

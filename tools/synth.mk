@@ -20,8 +20,15 @@ blackboxes_align_cluster := align_lane align_frontend
 # the loop registers of every PE keep 60 ps of setup slack for the round-to-nearest ECO,
 # twice the delay that the rounding adds to the correction
 LOOP_REGISTERS := *recurrence.near_correction_q* *recurrence.result* *recurrence.stored*
+
+# the loop corrections' inputs, outputs and the product bit that rounding adds keep
+# their names, so that the ECO finds them in the routed netlist
+CORRECTION_NETS := *.u_recurrence.near[*] *.u_recurrence.far_distance[*] \
+  *.u_recurrence.near_correction[*] *.u_recurrence.far_correction[*] \
+  *.u_recurrence.u_near.product[4] *.u_recurrence.u_far.product[4]
+
 settings_align_lane := SYNTH_RESERVE='$(foreach register,$(LOOP_REGISTERS),60 $(register))' \
-  SYNTH_TO='$(LOOP_REGISTERS)'
+  SYNTH_TO='$(LOOP_REGISTERS)' SYNTH_KEEP_NETS='$(CORRECTION_NETS)'
 settings_align_frontend :=
 settings_align_cluster :=
 

@@ -36,6 +36,11 @@ if {[info exists ::env(SYNTH_RESERVE)]} {
   }
 }
 
+# nets kept by name, so that a later change can find them in the netlist
+if {[info exists ::env(SYNTH_KEEP_NETS)]} {
+  set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
+
 set options {}
 if {[info exists ::env(SYNTH_OPTIONS)]} {
   set options $::env(SYNTH_OPTIONS)

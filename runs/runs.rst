@@ -1,10 +1,52 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Slack is setup slack at
-the slow corner (SS) with the clock ideal before the clock tree, and hold slack at the
-same corner; the loop column is the worst setup slack on paths into and out of the PE
-recurrence registers. Area is the placed cell area including memories.
+Each run that decided something has a record in this folder. The stage and corner at
+which a column is read depend on the kind of run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Synthesis (S)
+     - Placement (P)
+     - Routing (R)
+     - Sign-off (L, F, T)
+   * - WNS, TNS
+     - setup at SS, ideal clocks and wire loads by fan-out, before repair
+     - setup at SS after detailed placement, ideal clocks
+     - setup at SS after detailed routing, propagated clocks and extracted parasitics
+     - setup from the sign-off command, worst over its corners and modes (SS)
+   * - Hold
+     - not reported
+     - hold at SS after detailed placement, ideal clocks
+     - hold at FF, same report as the setup
+     - hold from the sign-off command, worst over its corners and modes (FF)
+   * - Overflow
+     - not run
+     - not run
+     - global routing
+     - global routing of the layout that was signed off
+   * - DRC
+     - not run
+     - not run
+     - violations left by detailed routing
+     - violations in the sign-off command's DRC
+   * - Area
+     - cell area, memories left out
+     - placed cell area, memories included
+     - cell area, memories, fill and taps left out
+     - as routing, from the sign-off command
+   * - Loop
+     - as the setup, with 60 ps held back on the loop registers
+     - as the setup
+     - as the setup
+     - setup at SS in the flow's final report of the same layout
+
+The loop is the worst setup slack on paths into and out of the PE recurrence
+registers. Only the lane holds PEs, so front-end and top rows have no loop figure.
+Hold before the clock tree is not a hold result, because the clocks are still ideal,
+and hold is repaired after the tree at FF. The sign-off command reports no loop slack.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +104,7 @@ recurrence registers. Area is the placed cell area including memories.
      - not run
      - not run
      - 16,084
-     -
+     - no PEs
      - ``placement_trial.rst``
    * - P2
      - top
@@ -73,7 +115,7 @@ recurrence registers. Area is the placed cell area including memories.
      - not run
      - not run
      - 61,367
-     -
+     - no PEs
      - ``placement_trial.rst``
    * - M1
      - top
@@ -84,7 +126,7 @@ recurrence registers. Area is the placed cell area including memories.
      -
      -
      -
-     -
+     - not run
      - ``mutants_first.rst``
    * - R1
      - lane
@@ -106,7 +148,7 @@ recurrence registers. Area is the placed cell area including memories.
      - 680 over adjusted capacity, none over real tracks
      - 0
      - 5,128 cells
-     -
+     - no PEs
      - ``routing_first.rst``
    * - R1
      - top
@@ -117,14 +159,14 @@ recurrence registers. Area is the placed cell area including memories.
      - 0
      - 0
      - 726 cells
-     -
+     - no PEs
      - ``routing_first.rst``
    * - L1
      - lane
      - sign-off
      - +30.4
      - 0
-     - +5.3
+     - +5.3 (flow)
      - 0
      - 0
      - 4,617 cells
@@ -150,7 +192,7 @@ recurrence registers. Area is the placed cell area including memories.
      - 0
      - 0
      - 4,640 cells
-     - +29.5 (flow)
+     - +34.0 (flow)
      - ``signoff_lane.rst``
    * - F2
      - front end
@@ -161,22 +203,22 @@ recurrence registers. Area is the placed cell area including memories.
      - 680 over adjusted capacity, none over real tracks
      - 0
      - 5,123 cells
-     -
+     - no PEs
      - ``signoff_frontend.rst``
    * - T2
      - top
      - sign-off
-     - +62.1 (flow)
+     - +103.2
      - 0
-     - +17.5 (flow, FF)
+     - +17.3
      - 0
      - 0
      - 737 cells
-     -
+     - no PEs
      - ``signoff_top.rst``
 
-Hold slack before the clock tree is judged at the slow corner with ideal clocks only, so
-the negative figures of the placement runs are not hold results; hold is repaired after
-the tree at the fast corner, and the routed and sign-off rows give hold at FF. Cell
-areas of the routed rows leave out memories, fill and taps. Sign-off rows give the
-sign-off command's own figures.
+L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
+the flow's final report of the layout that L4 signed off (the checksum of its DEF
+matches the one in the sign-off report). The lane record still gives +29.5 ps there,
+which is the figure of the L3 layout. The placement record gives figures for P2 only,
+so the P1 row has no record behind it.

@@ -1,0 +1,113 @@
+# hand-off of the top to the chip, one folder a revision: views by laypnr one
+# corner a session, the SDC generated in tclsh and read back in OpenSTA
+HANDOFF := $(BUILD)/handoff
+HANDOFF_REVISIONS := base eco
+REVISION ?= $(HANDOFF_REVISIONS)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+TCLSH ?= tclsh
+STA ?= sta
+
+# routed levels of each revision; the ECO revision keeps the base's front end
+handoff_top_base := $(BUILD)/align_cluster
+handoff_lane_base := $(BUILD)/align_lane
+handoff_top_eco := $(BUILD)/align_cluster_eco
+handoff_lane_eco := $(BUILD)/align_lane_eco
+handoff_frontend := $(BUILD)/align_frontend
+
+handoff_inputs = $(if $(handoff_top_$(1)),,$(error REVISION takes base or eco, not $(1)))$(handoff_top_$(1))/route/6_final.odb \
+  $(handoff_top_$(1))/route/6_final.gds $(handoff_top_$(1))/route/cts.sha \
+  $(foreach corner,$(HANDOFF_CORNERS),$(handoff_lane_$(1))/views/align_lane_$(corner).lib \
+    $(handoff_frontend)/views/align_frontend_$(corner).lib)
+handoff_scripts = flow/views.tcl flow/handoff_views.tcl $(call route_settings,align_cluster) tools/handoff.mk
+handoff_files := align_cluster.gds align_cluster.lef align_cluster.v \
+  $(foreach corner,$(HANDOFF_CORNERS),align_cluster_$(corner).lib align_cluster_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),align_cluster_$(mode).sdc)
+
+# the work folder's files stay after each copy
+.NOTINTERMEDIATE: $(addprefix $(HANDOFF)/%/work/,inputs.sha views.sdc \
+  $(filter-out %.gds %.sdc,$(handoff_files)) $(foreach corner,$(HANDOFF_CORNERS),latency_$(corner).txt))
+
+# inputs of a revision, stamped by content. The partitions' views must be those
+# the top was routed with, as its clock tree stamp lists them, because the
+# models time the top's layout against them. They are linked under one folder,
+# where the layout scripts find them by level name.
+$(HANDOFF)/%/work/inputs.sha: $(handoff_scripts) FORCE
+	@missing=; for file in $(call handoff_inputs,$*); do [ -s $$file ] || missing="$$missing $$file"; done; \
+	  if [ -n "$$missing" ]; then echo "FAIL handoff $*: missing$$missing"; exit 1; fi
+	@grep '/views/' $(handoff_top_$*)/route/cts.sha | sha256sum --check --quiet - 2>&1 \
+	  || { echo "FAIL handoff $*: the partitions' views differ from those in $(handoff_top_$*)/route/cts.sha"; exit 1; }
+	@mkdir -p $(@D)/blocks
+	@ln -sfn $(abspath $(handoff_lane_$*)) $(@D)/blocks/align_lane
+	@ln -sfn $(abspath $(handoff_frontend)) $(@D)/blocks/align_frontend
+	@sha256sum $(filter-out FORCE,$^) $(call handoff_inputs,$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# the views are written without port drivers, because a driver on clk would be
+# counted into every arc of the model
+$(HANDOFF)/%/work/views.sdc: constraints/align_cluster.sdc
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+handoff_session = $(call route_session,align_cluster,flow/handoff_views.tcl,$(HANDOFF)/$(1)/work/views_$(2).log,\
+  CORNERS=$(2) VIEWS_DIR=$(HANDOFF)/$(1)/work SDC_FILE=$(HANDOFF)/$(1)/work/views.sdc SIGNOFF_MODE=func \
+  RESULTS_DIR=$(handoff_top_$(1))/route BUILD_DIR=$(HANDOFF)/$(1)/work/blocks)
+
+$(HANDOFF)/%/work/align_cluster_ss.lib $(HANDOFF)/%/work/align_cluster_ss.spef $(HANDOFF)/%/work/latency_ss.txt \
+  $(HANDOFF)/%/work/align_cluster.lef $(HANDOFF)/%/work/align_cluster.v: \
+  $(HANDOFF)/%/work/inputs.sha $(HANDOFF)/%/work/views.sdc
+	$(call handoff_session,$*,ss)
+
+define handoff_corner
+$$(HANDOFF)/%/work/align_cluster_$(1).lib $$(HANDOFF)/%/work/align_cluster_$(1).spef $$(HANDOFF)/%/work/latency_$(1).txt: \
+  $$(HANDOFF)/%/work/inputs.sha $$(HANDOFF)/%/work/views.sdc
+	$$(call handoff_session,$$*,$(1))
+endef
+$(foreach corner,tt ff,$(eval $(call handoff_corner,$(corner))))
+
+define handoff_copy
+$$(HANDOFF)/%/$(1): $$(HANDOFF)/%/work/$(1)
+	@cp $$< $$@
+endef
+$(foreach file,$(filter-out %.gds %.sdc,$(handoff_files)),$(eval $(call handoff_copy,$(file))))
+
+$(HANDOFF)/%/align_cluster.gds: $(HANDOFF)/%/work/inputs.sha
+	@cp $(handoff_top_$*)/route/6_final.gds $@
+
+# the chip's SDC of each mode, with budgets and latencies as numbers, read back
+# in OpenSTA beside the original and compared
+handoff_sta = FLOW_HOME=$(FLOW_HOME) HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_BLOCKS=$(HANDOFF)/$(1)/work/blocks \
+  HANDOFF_MODE=$(2) HANDOFF_SDC=$(3) HANDOFF_OUT=$(HANDOFF)/$(1)/work/sdc_$(2)_$(4) \
+  $(STA) -no_init -no_splash -threads 4 -exit checks/handoff_sdc.tcl > $(HANDOFF)/$(1)/work/sdc_$(2)_$(4).log 2>&1 \
+  || { tail -n 20 $(HANDOFF)/$(1)/work/sdc_$(2)_$(4).log; echo "FAIL handoff $(1): $(3) in $(2) mode"; exit 1; }
+
+define handoff_mode
+$$(HANDOFF)/%/align_cluster_$(1).sdc: constraints/align_cluster.sdc flow/handoff_sdc.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF)/%/work/latency_$(corner).txt)
+	@$$(TCLSH) flow/handoff_sdc.tcl $(1) constraints/align_cluster.sdc $$(handoff_top_$$*)/route/6_final.odb \
+	  $$(filter %.txt,$$^) > $$@.new && mv $$@.new $$@
+
+$$(HANDOFF)/%/work/sdc_$(1).txt: $$(HANDOFF)/%/align_cluster_$(1).sdc $$(HANDOFF)/%/align_cluster.v \
+  $$(HANDOFF)/%/align_cluster_ss.spef checks/handoff_sdc.tcl checks/handoff.py
+	@$$(call handoff_sta,$$*,$(1),constraints/align_cluster.sdc,original)
+	@$$(call handoff_sta,$$*,$(1),$$<,handoff)
+	@$$(PYTHON) -B checks/handoff.py sdc $$(HANDOFF)/$$*/work/sdc_$(1)_original $$(HANDOFF)/$$*/work/sdc_$(1)_handoff > $$@ \
+	  || { cat $$@; rm -f $$@; exit 1; }
+	@cat $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+
+define handoff_revision
+.PHONY: handoff-$(1) check-handoff-$(1)
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/,$(handoff_files)) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/work/sdc_$(mode).txt)
+	@echo "handoff $(1): $(HANDOFF)/$(1)"
+
+check-handoff-$(1):
+	@$(PYTHON) -B checks/handoff.py views $(HANDOFF)/$(1)
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+.PHONY: handoff check-handoff
+handoff: $(foreach revision,$(REVISION),handoff-$(revision))
+check-handoff: $(foreach revision,$(REVISION),check-handoff-$(revision))

@@ -68,3 +68,46 @@ bench-trace: $(TB_BUILD)/east_trace.txt
 
 bench-trace-check: $(TB_BUILD)/east_trace.txt
 	$(PYTHON) tests/compare_trace.py tests/cases/east_trace.txt $<
+
+# eco revision: the patched copy of the rtl, and +eco for the rounding model's cases
+ECO_TB_BUILD := $(BUILD)/eco_tb
+ECO_CASES := tests/cases/eco
+ECO_TB_SOURCES = $(RTL_CLUSTER_ECO) $(sort $(wildcard tb/models/*.sv)) tb/align_tb.sv
+ECO_TB_RUNS = $(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/align_cluster_eco.json"))["bench"]["plusargs"]))'
+
+.PHONY: bench-eco bench-eco-build bench-eco-trace bench-eco-trace-check
+
+$(ECO_TB_BUILD)/obj/align_tb: $(ECO_TB_SOURCES)
+	@mkdir -p $(ECO_TB_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(TB_THREADS) --Mdir $(ECO_TB_BUILD)/obj \
+	  --top-module align_tb -o align_tb $(ECO_TB_SOURCES) > $(ECO_TB_BUILD)/build.log 2>&1 \
+	  || { tail -n 30 $(ECO_TB_BUILD)/build.log; exit 1; }
+
+bench-eco-build: $(ECO_TB_BUILD)/obj/align_tb
+
+# the sign-off list, then the rounding case, which no sign-off run holds
+bench-eco: bench-eco-build
+	@mkdir -p $(ECO_TB_BUILD)/logs
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(ECO_TB_BUILD)/logs/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(ECO_TB_BUILD)/obj/align_tb $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%6.2f s  ", end - start }'; \
+	  $(call tb_verdict,$$log,$$name); \
+	done < <($(ECO_TB_RUNS); echo "+test=rounding +eco"); \
+	exit $$failed
+
+$(ECO_TB_BUILD)/east_trace.txt: $(ECO_TB_BUILD)/obj/align_tb $(wildcard $(ECO_CASES)/workload/seg0_*.hex)
+	@status=0; $(ECO_TB_BUILD)/obj/align_tb +test=workload +eco +trace +period_ns=$(TB_PERIOD_NS) \
+	  > $(ECO_TB_BUILD)/trace.log 2>&1 || status=$$?; \
+	failed=0; $(call tb_verdict,$(ECO_TB_BUILD)/trace.log,eco workload with trace); exit $$failed
+	sed -n 's/^TRACE //p' $(ECO_TB_BUILD)/trace.log > $@
+
+bench-eco-trace: $(ECO_TB_BUILD)/east_trace.txt
+
+# cycles, lanes, events and positions as in the base recording, values from the rounding model
+bench-eco-trace-check: $(ECO_TB_BUILD)/east_trace.txt
+	$(PYTHON) tests/compare_trace.py $(ECO_CASES)/east_trace.txt $< --base tests/cases/east_trace.txt

@@ -15,6 +15,11 @@ rtl_align_lane := $(RTL_LANE)
 rtl_align_frontend := $(RTL_FRONTEND)
 rtl_align_cluster := $(RTL_CLUSTER)
 
+# eco revision: a copy of the rtl with eco/round_nearest.patch applied
+ECO_RTL := $(BUILD)/eco/rtl
+RTL_CLUSTER_ECO := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_CLUSTER))
+ECO_LEVELS := align_lane_eco align_cluster_eco
+
 # content stamps
 # A stamp is rewritten only when the contents of its inputs change, so a stage
 # that depends on it reruns on a real change and not on a newer date.
@@ -36,6 +41,7 @@ all: synth
 -include tools/equiv.mk
 -include tools/route.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 # reference model
 .PHONY: model-test cases
@@ -44,6 +50,7 @@ model-test:
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+	$(PYTHON) tests/gen_cases.py --eco --out tests/cases/eco
 
 # sign-off
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
@@ -54,6 +61,25 @@ bench-check:
 	  signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
 
+# eco revision: the patch goes to a copy, so the base rtl stays as frozen
+.PHONY: eco-rtl bench-check-eco
+eco-rtl: $(RTL_CLUSTER_ECO)
+
+$(ECO_RTL)/%.sv: rtl/%.sv
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# no fuzz, so a patch that no longer fits the base stops the build
+$(ECO_RTL)/lane/loop_correction.sv: rtl/lane/loop_correction.sv eco/round_nearest.patch
+	@mkdir -p $(dir $@)
+	cp $< $@
+	patch --batch --no-backup-if-mismatch -s -F 0 -p1 -d $(BUILD)/eco < eco/round_nearest.patch
+
+bench-check-eco: eco-rtl
+	for level in $(ECO_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$$level.function || exit 1; \
+	done
+
 # constraints and taps before routing: the lane on its global placement, the others on their netlists
 early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 	signoff run signoff/align_lane.toml --early $(BUILD)/align_lane/pnr/3_1_global.def --out $(BUILD)/signoff/align_lane.early
@@ -61,7 +87,7 @@ early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)
 	signoff run signoff/align_cluster.toml --early $(BUILD)/align_cluster/synth/synth.v --out $(BUILD)/signoff/align_cluster.early
 
 # the test command: what continuous integration runs on every landing
-check: model-test bench-trace-check bench-check ci-lane-place
+check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check ci-lane-place
 	$(MAKE) equiv-align_lane-place placed_align_lane=$(BUILD)/align_lane/pnr/3_1_global.v
 	$(MAKE) early
 

@@ -63,6 +63,31 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
      - no negative setup or hold slack at SS and at FF
      - The lane's parasitics with every capacitance times 40 gave -7.9 ns of setup slack
        at SS
+   * - ``bench-eco``
+     - the ECO revision's RTL (``build/eco/rtl``), the testbench with ``+eco`` and the
+       cases in ``tests/cases/eco``
+     - every run of the sign-off list and the case ``rounding`` ends in ``BENCH PASS``
+     - The ECO RTL against the base cases (no ``+eco``) failed the workload with 60
+       errors, the first ``result b974ffe2, expected b974ffe3``, and ``logadd`` with 558.
+       The base RTL with ``+eco`` failed the same runs with 60 and 554 errors, and each
+       revision failed the other's ``rounding`` with 63
+   * - ``bench-eco-trace-check``
+     - the ECO revision's east trace of the sustained workload, the recorded
+       ``tests/cases/east_trace.txt`` and the expected ``tests/cases/eco/east_trace.txt``
+     - cycles, lanes, events and positions equal to the recorded trace, and every bit
+       equal to the expected one
+     - The ECO trace with entry 500 one cycle late failed against the recorded trace. With
+       entry 500's log posterior one lower it matched the recorded trace outside the
+       values and failed against the expected one. The base trace in place of the ECO
+       trace failed at entry 75 (``b974ffe3`` where ``b974ffe2`` is expected)
+   * - ``check-handoff``
+     - every view in ``build/handoff/<revision>/`` (``REVISION`` as for ``make handoff``)
+     - every view present and not empty, pins and ports alike in the netlist, abstract,
+       models and parasitics, an arc from its clock at every output, SDC that stands alone
+     - A copy of the base views with ``east_data[5]`` taken out of the LEF and the TT model
+       cut to half its length gave ``align_cluster.lef: no pin east_data[5]`` and ``Liberty
+       ends early``. With an empty SPEF and no shift SDC it gave ``empty`` and ``missing``,
+       and a functional SDC that sources ``/opt/signoff/sdc.tcl`` gave two problems
 
 Scan shift
 ----------
@@ -124,9 +149,57 @@ columns in order, by lane and event index, and fails on a result without a colum
 column without a result. Runs that pulse the core reset (``core_reset`` and
 ``reset_sweep``) are left out, because a core reset drops the results in flight.
 
+ECO revision
+------------
+
+The ECO revision is checked on a copy of the RTL in ``build/eco/rtl``, which
+``make eco-rtl`` patches with ``eco/round_nearest.patch`` and no fuzz, so that a patch
+that no longer fits the base stops the build. A ``loop_correction.sv`` with its comment
+reworded left the hunk rejected. ``bench-eco`` and ``bench-eco-trace-check`` run in
+``make check``, not in ``make checks``.
+
+The model's unit tests hold the checks of the rounding model. They compare the figures
+under Rounding bias in ``tests/cases/README.rst`` with the model and with a
+forward-backward pass in floating point. A mean error typed as -1.50 instead of -1.51
+failed the test, and so did a count of 62 differing results instead of 63.
+
+``tests/gen_cases.py --eco`` derives the expected ECO trace from the recorded one only
+when every recorded result matches the base model. A recording with the result on line
+75 changed stopped it (``b974ffe2 recorded where the base model gives b974ffe3``), and
+so did a recording without its last line. The generator also checks each case's
+properties under the revision that it writes. Its first ECO cases failed that check,
+because the ``logadd`` windows searched under truncation had no reducer pair 342 apart
+under rounding, and those windows are now searched under each revision.
+
 Flat timing
 -----------
 
 ``checks/flat_timing.tcl`` runs in OpenSTA, which links the netlists without a
 technology. It lists the drivers without parasitics; on the routed levels these are the
 unloaded carry outputs of adders, the unused memory outputs and the spare cells' outputs.
+
+Hand-off views
+--------------
+
+``checks/handoff.py views`` reads the netlist's ports of ``align_cluster`` and holds
+each other view to them. The LEF's signal pins must match in name and direction, and
+it must have a power and a ground pin. The GDS must have ``align_cluster`` as its only
+top cell, with the LEF's outline. Each model must have the same pins and directions and
+an edge arc at every output from the clock of that output's delay in the functional
+SDC. Each SPEF must name the design and list the same ports and directions. Both SDC
+files may hold only SDC commands and object queries, with no variable left. A view that
+is missing or empty stops the check before the rest is read.
+
+``make handoff`` also reads each generated SDC in OpenSTA (``checks/handoff_sdc.tcl``)
+against the hand-off netlist, the SS libraries with the partitions' SS models and the top's parasitics, and reads the
+original SDC the same way with the clock tree built. ``checks/handoff.py sdc`` compares
+what OpenSTA writes back from the two. Every port delay must be equal in clock, edge
+and value, every other constraint must be equal except the original's propagated
+clocks and the hand-off's latencies, each clock must have a minimum and a maximum
+latency, reading must give no warning, and the unconstrained endpoints must be the same
+and lie on the first stage of a reset synchronizer. The hand-off SDC of the base with
+the ``west_ready`` budget changed from 530 to 520 ps gave ``port delay differs:
+set_output_delay [get_ports {west_ready}] ... -max 530.0 against 520.0``. With the
+minimum latency of ``clk`` left out and ``west_ready`` misspelt, it gave two warnings,
+two missing port delays, the missing latency and ``west_ready`` as an unconstrained
+endpoint.

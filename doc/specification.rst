@@ -49,6 +49,39 @@ a window spans up to 21 positions in the same 3 cycles a column. Nine PEs would 
 14-bit values to fit a forward-store row, and are not supported. At 7 PEs a row holds
 7 x 16 bits in bits 111 to 0.
 
+The front end and the top have no such parameter, and their planned sizes are the
+synthesized ones of the frozen RTL, as sign-off runs F2 and T2 count them
+(``runs/signoff.csv``). Run S1 counted 23,444 front-end cells with ``NUM_PE`` still at 8.
+
+.. list-table:: Planned sizes that differ from the estimates
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Cells
+     - Flip-flops
+     - Main contents
+   * - front end
+     - 18,000
+     - 23,272
+     - 9,883
+     - four window buffers (8,252 flip-flops, about 16,300 cells), the normalizer's
+       four event scalers (about 3,200 cells), the table's bank select and entry merge
+       (about 1,100 cells)
+   * - top
+     - 8,000
+     - 2,768
+     - 853
+     - four link stages (272 flip-flops), the result collector (314), the register
+       file (188) and the ring node (71)
+
+Each window buffer holds a whole window (the header, 11 parameter words and 20 event
+words) so that a lane's next window can load while the current one runs. A flip-flop
+costs about two cells, because ``DFFHQN`` has only an inverted output and the registers
+keep the polarity of the RTL. The top's logic is only the register stages between the
+partitions, the collector and the ring, because the lanes and the front end are
+hardened on their own.
+
 Window alignment
 ----------------
 
@@ -98,9 +131,14 @@ g(d) approximates log(1 + e^-d) for a difference d >= 0 in 1/64 nat. The table h
     g(d) = 0                                          d >= 512
     g(d) = T[i] - (((T[i] - T[i+1]) * f) >> 5)       i = d >> 5, f = d mod 32
 
-The interpolation truncates. The ECO revision rounds it to nearest, by adding 16 before
-the shift, in the recurrence only. The reducer's correction truncates in both
-revisions.
+The interpolation truncates. In the ECO revision the recurrence's two corrections (c1
+and c2 below, in both passes and in every PE) round it to nearest instead::
+
+    g'(d) = 0                                         d >= 512
+    g'(d) = T[i] - (((T[i] - T[i+1]) * f + 16) >> 5)  i = d >> 5, f = d mod 32
+
+The reducer's correction in la2 is not part of a recurrence and keeps the truncating
+g(d) in both revisions.
 
 Recurrence
 ~~~~~~~~~~

@@ -1,5 +1,6 @@
 import math
 import random
+import re
 import subprocess
 import sys
 import unittest
@@ -69,6 +70,20 @@ class CorrectionTest(unittest.TestCase):
             for d in range(1024):
                 exact = 64 * math.log1p(math.exp(-d / 64))
                 self.assertLessEqual(abs(model.g(d, eco) - exact), 2, f"d={d} eco={eco}")
+
+    def test_rounding_to_nearest(self):
+        for d in range(512):
+            i, f = d >> 5, d & 31
+            line = model.CORRECTION_TABLE[i] - (model.CORRECTION_TABLE[i] - model.CORRECTION_TABLE[i + 1]) * f / 32
+            self.assertTrue(0 <= model.g(d) - line < 1, f"d={d}")
+            self.assertTrue(-0.5 <= model.g(d, eco=True) - line < 0.5, f"d={d}")
+
+    def test_both_loop_corrections_round(self):
+        # g(44) is 27 truncated and 26 rounded, g(0) is 44 in both
+        self.assertEqual(model.log_add3(0, -44, -1000), 27)
+        self.assertEqual(model.log_add3(0, -44, -1000, eco=True), 26)
+        self.assertEqual(model.log_add3(0, 0, 0), 44 + 27)
+        self.assertEqual(model.log_add3(0, 0, 0, eco=True), 44 + 26)
 
     def test_three_equal_sums(self):
         for eco in (False, True):
@@ -353,6 +368,158 @@ class CaseFilesTest(unittest.TestCase):
         generator = ROOT / "tests" / "gen_cases.py"
         run = subprocess.run([sys.executable, str(generator), "--check"], capture_output=True, text=True)
         self.assertEqual(run.returncode, 0, run.stdout + run.stderr)
+
+    def test_eco_cases_current(self):
+        generator = ROOT / "tests" / "gen_cases.py"
+        run = subprocess.run([sys.executable, str(generator), "--eco", "--out", str(ROOT / "tests" / "cases" / "eco"),
+                              "--check"], capture_output=True, text=True)
+        self.assertEqual(run.returncode, 0, run.stdout + run.stderr)
+
+
+def read_hex(path):
+    lines = path.read_text().split()
+    count = int(lines[0], 16)
+    return [int(line, 16) for line in lines[1:1 + count]]
+
+
+def case_window(folder):
+    config = [int(value, 16) for value in (folder / "seg0_cfg.hex").read_text().split()]
+    front_end = model.FrontEnd()
+    front_end.configure(*config)
+    words = [(value >> 64, value & ((1 << 64) - 1)) for value in read_hex(folder / "seg0_west.hex")]
+    windows = list(front_end.run(words))
+    if len(windows) != 1:
+        raise AssertionError(f"{folder} holds {len(windows)} windows, one expected")
+    return windows[0]
+
+
+def exact_align(window):
+    # forward-backward in floating point on the same emissions and terms, without offsets
+    n_pos = window.n_pos
+    terms = [term / 64 for term in (window.stay, window.step, window.skip)]
+    emissions = [[model.emission(x, *window.params[j]) / 64 for j in range(n_pos)] for x in window.events]
+
+    def log_sum(values):
+        values = [value for value in values if value is not None]
+        if not values:
+            return None
+        top = max(values)
+        return top + math.log(sum(math.exp(value - top) for value in values))
+
+    def run(columns, direction):
+        sums = []
+        previous = None
+        for column in columns:
+            if previous is None:
+                pre = [0.0] * n_pos
+            else:
+                pre = []
+                for j in range(n_pos):
+                    sources = [(j + direction * k, terms[k]) for k in range(3)]
+                    pre.append(log_sum([previous[i] + term for i, term in sources
+                                        if 0 <= i < n_pos and previous[i] is not None]))
+            sums.append(pre)
+            previous = [None if value is None else value + e for value, e in zip(pre, column)]
+        return sums
+
+    forward = run(emissions, -1)
+    backward = run(emissions[::-1], 1)[::-1]
+    results = []
+    for t in range(window.n_events - 1, -1, -1):
+        p = [f + b + e for f, b, e in zip(forward[t], backward[t], emissions[t])]
+        total = log_sum(p)
+        best = max(range(n_pos), key=lambda j: (p[j], -j))
+        results.append((t, best, 64 * (p[best] - total)))
+    return results
+
+
+def rounding_figures():
+    # the rows of the rounding table in tests/cases/README.rst, by their first cell
+    text = (ROOT / "tests" / "cases" / "README.rst").read_text()
+    section = text.split("\nRounding bias\n", 1)
+    if len(section) != 2 or ".. list-table::" not in section[1]:
+        raise AssertionError("tests/cases/README.rst has no table under Rounding bias")
+    table = section[1][section[1].index(".. list-table::"):]
+    table = re.split(r"\n\n(?=\S)", table, 1)[0]
+    rows = {}
+    for row in re.split(r"\n\s*\* - ", table)[1:]:
+        cells = [" ".join(cell.split()) for cell in re.split(r"\n\s*- ", row)]
+        rows[cells[0]] = cells[1:]
+    return text, rows
+
+
+class RoundingCaseTest(unittest.TestCase):
+    def setUp(self):
+        self.window = case_window(ROOT / "tests" / "cases" / "rounding")
+        self.results = {
+            "truncated": self.window.align(),
+            "rounded": self.window.align(eco=True),
+            "exact": exact_align(self.window),
+        }
+
+    def test_case_files(self):
+        base = read_hex(ROOT / "tests" / "cases" / "rounding" / "seg0_expect.hex")
+        eco = read_hex(ROOT / "tests" / "cases" / "eco" / "rounding" / "seg0_expect.hex")
+        self.assertEqual(base, self.window.east_halves())
+        self.assertEqual(eco, self.window.east_halves(eco=True))
+        self.assertEqual(len(set(self.window.entries)), 1)
+
+    def test_figures_in_readme(self):
+        text, rows = rounding_figures()
+        differ = sum(a != b for a, b in zip(self.results["truncated"], self.results["rounded"]))
+        found = re.search(r"different results for (\d+) of the window's (\d+) events", " ".join(text.split()))
+        self.assertIsNotNone(found, "tests/cases/README.rst does not give the count of differing results")
+        self.assertEqual((int(found[1]), int(found[2])), (differ, self.window.n_events))
+
+        event = 65
+        exact = self.results["exact"]
+        computed = {
+            f"Best position of event {event}": [],
+            f"Log posterior of event {event} (1/64 nat)": [],
+            "Best positions unlike the exact model's": [],
+            "Mean error of the log posterior (1/64 nat)": [],
+        }
+        for name in ("truncated", "rounded", "exact"):
+            results = self.results[name]
+            _, position, value = results[self.window.n_events - 1 - event]
+            computed[f"Best position of event {event}"].append(position)
+            computed[f"Log posterior of event {event} (1/64 nat)"].append(round(value, 2))
+            computed["Best positions unlike the exact model's"].append(
+                sum(r[1] != e[1] for r, e in zip(results, exact)))
+            error = sum(r[2] - e[2] for r, e in zip(results, exact)) / len(results)
+            computed["Mean error of the log posterior (1/64 nat)"].append(round(error, 2))
+
+        for label, values in computed.items():
+            self.assertIn(label, rows, f"tests/cases/README.rst has no row '{label}'")
+            self.assertEqual([float(cell) for cell in rows[label]], [float(value) for value in values], label)
+
+    def test_reducer_truncates_in_eco(self):
+        debug = {}
+        self.window.align(eco=True, debug=debug)
+
+        def rounding_la2(a, b):
+            if a is None or b is None:
+                return a if b is None else b
+            return max(a, b) + model.g(abs(a - b), eco=True)
+
+        def log_sum(p, add):
+            slots = [p[s * model.NUM_PE:(s + 1) * model.NUM_PE] for s in range(model.NUM_SLOTS)]
+            sums = [add(add(add(s[0], s[1]), add(s[2], s[3])), add(add(s[4], s[5]), s[6])) for s in slots]
+            return add(add(sums[2], sums[1]), sums[0])
+
+        rounded = 0
+        for t, p in enumerate(debug["posterior"]):
+            self.assertEqual(debug["log_sum"][t], log_sum(p, model.la2))
+            rounded += log_sum(p, rounding_la2) != debug["log_sum"][t]
+        self.assertGreater(rounded, 0)
+
+    def test_both_passes_round(self):
+        base = {}
+        eco = {}
+        self.window.align(debug=base)
+        self.window.align(eco=True, debug=eco)
+        self.assertNotEqual(base["forward_store"], eco["forward_store"])
+        self.assertNotEqual(base["beta"], eco["beta"])
 
 
 if __name__ == "__main__":

@@ -69,6 +69,7 @@ module align_tb;
 
   // run options
   string test_name = "workload";
+  string case_folder = "tests/cases";
   int seed = 1;
   bit trace_enabled = 1'b0;
   real clk_period = 1.176;
@@ -512,7 +513,7 @@ module align_tb;
   int window_first_result [MAX_WINDOWS];
 
   function automatic string case_file(string name, int segment, string suffix);
-    return $sformatf("tests/cases/%s/seg%0d_%s.hex", name, segment, suffix);
+    return $sformatf("%s/%s/seg%0d_%s.hex", case_folder, name, segment, suffix);
   endfunction
 
   function automatic bit segment_exists(string name, int segment);
@@ -1239,6 +1240,9 @@ module align_tb;
     if ($value$plusargs("test=%s", text)) begin
       test_name = text;
     end
+    if ($test$plusargs("eco")) begin
+      case_folder = "tests/cases/eco";
+    end
     void'($value$plusargs("seed=%d", seed));
     west_random = 32'(seed) * 32'h9E3779B1 | 32'h1;
     ring_random = 32'(seed) * 32'h85EBCA77 | 32'h2;
@@ -1285,7 +1289,7 @@ module align_tb;
         watchdog_cycles = 6000;
         test_workload();
       end
-      "short", "tables", "dr01", "dr06", "logadd", "saturation": begin
+      "short", "tables", "dr01", "dr06", "logadd", "saturation", "rounding": begin
         watchdog_cycles = 6000;
         west_gap_percent = 30;
         test_case(test_name);

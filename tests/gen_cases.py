@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import os
 import random
 import sys
 from pathlib import Path
@@ -202,7 +203,7 @@ class Case:
 
 # cases
 
-def build_workload(pore):
+def build_workload(pore, eco):
     case = Case("workload", 101, pore)
     segment = case.segment()
     windows = [random_bases(case.rng, cpg_sites=k % 3, runs=2 * (k % 2)) for k in range(16)]
@@ -217,7 +218,7 @@ def build_workload(pore):
     return case
 
 
-def build_short(pore):
+def build_short(pore, eco):
     case = Case("short", 202, pore)
     segment = case.segment()
     case.header(segment)
@@ -257,7 +258,7 @@ def build_short(pore):
     return case
 
 
-def build_tables(pore):
+def build_tables(pore, eco):
     case = Case("tables", 303, pore)
     segment = case.segment()
     case.header(segment)
@@ -308,7 +309,7 @@ def build_tables(pore):
     return case
 
 
-def build_dr01(pore):
+def build_dr01(pore, eco):
     case = Case("dr01", 404, pore)
     segment = case.segment()
     case.header(segment)
@@ -317,7 +318,7 @@ def build_dr01(pore):
     return case
 
 
-def build_dr06(pore):
+def build_dr06(pore, eco):
     case = Case("dr06", 505, pore)
     segment = case.segment()
     case.header(segment)
@@ -335,7 +336,7 @@ def build_dr06(pore):
     return case
 
 
-def build_config(pore):
+def build_config(pore, eco):
     case = Case("config", 606, pore)
     segment = case.segment()
     case.header(segment)
@@ -353,10 +354,10 @@ REDUCER_DISTANCE = 342
 NODE_DISTANCE = 284
 
 
-def chained_distances(window):
+def chained_distances(window, eco=False):
     # d1, d2 and d2 + c1 of every recurrence cell, by pass and PE
     debug = {}
-    window.align(debug=debug)
+    window.align(eco, debug=debug)
     terms = (window.stay, window.step, window.skip)
     width = model.max_positions(window.num_pe)
     distances = {}
@@ -370,16 +371,16 @@ def chained_distances(window):
                     continue
                 sums = [model.NEG_SUM if value == model.NEG_INF else value + term for value, term in zip(q, terms)]
                 v0, v1, v2 = sorted(sums, reverse=True)
-                cell = (v0 - v1, v0 - v2, v0 - v2 + model.g(v0 - v1))
+                cell = (v0 - v1, v0 - v2, v0 - v2 + model.g(v0 - v1, eco))
                 distances.setdefault((name, j % window.num_pe), []).append(cell)
     return distances
 
 
-def reducer_pair_hits(window, distance):
+def reducer_pair_hits(window, distance, eco=False):
     # columns where PE 0 of a slot leads PE 1 by exactly the distance and an error
     # of one in that pair's correction would move the column's log-sum
     debug = {}
-    window.align(debug=debug)
+    window.align(eco, debug=debug)
     num_pe = window.num_pe
     hits = []
     for t, p in enumerate(debug["posterior"]):
@@ -402,7 +403,7 @@ def reducer_pair_hits(window, distance):
     return hits
 
 
-def pair_window(case, config):
+def pair_window(case, config, eco):
     # a drifting window with one reducer pair exactly REDUCER_DISTANCE apart
     recip = model.reciprocal(case.scale)
     for _ in range(2000):
@@ -417,7 +418,7 @@ def pair_window(case, config):
         raws = [case.raw(level) for level in levels]
         events = [model.normalize(raw, case.shift, recip) for raw in raws]
         window = model.Window(events, entries, indices, bases, MAX_POS, *config[:3], 0)
-        if reducer_pair_hits(window, REDUCER_DISTANCE):
+        if reducer_pair_hits(window, REDUCER_DISTANCE, eco):
             return bases, raws
     raise SystemExit("gen_cases: no window puts a reducer pair at the chosen distance")
 
@@ -449,7 +450,7 @@ def slot_node_hits(p, num_pe, distance):
     return hits
 
 
-def backward_sums(window, debug, t):
+def backward_sums(window, debug, t, eco):
     # backward sums before the emission of column t, None where every predecessor is NEG_INF
     terms = (window.stay, window.step, window.skip)
     width = model.max_positions(window.num_pe)
@@ -463,11 +464,11 @@ def backward_sums(window, debug, t):
             sums.append(None)
             continue
         sums.append(model.log_add3(*[model.NEG_SUM if value == model.NEG_INF else value + term
-                                     for value, term in zip(q, terms)]))
+                                     for value, term in zip(q, terms)], eco=eco))
     return sums
 
 
-def node_window(case, config):
+def node_window(case, config, eco):
     # a drifting window with one event moved so that a level-two reducer node of PEs 4, 5
     # against PE 6 is exactly NODE_DISTANCE apart. Column t's forward sums and backward sums
     # do not depend on event t, so only that column's emissions need to be recomputed.
@@ -485,10 +486,10 @@ def node_window(case, config):
         events = [model.normalize(raw, case.shift, recip) for raw in raws]
         window = model.Window(events, entries, indices, bases, MAX_POS, *config[:3], 0)
         debug = {}
-        window.align(debug=debug)
+        window.align(eco, debug=debug)
         params = window.params
         for t in range(window.n_events):
-            sums = backward_sums(window, debug, t)
+            sums = backward_sums(window, debug, t, eco)
             forward = debug["forward_store"][t]
             offset = debug["backward_offset"][t]
             for raw in range(raws[t] - 120, raws[t] + 121):
@@ -505,16 +506,16 @@ def node_window(case, config):
     raise SystemExit("gen_cases: no window puts a reducer node at the chosen distance")
 
 
-def node_distance_hits(window):
+def node_distance_hits(window, eco=False):
     debug = {}
-    window.align(debug=debug)
+    window.align(eco, debug=debug)
     return [t for t, p in enumerate(debug["posterior"]) if slot_node_hits(p, window.num_pe, NODE_DISTANCE)]
 
 
-def pe_sums(window, pe):
+def pe_sums(window, pe, eco=False):
     # stay, step and skip sums of one PE's cells after the first column, both passes
     debug = {}
-    window.align(debug=debug)
+    window.align(eco, debug=debug)
     terms = (window.stay, window.step, window.skip)
     width = model.max_positions(window.num_pe)
     cells = []
@@ -528,10 +529,10 @@ def pe_sums(window, pe):
     return cells
 
 
-def skip_lead_distances(window):
+def skip_lead_distances(window, eco=False):
     # distances from a leading skip sum to the stay and step sums on PE 6, both passes
     leads = set()
-    for cells in pe_sums(window, window.num_pe - 1):
+    for cells in pe_sums(window, window.num_pe - 1, eco):
         stay, step, skip = cells
         if skip > stay and skip > step:
             if skip - stay < 512:
@@ -541,7 +542,7 @@ def skip_lead_distances(window):
     return leads
 
 
-def build_logadd(pore):
+def build_logadd(pore, eco):
     case = Case("logadd", 707, pore)
 
     # a homopolymer gives every position the same entry, so equal terms give three equal
@@ -557,7 +558,8 @@ def build_logadd(pore):
     case.header(segment)
     for k in range(model.NUM_LANES):
         case.window(segment, 40, MAX_POS, bases=[(k + 3) % 4] * model.NUM_BASES)
-    bases, raws = pair_window(case, segment.config)
+    # searched on the revision's own sums, since rounding moves the reducer's inputs
+    bases, raws = pair_window(case, segment.config, eco)
     for _ in range(model.NUM_LANES):
         case.window(segment, 80, MAX_POS, bases=bases, raws=raws)
 
@@ -566,16 +568,16 @@ def build_logadd(pore):
     case.header(segment)
     for k in range(model.NUM_LANES):
         case.window(segment, 40, MAX_POS, bases=[(k + 1) % 4] * model.NUM_BASES)
-    bases, raws = node_window(case, segment.config)
+    bases, raws = node_window(case, segment.config, eco)
     case.window(segment, 80, MAX_POS, bases=bases, raws=raws)
     return case
 
 
 # what-if alignment
 
-def realign(window, cell=None, maximum=None):
+def realign(window, cell=None, maximum=None, eco=False):
     # the window's results with some cells' sums before the emission, or the column
-    # maximum, found another way. cell(j, q, terms) gives a sum or None for the usual one,
+    # maximum, found another way. cell(j, q, terms, eco) gives a sum or None for the usual one,
     # and maximum(column, n_pos) the value that the offset four columns later takes.
     terms = (window.stay, window.step, window.skip)
     n_pos = window.n_pos
@@ -596,12 +598,12 @@ def realign(window, cell=None, maximum=None):
                     pre = 0
                 else:
                     q = [previous[i] if 0 <= i < n_pos else model.NEG_INF for i in (j + direction * k for k in range(3))]
-                    pre = cell(j, q, terms) if cell else None
+                    pre = cell(j, q, terms, eco) if cell else None
                     if pre is None:
                         if all(value == model.NEG_INF for value in q):
                             continue
                         pre = model.log_add3(*[model.NEG_SUM if value == model.NEG_INF else value + term
-                                               for value, term in zip(q, terms)])
+                                               for value, term in zip(q, terms)], eco=eco)
                 pre_column[j] = model.sat16(pre)
                 out_column[j] = model.sat16(pre + raw_column[j] - offset)
             outputs.append(out_column)
@@ -619,14 +621,14 @@ def realign(window, cell=None, maximum=None):
     return results
 
 
-def chained_for_all_infinite(j, q, terms):
+def chained_for_all_infinite(j, q, terms, eco):
     # PE 1 takes the chained form where every predecessor is NEG_INF
     if j % model.NUM_PE == 1 and all(value == model.NEG_INF for value in q):
-        return model.log_add3(model.NEG_SUM, model.NEG_SUM, model.NEG_SUM)
+        return model.log_add3(model.NEG_SUM, model.NEG_SUM, model.NEG_SUM, eco)
     return None
 
 
-def stay_floor_on_top(j, q, terms):
+def stay_floor_on_top(j, q, terms, eco):
     # PE 1 sorts a NEG_INF stay predecessor above finite step and skip ones
     if j % model.NUM_PE == 1 and q[0] == model.NEG_INF and model.NEG_INF not in q[1:]:
         return model.NEG_SUM
@@ -655,12 +657,12 @@ SATURATION_CHECKS = {
 }
 
 
-def saturation_hits(window):
-    results = window.align()
-    return {name: realign(window, **change) != results for name, change in SATURATION_CHECKS.items()}
+def saturation_hits(window, eco=False):
+    results = window.align(eco)
+    return {name: realign(window, eco=eco, **change) != results for name, change in SATURATION_CHECKS.items()}
 
 
-def sharp_entry_window(case, entry, terms):
+def sharp_entry_window(case, entry, terms, eco):
     # A homopolymer of one entry with a high log term. Strong negative terms take a pass to
     # the floor within a few columns, and the offset four columns on is then large enough to
     # lift the chained form of all-NEG_INF predecessors above -32768.
@@ -677,12 +679,12 @@ def sharp_entry_window(case, entry, terms):
         raws = [case.raw(level) for level in levels]
         events = [model.normalize(raw, case.shift, recip) for raw in raws]
         window = model.Window(events, [entry] * MAX_POS, [0] * MAX_POS, bases, MAX_POS, *terms, 0)
-        if saturation_hits(window)["all predecessors at NEG_INF on PE 1"]:
+        if saturation_hits(window, eco)["all predecessors at NEG_INF on PE 1"]:
             return bases, raws
     raise SystemExit("gen_cases: no window lifts a PE 1 position off the floor")
 
 
-def floor_windows(case, terms, count):
+def floor_windows(case, terms, count, eco):
     # drifting windows under strong negative terms, which bring positions to NEG_INF
     # beside finite ones and put column maxima at every PE
     recip = model.reciprocal(case.scale)
@@ -701,7 +703,7 @@ def floor_windows(case, terms, count):
         raws = [case.raw(level) for level in levels]
         events = [model.normalize(raw, case.shift, recip) for raw in raws]
         window = model.Window(events, entries, indices, bases, n_pos, *terms, 0)
-        hits = {name for name, hit in saturation_hits(window).items() if hit}
+        hits = {name for name, hit in saturation_hits(window, eco).items() if hit}
         if hits & wanted or len(chosen) < count - len(wanted):
             chosen.append((bases, n_events, n_pos, raws))
             wanted -= hits
@@ -710,12 +712,12 @@ def floor_windows(case, terms, count):
     raise SystemExit("gen_cases: floor windows miss " + ", ".join(sorted(wanted)))
 
 
-def build_saturation(pore):
+def build_saturation(pore, eco):
     case = Case("saturation", 808, pore)
 
     segment = case.segment((-4000, -4000, -4000, 0))
     case.header(segment)
-    for bases, n_events, n_pos, raws in floor_windows(case, segment.config[:3], 2 * model.NUM_LANES):
+    for bases, n_events, n_pos, raws in floor_windows(case, segment.config[:3], 2 * model.NUM_LANES, eco):
         case.window(segment, n_events, n_pos, bases=bases, raws=raws)
 
     # a log term of 480 lets a matching event give a positive emission
@@ -723,13 +725,24 @@ def build_saturation(pore):
     case.header(segment)
     entry = model.make_entry(3200, 64, 480)
     case.load(segment, 0, entry)
-    bases, raws = sharp_entry_window(case, entry, segment.config[:3])
+    bases, raws = sharp_entry_window(case, entry, segment.config[:3], eco)
     case.window(segment, len(raws), MAX_POS, bases=bases, raws=raws)
     return case
 
 
+def build_rounding(pore, eco):
+    # A homopolymer gives every position of a column the same emission, so the results
+    # follow the recurrence alone, and the bias of a truncated correction adds up along
+    # the window instead of being hidden by the emissions.
+    case = Case("rounding", 909, pore)
+    segment = case.segment()
+    case.header(segment)
+    case.window(segment, 80, MAX_POS, bases=[0] * model.NUM_BASES)
+    return case
+
+
 BUILDERS = (build_workload, build_short, build_tables, build_dr01, build_dr06, build_config, build_logadd,
-            build_saturation)
+            build_saturation, build_rounding)
 
 
 # expected results
@@ -751,7 +764,7 @@ def check(condition, message):
         raise SystemExit(f"gen_cases: {message}")
 
 
-def check_case(case, windows):
+def check_case(case, windows, eco):
     flat = [window for segment in windows for window in segment]
 
     if case.name == "workload":
@@ -769,8 +782,8 @@ def check_case(case, windows):
 
     if case.name == "tables":
         first, moved, second, restored = windows[0]
-        check(first.east_halves() != moved.east_halves(), "moved table entries leave the results unchanged")
-        check(first.east_halves() == restored.east_halves(), "restored entries do not restore the results")
+        check(first.east_halves(eco) != moved.east_halves(eco), "moved table entries leave the results unchanged")
+        check(first.east_halves(eco) == restored.east_halves(eco), "restored entries do not restore the results")
         check(all(any(i >= 4096 for i in w.indices) for w in windows[1]), "methylation segment misses 5mC entries")
 
     if case.name == "config":
@@ -780,7 +793,7 @@ def check_case(case, windows):
             check(any(i >= 4096 for i in window.indices), "config segment 1 misses 5mC entries")
 
     if case.name == "dr01":
-        positions = [position for w in flat for _, position, _ in w.align()]
+        positions = [position for w in flat for _, position, _ in w.align(eco)]
         inside = sum(1 for p in positions if 5 <= p <= 8 or 12 <= p <= 15)
         check(inside >= 0.7 * len(positions), "dr01 paths do not stay on the wrap positions")
         wrap = {position for k in (1, 2) for position in (k * model.NUM_PE - 1, k * model.NUM_PE)}
@@ -789,7 +802,7 @@ def check_case(case, windows):
     if case.name == "dr06":
         for window in flat:
             debug = {}
-            results = window.align(debug=debug)
+            results = window.align(eco, debug=debug)
             check(model.NEG_INF not in debug["forward_colmax"] + debug["backward_colmax"], "dr06 column maximum at NEG_INF")
             check(all(value != model.NEG_INF for _, _, value in results), "dr06 result at NEG_INF")
 
@@ -806,7 +819,7 @@ def check_case(case, windows):
         for number, window in enumerate(homopolymers):
             segment = 0 if number < 3 * lanes else 1
             check(len(set(window.entries)) == 1, "logadd homopolymer window has more than one entry")
-            for key, cells in sorted(chained_distances(window).items()):
+            for key, cells in sorted(chained_distances(window, eco).items()):
                 chained = [distance for _, _, distance in cells]
                 check(any(32 <= d < 64 for d in chained) and any(64 <= d < 96 for d in chained),
                       f"logadd segment {segment} misses d2 + c1 from 32 to 95 in the {key[0]} pass of PE {key[1]}")
@@ -819,19 +832,59 @@ def check_case(case, windows):
             run = homopolymers[lane::lanes] + [paired[lane]]
             check(all(a.entries[0] != b.entries[0] for a, b in zip(run, run[1:])),
                   f"logadd lane {lane} runs two windows in a row with the same entries")
-        check(reducer_pair_hits(paired[0], REDUCER_DISTANCE) != [],
+        check(reducer_pair_hits(paired[0], REDUCER_DISTANCE, eco) != [],
               f"logadd has no reducer pair {REDUCER_DISTANCE} apart that moves the log-sum")
         leads = set()
         for window in windows[2][:lanes]:
-            leads |= skip_lead_distances(window)
+            leads |= skip_lead_distances(window, eco)
         check(leads == {"stay", "step"}, "logadd segment 2 misses a leading skip sum on PE 6 near the stay and step sums")
-        check(node_distance_hits(windows[2][lanes]) != [],
+        check(node_distance_hits(windows[2][lanes], eco) != [],
               f"logadd has no reducer node {NODE_DISTANCE} apart that moves the log-sum")
 
     if case.name == "saturation":
-        hits = {name for window in flat for name, hit in saturation_hits(window).items() if hit}
+        hits = {name for window in flat for name, hit in saturation_hits(window, eco).items() if hit}
         for name in SATURATION_CHECKS:
             check(name in hits, f"saturation has no window whose results depend on {name}")
+
+    if case.name == "rounding":
+        check(len(flat) == 1 and (flat[0].n_events, flat[0].n_pos) == (80, MAX_POS),
+              f"rounding needs one window of 80 events and {MAX_POS} positions")
+        check(len(set(flat[0].entries)) == 1, "rounding window has more than one entry")
+        check(flat[0].align() != flat[0].align(eco=True), "rounding gives the same results in both revisions")
+
+
+# east trace of the eco revision
+
+BASE_TRACE = ROOT / "tests" / "cases" / "east_trace.txt"
+
+
+def eco_trace(windows):
+    # the base recording's cycles, lanes and events with the rounding model's results
+    queues = [[] for _ in range(model.NUM_LANES)]
+    for number, window in enumerate(windows):
+        lane = number % model.NUM_LANES
+        for base, rounded in zip(window.east_halves(), window.east_halves(eco=True)):
+            queues[lane].append((base | (lane << 28), rounded | (lane << 28)))
+
+    name = os.path.relpath(BASE_TRACE, ROOT)
+    lines = []
+    for number, line in enumerate(BASE_TRACE.read_text().splitlines(), 1):
+        where = f"{name}:{number}"
+        fields = line.split()
+        check(len(fields) == 3, f"{where}: expected 'cycle east_valid east_data_hex', got {line!r}")
+        cycle, valid, data = int(fields[0]), int(fields[1]), int(fields[2], 16)
+        halves = [data & 0xFFFFFFFF, data >> 32]
+        for k, half in enumerate(halves):
+            if not half >> 31:
+                continue
+            lane = (half >> 28) & 3
+            check(queues[lane], f"{where}: lane {lane} has more results than the workload")
+            base, rounded = queues[lane].pop(0)
+            check(half == base, f"{where}: {half:08x} recorded where the base model gives {base:08x}")
+            halves[k] = rounded
+        lines.append(f"{cycle} {valid} {(halves[1] << 32) | halves[0]:016x}")
+    check(not any(queues), f"{name} ends before the workload's last result")
+    return "\n".join(lines) + "\n"
 
 
 # files
@@ -842,7 +895,7 @@ def render(case, eco):
     for plain, reset in zip(windows, with_reset):
         check(model.expected_east(plain) == model.expected_east(reset),
               f"{case.name} depends on a reset between segments")
-    check_case(case, windows)
+    check_case(case, windows, eco)
 
     files = {}
     for k, (segment, segment_windows) in enumerate(zip(case.segments, windows)):
@@ -862,16 +915,28 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files on disk and write nothing")
     parser.add_argument("--eco", action="store_true", help="expect the rounding correction of the ECO revision")
     args = parser.parse_args()
-    if args.eco and args.out is None:
-        parser.error("--eco needs --out, so that the base revision's cases are kept")
-    out = args.out or ROOT / "tests" / "cases"
+    base = ROOT / "tests" / "cases"
+    if args.eco and (args.out is None or args.out.resolve() == base.resolve()):
+        parser.error("--eco needs --out other than tests/cases, so that the base revision's cases are kept")
+    out = args.out or base
 
     pore = PoreModel(TABLE_SEED)
     stale = []
     for builder in BUILDERS:
-        case = builder(pore)
+        case = builder(pore, args.eco)
         files, windows = render(case, args.eco)
         folder = out / case.name
+
+        # the eco trace sits beside the case folders, as the recorded one does
+        if args.eco and case.name == "workload":
+            trace = out / "east_trace.txt"
+            text = eco_trace(windows[0])
+            if args.check:
+                if not trace.is_file() or trace.read_text() != text:
+                    stale.append(str(trace))
+            else:
+                out.mkdir(parents=True, exist_ok=True)
+                trace.write_text(text)
 
         if args.check:
             on_disk = {path.name for path in folder.glob("seg*.hex")} if folder.is_dir() else set()

@@ -1,0 +1,4 @@
+ff38
+ffe2
+fe70
+0001

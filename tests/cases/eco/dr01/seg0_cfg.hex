@@ -1,0 +1,4 @@
+ff6d
+fff2
+ff6d
+0000

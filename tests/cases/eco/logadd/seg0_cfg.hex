@@ -1,0 +1,4 @@
+ff9c
+ff9c
+ff9c
+0000

@@ -1,0 +1,4 @@
+ffc4
+ffe2
+ffc4
+0000

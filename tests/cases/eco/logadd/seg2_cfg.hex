@@ -1,0 +1,4 @@
+ff9c
+ff9c
+ffd8
+0000

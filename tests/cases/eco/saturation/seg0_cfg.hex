@@ -1,0 +1,4 @@
+f060
+f060
+f060
+0000

@@ -1,0 +1,4 @@
+e0c0
+e0c0
+e0c0
+0000

@@ -198,10 +198,45 @@ to the front end's pins without a register, so the front end gets the top's budg
 30 ps for the top's port buffer, and the skew allowance.
 
 The minimum delays are 0 on every port, so a partition holds its own input registers.
-Partition inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF, a short
-stub and the first buffer of the top's wire. The views that the top reads are written
-with the variable ``no_port_drivers`` set, which leaves the drivers out, because a
-driver on ``clk`` would be counted into every arc of the view.
+Partition inputs are driven by ``BUFx4_ASAP7_75t_R``. The views that the top reads are
+written with the variable ``no_port_drivers`` set, which leaves the drivers out, because
+a driver on ``clk`` would be counted into every arc of the view.
+
+Output loads are budgeted from the nets that the routed top gives each partition
+output (run T2, wire capacitance from the top's SPEF plus the readers' pins, which are
+below 1 fF each). Every output of a partition drives one short net to a link register or
+to the top's first buffer, except ``west_ready``. The top's rows begin east of the front
+end, so the port buffer of the top's ``west_ready`` port stands in the channel and the
+front end's pin reaches it across the front end's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Largest routed net in run T2
+     - Budget (fF)
+   * - front end ``win_*``
+     - 3.0 fF and 2 pins (``win_data[49]``)
+     - 10
+   * - front end ``sts_*``, ``scan_out``
+     - 2.0 fF and 1 pin
+     - 10
+   * - front end ``west_ready``
+     - 15.1 fF and 1 pin
+     - 20
+   * - lane ``res_*``, ``win_credit``, ``sts_busy``
+     - 2.5 fF and 2 pins (``res_data[4]`` of lane 3)
+     - 10
+   * - lane ``scan_out``
+     - 7.8 fF and 1 pin (``scan_out[3]`` of lane 2)
+     - 10
+
+The slew at a partition's output pin is that of its own last driver and the wire to the
+pin, which the top cannot change. Every output whose driver stands more than 20 um from
+its pin therefore gets a port buffer at the pin (``PORT_BUFFER_REACH``), so that the
+partition's model carries only a short stub. Before this rule the front end drove
+``win_data[8]`` from a buffer 90 um from its pin, and the top read 333 ps of slew on it
+(run T2), although its load was 3 fF.
 
 In shift mode every port of every level has 40% of the 10 ns period outside. The scan
 ports (``scan_in``, ``scan_out``) have 40% of their clock's period in both modes, which

@@ -5,6 +5,11 @@ link_design $level
 read_constraints
 source $results/floorplan_plan.tcl
 
+# nets that a later ECO reads, which nothing reads yet, so that repair keeps them
+if {[info exists ::env(KEEP_NETS)]} {
+  set_dont_touch [get_nets $::env(KEEP_NETS)]
+}
+
 # outline
 initialize_floorplan -die_area $die_area -core_area $core_area -site $::env(PLACE_SITE)
 source $platform/openRoad/make_tracks.tcl

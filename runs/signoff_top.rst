@@ -22,9 +22,16 @@ bench, and failed::
 
     FAIL  electrical   fail slew/func/SS: 2 pins over; worst u_frontend/win_data[8] 0.3331 ns (at most 0.32)
 
-That pin is a front-end output whose net crosses the top to lane 0's link stage; the
-top's repair kept the slew 4% over, out of reach from the top because the driver sits
-inside the front end. The ``levels`` check also failed: the front end's own run is not
+That pin is a front-end output whose net crosses the top to lane 0's link stage. An
+earlier version of this record called the slew out of reach from the top because its
+driver sits inside the front end, which is not the whole cause. Read again, the top's
+net is short (3 fF of wire, and the top had already put a buffer, ``wire3026``, at the
+pin), and the slew is high at every corner (333, 297 and 281 ps at SS, TT and FF). It
+comes from inside the front end's model: the front end drove the port from a repair
+buffer 90 um away, so the model's output slew carried that wire. The front end's flow
+now puts a port buffer at every output pin whose driver is more than 20 um away, and
+the output loads are budgeted from the top's routed nets (doc/constraints.rst, Partition
+budgets). The ``levels`` check also failed: the front end's own run is not
 PASS, and the lane had been rebuilt after its passing run, so its run was repeated on
 the new GDS. Both stand in ``signoff/pending``.
 

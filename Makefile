@@ -42,6 +42,7 @@ all: synth
 -include tools/route.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/eco.mk
 
 # reference model
 .PHONY: model-test cases

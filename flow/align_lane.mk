@@ -21,7 +21,9 @@ export SPARE_ANCHORS = u_recurrence.near_correction_q*
 # the constraints' 35 ps of uncertainty and 20 ps more (design review, DR-09)
 export LOOP_RESERVE_REGISTERS = g_pe*.u_recurrence.near_correction_q* g_pe*.u_recurrence.result* g_pe*.u_recurrence.stored*
 export LOOP_RESERVE_UNCERTAINTY = 55
-export KEEP_NETS = *.u_recurrence.u_near.product[4] *.u_recurrence.u_far.product[4]
+# the loop corrections' nets that the rounding ECO reads and drives, kept through
+# repair, which otherwise renames some and drops the unread product bits
+export KEEP_NETS = *.u_recurrence.near[*] *.u_recurrence.far_distance[*] *.u_recurrence.near_correction[*] *.u_recurrence.far_correction[*] *.u_recurrence.u_near.product[4] *.u_recurrence.u_far.product[4]
 
 # reports
 export LOOP_REGISTERS = g_pe*.u_pe.u_recurrence.*

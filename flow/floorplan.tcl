@@ -5,11 +5,6 @@ link_design $level
 read_constraints
 source $results/floorplan_plan.tcl
 
-# nets that a later ECO reads, which nothing reads yet, so that repair keeps them
-if {[info exists ::env(KEEP_NETS)]} {
-  set_dont_touch [get_nets $::env(KEEP_NETS)]
-}
-
 # outline
 initialize_floorplan -die_area $die_area -core_area $core_area -site $::env(PLACE_SITE)
 source $platform/openRoad/make_tracks.tcl
@@ -86,6 +81,11 @@ foreach group $pin_groups {
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 1.0
 
 source flow/scan_swap.tcl
+
+# nets that a later ECO finds by name, held once the scan flip-flops are in
+if {[info exists ::env(KEEP_NETS)]} {
+  set_dont_touch [get_nets $::env(KEEP_NETS)]
+}
 
 if {[llength $regions]} {
   source flow/fences.tcl

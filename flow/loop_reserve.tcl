@@ -1,8 +1,10 @@
 # layout keeps setup slack in hand on the loop registers for the rounding ECO, by a
 # larger setup uncertainty at their clock pins; the sign-off constraints and the
-# partition's views never carry it
+# partition's views never carry it, and an ECO on the routed block is held to the
+# sign-off constraints alone
 proc loop_reserve {} {
-  if {![info exists ::env(LOOP_RESERVE_REGISTERS)] || [info exists ::env(VIEWS_DIR)]} {
+  if {![info exists ::env(LOOP_RESERVE_REGISTERS)] || $::env(LOOP_RESERVE_REGISTERS) eq ""
+      || [info exists ::env(VIEWS_DIR)]} {
     return
   }
   set pins [get_pins -of_objects [get_cells $::env(LOOP_RESERVE_REGISTERS)] -filter "is_clock"]

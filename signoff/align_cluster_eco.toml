@@ -17,6 +17,7 @@ name = "align_lane"
 lef = "build/align_lane_eco/views/align_lane.lef"
 gds = "build/align_lane_eco/route/6_final.gds"
 lib = { slow = "build/align_lane_eco/views/align_lane_ss.lib", typical = "build/align_lane_eco/views/align_lane_tt.lib", fast = "build/align_lane_eco/views/align_lane_ff.lib" }
+report = "build/signoff/align_lane_eco/report.json"
 
 [[macro]]
 name = "align_frontend"
@@ -80,3 +81,9 @@ reason = "read data is held in the core while the acknowledge is high and taken 
 scheme = "qualified"
 from = ["u_ring_node.write_data", "u_ring_node.header"]
 reason = "address, write flag and data are held in the ring node while the request is high and used by the core after its synchronized request"
+
+# the top is not placed or routed again: only the lane's views and layout change
+[frozen]
+start = "build/align_cluster/route/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO revision changes only the lane master; the top keeps the base's layout and reads the ECO lane's views"

@@ -67,3 +67,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# the ECO is a script on the base's routed lane: clock tree, pins and outline stay
+[frozen]
+start = "build/align_lane/route/6_final.def"
+keep = ["clock_tree", "pins", "outline"]
+reason = "the rounding change is made on the base's routed database, which keeps its clock tree, pins and outline"
+
+[[goal]]
+figure = "eco_cells_placed"
+value = "cells_added + cells_moved"
+max = 400

@@ -25,16 +25,16 @@ $(BUILD)/$(1)/equiv/$(2)/inputs.sha: $(3) $(BUILD)/$(1)/synth/synth.v $(rtl_$(1)
 $(BUILD)/$(1)/equiv/$(2)/verdict.txt: $(BUILD)/$(1)/equiv/$(2)/inputs.sha
 	@echo "equivalence: $(1) $(2) ($(3))"
 	@set -e; work=$$$$(realpath $(BUILD))/$(1)/equiv/$(2); rm -rf $$$$work/in $$$$work/verdict.txt; mkdir -p $$$$work/in; \
-	  $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(blackboxes_$(1))) \
+	  $(GATESYN) ref --top $(or $(top_$(1)),$(1)) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(blackboxes_$(1))) \
 	    --remove-port scan_out --findings $$$$work/in/ref.found --threads $(EQUIV_THREADS) \
 	    -o $$$$work/in/ref.v $(rtl_$(1)) > $$$$work/ref.log 2>&1 || { tail -n 20 $$$$work/ref.log; exit 1; }; \
-	  $(PYTHON) tools/eqcheck/drop_ports.py $(3) $$$$work/in/net.v --top $(1) --port scan_out; \
+	  $(PYTHON) tools/eqcheck/drop_ports.py $(3) $$$$work/in/net.v --top $(or $(top_$(1)),$(1)) --port scan_out; \
 	  cp -r $(BUILD)/$(1)/synth/stages $$$$work/in/stages; \
 	  golden_x=free; \
 	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $$$$work/in/ref.found; then golden_x=dont_care; fi; \
 	  control_rule=on; \
 	  if [ $(words $(equiv_clocks_$(1))) -gt 1 ]; then control_rule=off; fi; \
-	  sed -e "s/@TOP@/$(1)/" -e "s|@LIBS@|$(call quoted,$(SYNTH_LIBS))|" \
+	  sed -e "s/@TOP@/$(or $(top_$(1)),$(1))/" -e "s|@LIBS@|$(call quoted,$(SYNTH_LIBS))|" \
 	    -e "s/@CLOCKS@/$(call quoted,$(equiv_clocks_$(1)))/" -e "s/@GOLDEN_X@/$$$$golden_x/" \
 	    -e "s/@CONTROL_RULE@/$$$$control_rule/" -e "s/@IGNORED@/$(call quoted,$(EQUIV_IGNORED))/" \
 	    -e "s/@WALL@/$(EQUIV_WALL)/" -e "s/@THREADS@/$(EQUIV_THREADS)/" tools/eqcheck/job.yaml > $$$$work/job.yaml; \

@@ -1,0 +1,94 @@
+# ECO revision: round-to-nearest on the base's routed lane by flow/eco_round.tcl, with
+# laypnr; the top keeps the base's layout and reads the ECO lane's views
+ECO_LANE := $(BUILD)/align_lane_eco
+ECO_TOP := $(BUILD)/align_cluster_eco
+RTL_LANE_ECO := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_LANE))
+
+# the patched RTL synthesized as the base is, for equivalence and sign-off's proofs
+$(eval $(call synth_run,$(ECO_LANE)/synth,align_lane,$(RTL_LANE_ECO),constraints/align_lane.sdc,,$(settings_align_lane)))
+
+# the change on the routed database, then finishing as in the base flow
+$(ECO_LANE)/route/eco.sha: $(BUILD)/align_lane/route/6_final.odb flow/eco_round.tcl \
+  $(call route_settings,align_lane) FORCE
+	$(content_stamp)
+
+$(ECO_LANE)/route/5_route.odb: $(ECO_LANE)/route/eco.sha
+	@mkdir -p $(ECO_LANE)/route/reports
+	$(call route_session,align_lane,flow/eco_round.tcl,$(ECO_LANE)/route/5_route.log,\
+	  RESULTS_DIR=$(ECO_LANE)/route ECO_START=$(BUILD)/align_lane/route/6_final.odb LOOP_RESERVE_REGISTERS=)
+	@grep -E "^(cells_added|spares_used|nets_rerouted) " $(ECO_LANE)/route/reports/eco_changes.rpt
+	@head -n 2 $(ECO_LANE)/route/reports/5_route_timing.rpt
+
+$(ECO_LANE)/route/6_final.odb: $(ECO_LANE)/route/5_route.odb flow/finish.tcl
+	$(call route_session,align_lane,flow/finish.tcl,$(ECO_LANE)/route/6_final.log,RESULTS_DIR=$(ECO_LANE)/route LOOP_RESERVE_REGISTERS=)
+	@head -n 2 $(ECO_LANE)/route/reports/6_final_timing.rpt
+
+$(ECO_LANE)/route/6_final.def $(ECO_LANE)/route/6_final.v: $(ECO_LANE)/route/6_final.odb
+
+$(ECO_LANE)/route/6_final.gds: $(ECO_LANE)/route/6_final.def flow/gds.py
+	@echo "gds: align_lane_eco"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd def=$(ECO_LANE)/route/6_final.def -rd out=$@ \
+	  > $(ECO_LANE)/route/gds.log 2>&1 || { tail -n 20 $(ECO_LANE)/route/gds.log; exit 1; }
+
+$(ECO_LANE)/route/align_lane_eco_route.png: $(ECO_LANE)/route/6_final.odb flow/route_picture.tcl
+	@DESIGN_NAME=align_lane BUILD_DIR=$(BUILD) RESULTS_DIR=$(ECO_LANE)/route FLOW_HOME=$(FLOW_HOME) \
+	  PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) \
+	  -exit flow/route_picture.tcl > $(ECO_LANE)/route/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_LANE)/route/picture.log; exit 1; }
+
+# the ECO lane's views, one corner a session
+$(ECO_LANE)/views/align_lane_ss.lib $(ECO_LANE)/views/align_lane.lef $(ECO_LANE)/views/align_lane.v &: \
+  $(ECO_LANE)/route/6_final.odb flow/views.tcl
+	$(call route_session,align_lane,flow/views.tcl,$(ECO_LANE)/route/views_ss.log,\
+	  RESULTS_DIR=$(ECO_LANE)/route CORNERS=ss VIEWS_DIR=$(ECO_LANE)/views)
+
+$(foreach corner,tt ff,$(ECO_LANE)/views/align_lane_$(corner).lib): $(ECO_LANE)/views/align_lane_%.lib: \
+  $(ECO_LANE)/route/6_final.odb flow/views.tcl
+	$(call route_session,align_lane,flow/views.tcl,$(ECO_LANE)/route/views_$*.log,\
+	  RESULTS_DIR=$(ECO_LANE)/route CORNERS=$* VIEWS_DIR=$(ECO_LANE)/views)
+
+# the top: the base's layout and netlist unchanged, streamed with the ECO lane
+$(ECO_TOP)/synth/synth.v: $(BUILD)/align_cluster/synth/synth.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_TOP)/route/6_final.def: $(BUILD)/align_cluster/route/6_final.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_TOP)/route/6_final.gds: $(ECO_TOP)/route/6_final.def $(ECO_LANE)/route/6_final.gds \
+  $(BUILD)/align_frontend/route/6_final.gds $(ECO_LANE)/views/align_lane.lef \
+  $(BUILD)/align_frontend/views/align_frontend.lef flow/gds.py
+	@echo "gds: align_cluster_eco"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd def=$(ECO_TOP)/route/6_final.def -rd out=$@ \
+	  -rd blocks="$(BUILD)/align_frontend/views/align_frontend.lef $(ECO_LANE)/views/align_lane.lef" \
+	  -rd block_gds="$(BUILD)/align_frontend/route/6_final.gds $(ECO_LANE)/route/6_final.gds" \
+	  > $(ECO_TOP)/route/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/route/gds.log; exit 1; }
+
+.PHONY: eco eco-lane eco-top equiv-align_lane_eco
+eco-lane: $(ECO_LANE)/route/6_final.gds $(ECO_LANE)/route/align_lane_eco_route.png $(ECO_LANE)/synth/synth.v \
+  $(foreach file,align_lane_ss.lib align_lane_tt.lib align_lane_ff.lib align_lane.lef align_lane.v,$(ECO_LANE)/views/$(file))
+eco-top: $(ECO_TOP)/route/6_final.gds $(ECO_TOP)/synth/synth.v
+eco: eco-rtl eco-lane eco-top
+
+# the ECO lane's routed netlist against the patched RTL
+top_align_lane_eco := align_lane
+rtl_align_lane_eco := $(RTL_LANE_ECO)
+blackboxes_align_lane_eco :=
+equiv_clocks_align_lane_eco := clk
+$(eval $(call equiv_run,align_lane_eco,route,$(ECO_LANE)/route/6_final.v))
+equiv-align_lane_eco: $(BUILD)/align_lane_eco/equiv/route/verdict.txt
+
+# macros and supply wiring as the base left them, which the frozen table cannot name
+.PHONY: check-eco-frozen checks-eco
+check-eco-frozen: $(ECO_LANE)/route/6_final.def $(ECO_TOP)/route/6_final.def
+	$(PYTHON) checks/eco_frozen.py $(BUILD)/align_lane/route/6_final.def $(ECO_LANE)/route/6_final.def
+	$(PYTHON) checks/eco_frozen.py --macro-prefix align_ $(BUILD)/align_cluster/route/6_final.def \
+	  $(ECO_TOP)/route/6_final.def
+
+# the layout checks on the ECO lane, and the top with it
+checks-eco: check-eco-frozen
+	$(MAKE) -k check-scan check-slvt check-utilization check-channels CHECK_STAGE=final CHECKS=$(BUILD)/checks_eco \
+	  netlist_align_lane=$(ECO_LANE)/route/6_final.v def_align_lane=$(ECO_LANE)/route/6_final.def

@@ -253,6 +253,28 @@ and M7 are cut at a 0.078 um pitch and those between M8 and M9 at 0.114 um, beca
 default arrays break the cut spacing of the kit's rule deck. M8 and M9 are given
 resistances of 8.4 and 8.9 mOhm a square for the tools' drop analysis.
 
+A partition's only horizontal supply paths are its rails, because its straps run
+upright on M5 and it has no layer above them. Any area without rows that reaches from
+one macro row to the next therefore cuts the grid. In the front end the pockets are
+such areas: the straps over memories 1, 2, 5 and 6 cross only memories and the pocket,
+and the rails of the band on either side end at the pocket, so the first layouts left
+each supply in three pieces (the west part, the east part and the column over the
+back-to-back memories). The grid script now carries rails across every such gap.
+Where a rail stops at an area without rows and starts again beyond it, with straps of
+its net crossing the gap and no macro under it, the rail is continued on M2 at its own
+height and takes a via stack (M2 to M5, with the M3 fill that the kit's rule of
+rectangles needs) to each strap on the way. Three rails of each net are carried across
+each pocket, spread over its height, so each net is one piece by construction, whatever
+the keep-outs. The six carried rails take six of the pocket's 765 M2 tracks.
+
+Three other repairs were tried first and dropped. A strip of rows across the pocket
+(2.16 um, under a placement blockage) joined the rails but left global routing 30 edges
+short of tracks; a 0.54 um strip stopped in legalization on the taps beside it. M4
+bridges across the whole band, on every track between two rails, took the last tracks
+at the pocket's corners, where the memories' pins turn into the band, and left 4 to 16
+edges with no free track. The carried rails use M2 only inside the pocket, where the
+rails of rows would have stood.
+
 Routing layers
 --------------
 

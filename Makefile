@@ -92,16 +92,23 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 	$(MAKE) equiv-align_lane-place placed_align_lane=$(BUILD)/align_lane/pnr/3_1_global.v
 	$(MAKE) early
 
-# every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
+# both revisions from a clean checkout to GDS, then the whole sign-off and the project's
+# own checks: the base's partitions, their views, the base's top, the ECO on the base's
+# routed lane, then sign-off level by level, the ECO lane before the ECO top
 .PHONY: signoff
 signoff:
 	$(MAKE) route-align_lane route-align_frontend
 	$(MAKE) views-align_lane views-align_frontend
 	$(MAKE) route-align_cluster
+	$(MAKE) eco
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) check-flat-timing || status=1; \
+	$(MAKE) equiv-align_lane_eco || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
+	$(MAKE) check-flat-timing-eco || status=1; \
+	$(MAKE) handoff && $(MAKE) check-handoff || status=1; \
 	exit $$status

@@ -17,15 +17,17 @@ foreach memory {fakeram_256x128 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$memory.lib
 }
 
-# netlists of every level, linked at the top
-foreach level {align_lane align_frontend align_cluster} {
+# netlists of every level, linked at the top; the ECO revision names its own lane
+set lane_dir [expr {[info exists ::env(FLAT_LANE_DIR)] ? $::env(FLAT_LANE_DIR) : "$build/align_lane/route"}]
+read_verilog $lane_dir/6_final.v
+foreach level {align_frontend align_cluster} {
   read_verilog $build/$level/route/6_final.v
 }
 link_design align_cluster
 
 # parasitics, the partitions' under each instance
 read_spef $build/align_cluster/route/6_final.spef
-set lane_spef [expr {[info exists ::env(FLAT_LANE_SPEF)] ? $::env(FLAT_LANE_SPEF) : "$build/align_lane/route/6_final.spef"}]
+set lane_spef $lane_dir/6_final.spef
 foreach instance {u_lane0 u_lane1 u_lane2 u_lane3} {
   read_spef -path $instance $lane_spef
 }

@@ -63,6 +63,19 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
      - no negative setup or hold slack at SS and at FF
      - The lane's parasitics with every capacitance times 40 gave -7.9 ns of setup slack
        at SS
+   * - ``check-eco-frozen``
+     - DEF of the base's routed lane and of the ECO lane, and of the base's top and the
+       ECO top
+     - every memory (at the top every partition) in the same place and orientation, and
+       every statement of the supply nets' wiring unchanged
+     - The ECO lane's DEF with its forward store flipped (``FN`` for ``N``) gave one moved
+       macro. With every ``VIA45_1_2_58_58`` of the supply nets named ``VIA34_1_2_58_52``
+       it gave 5,674 of 20,793 statements of ``VDD`` and 5,709 of 20,918 of ``VSS`` changed
+   * - ``check-flat-timing-eco``
+     - as ``check-flat-timing``, with the ECO lane's netlist and parasitics under the four
+       lane instances
+     - no negative setup or hold slack at SS and at FF
+     - Reads the same script as ``check-flat-timing``, whose failure is given above
    * - ``bench-eco``
      - the ECO revision's RTL (``build/eco/rtl``), the testbench with ``+eco`` and the
        cases in ``tests/cases/eco``

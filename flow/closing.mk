@@ -5,6 +5,8 @@ export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CLOCK_WIRE_LAYER = M5
 export HOLD_SLACK_MARGIN = 12
 export PORT_BUFFER_REACH = 20
+# at SS, which gives about 57 ps at TT, where sign-off allows 60
+export CLOCK_SLEW_TARGET = 73
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4

@@ -53,9 +53,17 @@ $(ECO_TOP)/synth/synth.v: $(BUILD)/align_cluster/synth/synth.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(ECO_TOP)/route/6_final.def: $(BUILD)/align_cluster/route/6_final.def
+$(ECO_TOP)/route/6_final.def $(ECO_TOP)/route/6_final.odb: $(ECO_TOP)/route/%: $(BUILD)/align_cluster/route/%
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# the views that the ECO top is timed with, stamped as the base's tree stage stamps its own
+ECO_TOP_VIEWS := $(foreach corner,ss ff,$(ECO_LANE)/views/align_lane_$(corner).lib \
+  $(BUILD)/align_frontend/views/align_frontend_$(corner).lib) $(ECO_LANE)/views/align_lane.lef \
+  $(BUILD)/align_frontend/views/align_frontend.lef
+$(ECO_TOP)/route/cts.sha: $(ECO_TOP_VIEWS)
+	@mkdir -p $(dir $@)
+	sha256sum $^ > $@
 
 $(ECO_TOP)/route/6_final.gds: $(ECO_TOP)/route/6_final.def $(ECO_LANE)/route/6_final.gds \
   $(BUILD)/align_frontend/route/6_final.gds $(ECO_LANE)/views/align_lane.lef \
@@ -70,7 +78,7 @@ $(ECO_TOP)/route/6_final.gds: $(ECO_TOP)/route/6_final.def $(ECO_LANE)/route/6_f
 .PHONY: eco eco-lane eco-top equiv-align_lane_eco
 eco-lane: $(ECO_LANE)/route/6_final.gds $(ECO_LANE)/route/align_lane_eco_route.png $(ECO_LANE)/synth/synth.v \
   $(foreach file,align_lane_ss.lib align_lane_tt.lib align_lane_ff.lib align_lane.lef align_lane.v,$(ECO_LANE)/views/$(file))
-eco-top: $(ECO_TOP)/route/6_final.gds $(ECO_TOP)/synth/synth.v
+eco-top: $(ECO_TOP)/route/6_final.gds $(ECO_TOP)/route/6_final.odb $(ECO_TOP)/route/cts.sha $(ECO_TOP)/synth/synth.v
 eco: eco-rtl eco-lane eco-top
 
 # the ECO lane's routed netlist against the patched RTL
@@ -92,3 +100,15 @@ check-eco-frozen: $(ECO_LANE)/route/6_final.def $(ECO_TOP)/route/6_final.def
 checks-eco: check-eco-frozen
 	$(MAKE) -k check-scan check-slvt check-utilization check-channels CHECK_STAGE=final CHECKS=$(BUILD)/checks_eco \
 	  netlist_align_lane=$(ECO_LANE)/route/6_final.v def_align_lane=$(ECO_LANE)/route/6_final.def
+
+# flat timing of the ECO top: the base's top and front end with the ECO lane
+.PHONY: check-flat-timing-eco
+check-flat-timing-eco: $(ECO_LANE)/route/6_final.odb
+	@mkdir -p $(BUILD)/checks_eco/flat
+	@for corner in ss ff; do \
+	  FLAT_CORNER=$$corner FLAT_LANE_DIR=$(ECO_LANE)/route BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_init -no_splash -threads 4 -exit checks/flat_timing.tcl \
+	    > $(BUILD)/checks_eco/flat/$$corner.log 2>&1; status=$$?; \
+	  grep -E "^(flat|PASS|FAIL)" $(BUILD)/checks_eco/flat/$$corner.log || tail -n 20 $(BUILD)/checks_eco/flat/$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done

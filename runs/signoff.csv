@@ -39,3 +39,17 @@ align_lane,setup_slack_ns,0.027318
 align_lane,synth_cells,26852
 align_lane,timed_endpoints,22988
 align_lane,wire_length_um,173843
+align_lane_eco,bench_window_cycles,490
+align_lane_eco,cell_area_um2,4659.07
+align_lane_eco,core_area_um2,9705.96
+align_lane_eco,die_area_um2,9920.23
+align_lane_eco,eco_cells_placed,147
+align_lane_eco,excepted_endpoints,0
+align_lane_eco,exceptions,1
+align_lane_eco,hold_slack_ns,0.014091
+align_lane_eco,period_ns,1.176
+align_lane_eco,power_mw,19.1479
+align_lane_eco,setup_slack_ns,0.019937
+align_lane_eco,synth_cells,26934
+align_lane_eco,timed_endpoints,22988
+align_lane_eco,wire_length_um,177227

@@ -95,6 +95,8 @@ check-eco-frozen: $(ECO_LANE)/route/6_final.def $(ECO_TOP)/route/6_final.def
 	$(PYTHON) checks/eco_frozen.py $(BUILD)/align_lane/route/6_final.def $(ECO_LANE)/route/6_final.def
 	$(PYTHON) checks/eco_frozen.py --macro-prefix align_ $(BUILD)/align_cluster/route/6_final.def \
 	  $(ECO_TOP)/route/6_final.def
+	@cmp $(BUILD)/align_cluster/route/6_final.def $(ECO_TOP)/route/6_final.def \
+	  && echo "PASS the ECO top's DEF is the base's" || { echo "FAIL the ECO top's DEF differs from the base's"; exit 1; }
 
 # the layout checks on the ECO lane, and the top with it
 checks-eco: check-eco-frozen

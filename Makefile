@@ -94,7 +94,9 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 
 # both revisions from a clean checkout to GDS, then the whole sign-off and the project's
 # own checks: the base's partitions, their views, the base's top, the ECO on the base's
-# routed lane, then sign-off level by level, the ECO lane before the ECO top
+# routed lane, then sign-off level by level, the ECO lane before the ECO top; the release
+# run records its figures with SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) route-align_lane route-align_frontend
@@ -103,7 +105,7 @@ signoff:
 	$(MAKE) eco
 	status=0; \
 	for level in $(LEVELS) $(ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) check-flat-timing || status=1; \

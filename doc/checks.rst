@@ -67,10 +67,12 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
      - DEF of the base's routed lane and of the ECO lane, and of the base's top and the
        ECO top
      - every memory (at the top every partition) in the same place and orientation, and
-       every statement of the supply nets' wiring unchanged
+       every statement of the supply nets' wiring unchanged; the ECO top's DEF equal to the
+       base's byte for byte
      - The ECO lane's DEF with its forward store flipped (``FN`` for ``N``) gave one moved
        macro. With every ``VIA45_1_2_58_58`` of the supply nets named ``VIA34_1_2_58_52``
-       it gave 5,674 of 20,793 statements of ``VDD`` and 5,709 of 20,918 of ``VSS`` changed
+       it gave 5,674 of 20,793 statements of ``VDD`` and 5,709 of 20,918 of ``VSS`` changed.
+       The top's DEF with one component line removed failed the byte comparison
    * - ``check-flat-timing-eco``
      - as ``check-flat-timing``, with the ECO lane's netlist and parasitics under the four
        lane instances

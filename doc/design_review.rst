@@ -126,3 +126,32 @@ are named by their ``+test`` argument, and model tests by their name in
      - The raw emission is clamped first, then the offset is subtracted without a
        second clamp.
      - model test ``test_clamp_before_offset``, bench ``dr06``
+   * - DR-17
+     - The pocket between the front end's back-to-back memories has no rows, so its
+       rails end at both sides and the straps over the middle memories join nothing.
+       Each supply net was in three pieces.
+     - high
+     - Rails that stop at an area without rows are carried across it on M2 with via
+       stacks to every strap on the way (Floorplan, Power grid).
+     - runs F2 and F3 (``runs/closure_grid.rst``)
+   * - DR-18
+     - A partition output driven by a buffer far from its pin puts that wire into the
+       partition's model, so the top reads a high slew that it cannot mend.
+     - medium
+     - Every output whose driver is more than 20 um away gets a port buffer at the pin,
+       and output loads are budgeted from the top's routed nets.
+     - runs T2 and T3 (``runs/closure_slew.rst``)
+   * - DR-19
+     - Repair renames or removes the nets around the loop corrections, so an ECO cannot
+       find them, and the rounding needs product bit 4, which the base does not read.
+     - medium
+     - Synthesis keeps the corrections' nets and product bit 4 by name, and layout holds
+       them with ``dont_touch`` after the scan swap.
+     - ECO run E1 (``runs/eco_round.rst``)
+   * - DR-20
+     - The clock tree builder's slew target is not a bound: one leaf read 61.1 ps at TT
+       against 60 ps.
+     - low
+     - After routing, leaves above 73 ps at SS take the SLVT buffer of the same
+       footprint, which changes no wire.
+     - runs F3 and F4 (``runs/closure_slew.rst``)

@@ -50,7 +50,7 @@ a window spans up to 21 positions in the same 3 cycles a column. Nine PEs would 
 7 x 16 bits in bits 111 to 0.
 
 The front end and the top have no such parameter, and their planned sizes are the
-synthesized ones of the frozen RTL, as sign-off runs F2 and T2 count them
+synthesized ones of the frozen RTL, as sign-off runs F4 and T3 count them
 (``runs/signoff.csv``). Run S1 counted 23,444 front-end cells with ``NUM_PE`` still at 8.
 
 .. list-table:: Planned sizes that differ from the estimates
@@ -63,7 +63,7 @@ synthesized ones of the frozen RTL, as sign-off runs F2 and T2 count them
      - Main contents
    * - front end
      - 18,000
-     - 23,272
+     - 23,303
      - 9,883
      - four window buffers (8,252 flip-flops, about 16,300 cells), the normalizer's
        four event scalers (about 3,200 cells), the table's bank select and entry merge

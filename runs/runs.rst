@@ -216,6 +216,72 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - 737 cells
      - no PEs
      - ``signoff_top.rst``
+   * - F3
+     - front end
+     - sign-off
+     - +71.8
+     - 0
+     - +12.8
+     - none over real tracks (adjusted figure not kept)
+     - 0
+     - 5,149 cells
+     - no PEs
+     - ``closure_grid.rst``, ``closure_slew.rst``
+   * - L6
+     - lane
+     - sign-off
+     - +30.0
+     - 0
+     - +14.1
+     - 7 over adjusted capacity, none over real tracks
+     - 0
+     - 4,640 cells
+     - +26.5 (flow, no reserve)
+     - ``loop_reserve.rst``
+   * - F4
+     - front end
+     - sign-off
+     - +71.8
+     - 0
+     - +12.8
+     - 1,050 over adjusted capacity, none over real tracks
+     - 0
+     - 5,151 cells
+     - no PEs
+     - ``closure_slew.rst``
+   * - T3
+     - top
+     - sign-off
+     - +117.6
+     - 0
+     - +14.1
+     - 31 over adjusted capacity, none over real tracks
+     - 0
+     - 697 cells
+     - no PEs
+     - ``closure_slew.rst``
+   * - E1
+     - ECO lane
+     - sign-off
+     - +19.9
+     - 0
+     - +14.1
+     - ECO routing, 301 nets
+     - 0
+     - 4,659 cells
+     - +7.0 (flow)
+     - ``eco_round.rst``
+   * - E2
+     - ECO top
+     - sign-off
+     - +117.6
+     - 0
+     - +14.1
+     - base's layout
+     - 0
+     - 697 cells
+     - no PEs
+     - ``eco_round.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

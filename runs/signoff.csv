@@ -1,6 +1,6 @@
 name,figure,value
 align_cluster,bench_window_cycles,490
-align_cluster,cell_area_um2,737.296
+align_cluster,cell_area_um2,696.982
 align_cluster,core_area_um2,55821.3
 align_cluster,die_area_um2,84214.1
 align_cluster,excepted_endpoints,540
@@ -8,11 +8,25 @@ align_cluster,exceptions,9
 align_cluster,hold_slack_ns,0.017291
 align_cluster,max_delays_ns,1.176
 align_cluster,period_ns,1.176
-align_cluster,power_mw,56.3768
+align_cluster,power_mw,132.896
 align_cluster,setup_slack_ns,0.103171
 align_cluster,synth_cells,2768
 align_cluster,timed_endpoints,4446
 align_cluster,wire_length_um,98911.2
+align_cluster_eco,bench_window_cycles,490
+align_cluster_eco,cell_area_um2,696.982
+align_cluster_eco,core_area_um2,55821.3
+align_cluster_eco,die_area_um2,84214.1
+align_cluster_eco,excepted_endpoints,540
+align_cluster_eco,exceptions,9
+align_cluster_eco,hold_slack_ns,0.014137
+align_cluster_eco,max_delays_ns,1.176
+align_cluster_eco,period_ns,1.176
+align_cluster_eco,power_mw,132.944
+align_cluster_eco,setup_slack_ns,0.117563
+align_cluster_eco,synth_cells,2768
+align_cluster_eco,timed_endpoints,4446
+align_cluster_eco,wire_length_um,99789
 align_frontend,bench_window_cycles,490
 align_frontend,cell_area_um2,5122.65
 align_frontend,core_area_um2,24987.8

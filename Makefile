@@ -91,6 +91,7 @@ early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)
 check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check ci-lane-place
 	$(MAKE) equiv-align_lane-place placed_align_lane=$(BUILD)/align_lane/pnr/3_1_global.v
 	$(MAKE) early
+	$(MAKE) equiv-align_lane_eco
 
 # both revisions from a clean checkout to GDS, then the whole sign-off and the project's
 # own checks: the base's partitions, their views, the base's top, the ECO on the base's

@@ -2,6 +2,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+# threads by level: laypnr repeats a layout exactly only at the same count, these are
+# the counts of the signed-off layouts, and at 6 threads the top's repair miswired a
+# register's input (release run of 2026-12-25, caught by equivalence)
+LAYOUT_THREADS_align_lane ?= 4
+LAYOUT_THREADS_align_frontend ?= 6
+LAYOUT_THREADS_align_cluster ?= 8
 PNR_THREADS ?= 4
 
 pnr_dir = $(BUILD)/$(1)/pnr
@@ -13,8 +19,8 @@ define pnr_session
 	@mkdir -p $(call pnr_dir,$(1))/reports
 	@$(4) DESIGN_NAME=$(1) BUILD_DIR=$(BUILD) RESULTS_DIR=$(call pnr_dir,$(1)) \
 	  REPORTS_DIR=$(call pnr_dir,$(1))/reports SYNTH_NETLIST=$(BUILD)/$(1)/synth/synth.v \
-	  NUM_CORES=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
-	  $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
+	  NUM_CORES=$(LAYOUT_THREADS_$(1)) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS_$(1)) -no_splash -exit $(2) > $(3) 2>&1 \
 	  || { tail -n 30 $(3); exit 1; }
 endef
 

@@ -25,9 +25,9 @@ route_gds_align_cluster := $(foreach block,$(PARTITIONS),$(call route_dir,$(bloc
 define route_session
 	@echo "layout: $(2) for $(1)"
 	@mkdir -p $(call route_dir,$(1))/reports
-	@DESIGN_NAME=$(1) BUILD_DIR=$(BUILD) RESULTS_DIR=$(call route_dir,$(1)) NUM_CORES=$(ROUTE_THREADS) \
+	@DESIGN_NAME=$(1) BUILD_DIR=$(BUILD) RESULTS_DIR=$(call route_dir,$(1)) NUM_CORES=$(LAYOUT_THREADS_$(1)) \
 	  FLOW_HOME=$(FLOW_HOME) CTS_ARGS='$(CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) \
-	  $(4) $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
+	  $(4) $(LAYPNR) -threads $(LAYOUT_THREADS_$(1)) -no_splash -exit $(2) > $(3) 2>&1 \
 	  || { tail -n 30 $(3); exit 1; }
 endef
 

@@ -67,24 +67,56 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   set tail $net
 
-  # where the chain leaves: the port itself, or the first of the buffers in front of it
+  # Where the chain leaves: the port itself, or the first of the buffers in front of
+  # it that serves the chain alone. A repair buffer that also feeds logic stays on
+  # its flip-flop, because moving it to the new last flip-flop would feed that logic
+  # from the wrong register.
   set exit [$block findBTerm $::env(SCAN_OUT_PORT)\[$bit\]]
   set net [$exit getNet]
   set inverted 0
+  set shared 0
   for {set depth 0} {($net ne $tail || $inverted) && $depth < 32} {incr depth} {
+    set driver ""
+    set readers 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr readers
       }
     }
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    incr readers [llength [$net getBTerms]]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {$readers > 1} {
+      set shared 1
       break
     }
     set inverted [expr {$inverted ^ [string match INV* [[$driver getMaster] getName]]}]
     set exit [$driver findITerm A]
     set net [$exit getNet]
   }
-  if {$net ne $tail || $inverted} {
+  if {$shared} {
+    # the rest of the way back to the last flip-flop, through the shared buffers
+    set behind 0
+    for {set depth 0} {$net ne $tail && $depth < 32} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set behind [expr {$behind ^ [string match INV* [[$driver getMaster] getName]]}]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net ne $tail || $behind || $inverted} {
+      error "scan: chain $bit reaches its output through shared inverters"
+    }
+  } elseif {$net ne $tail || $inverted} {
     error "scan: chain $bit does not reach its output"
   }
 

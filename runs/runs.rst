@@ -282,6 +282,61 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - 697 cells
      - no PEs
      - ``eco_round.rst``
+   * - L7
+     - lane
+     - release sign-off
+     - +30.0
+     - 0
+     - +14.1
+     - as L6 (same DEF)
+     - 0
+     - 4,640 cells
+     - +26.5 (flow, no reserve)
+     - ``release.rst``
+   * - F5
+     - front end
+     - release sign-off
+     - +71.8
+     - 0
+     - +12.8
+     - as F4 (same DEF)
+     - 0
+     - 5,151 cells
+     - no PEs
+     - ``release.rst``
+   * - T4
+     - top
+     - release sign-off
+     - +110.0
+     - 0
+     - +12.4
+     - none over real tracks
+     - 0
+     - 698 cells
+     - no PEs
+     - ``release.rst``
+   * - E3
+     - ECO lane
+     - release sign-off
+     - +19.9
+     - 0
+     - +14.1
+     - as E1 (same DEF)
+     - 0
+     - 4,659 cells
+     - +7.0 (flow)
+     - ``release.rst``
+   * - E4
+     - ECO top
+     - release sign-off
+     - +110.0
+     - 0
+     - +12.4
+     - T4's layout
+     - 0
+     - 698 cells
+     - no PEs
+     - ``release.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

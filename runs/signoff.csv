@@ -26,7 +26,7 @@ align_cluster_eco,power_mw,132.944
 align_cluster_eco,setup_slack_ns,0.117563
 align_cluster_eco,synth_cells,2768
 align_cluster_eco,timed_endpoints,4446
-align_cluster_eco,wire_length_um,99789
+align_cluster_eco,wire_length_um,97155.1
 align_frontend,bench_window_cycles,490
 align_frontend,cell_area_um2,5122.65
 align_frontend,core_area_um2,24987.8

@@ -10,43 +10,71 @@ store and an event store each, and a top with the result collector and a registe
 
 ![Top level after routing](runs/align_cluster_route.png)
 
-The RTL is frozen and every level is routed to GDS. The lane is signed off
-(SIGNOFF PASS); the front end and the top are not signed off, and their open items
-stand in `signoff/pending` with their figures (see Status).
+There are two revisions. The base truncates the interpolated log-add correction, and
+the ECO revision rounds it to nearest in both loop corrections of every PE
+(`eco/round_nearest.patch`). The ECO revision is made by a script on the base's routed
+lane (`flow/eco_round.tcl`), and its top keeps the base's layout.
+
+Both revisions pass the whole sign-off at every level with the release bars, in one
+`make signoff` from a clean checkout (Release). `signoff/pending` holds no row.
 
 ## Targets and results
 
-| Target | Specification | Result | Run (commit) |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns | setup at SS / hold at FF by sign-off: lane +27.3 / +13.1 ps, front end +81.5 / +12.2 ps, top +103.2 / +17.3 ps | runs L4, F2, T2 (`runs/signoff_*.rst`) |
-| Flat timing of all levels | no violation | SS setup +22.1, hold +31.0 ps; FF setup +332.6, hold +12.4 ps | `make check-flat-timing` after T2 |
-| Recurrence loop slack | in every run record | +29.5 ps after routing (flow report) | lane route, same run |
-| Rounding ECO reserve (DR-09) | rounding delay plus margin | rounding adds about 30 ps a correction; 29.5 ps left | S1 (a066ec9), lane route |
-| Window throughput | at most 500 cycles | 490 cycles (`FIGURE window_cycles`) | bench workload, every run |
-| Posterior latency | at most 9 cycles | at most 9 over 5,427 results, measured by `make check-latency`; RTL assertions hold on every bench run | checks (eafe012) |
-| Lane size | about 27,000 cells | 26,852 cells at 7 PEs (synthesis) | S1 (a066ec9) |
-| Front-end size | about 18,000 cells | 23,272 cells (synthesis) | S1 (a066ec9) |
-| Top size | about 8,000 cells | 2,768 cells (synthesis) | S1 (a066ec9) |
-| SRAMs | 16 | 16 (8 in the front end, 2 in each lane) | RTL |
-| SLVT share | at most 25% of cells | lane 10.9%, front end 3.0%, top 0% (placed) | checks (eafe012) |
-| Starting utilization | 52% | lane 51.9%, front end 52.1% | P2, routing pass |
-| Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um | routing pass |
-| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.14%, top 1.70%; front end not computed (split grid, `signoff/pending`) | L3, T2, F2 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS; front end 24 checks pass, 4 open; top 27 pass, 2 open | L4, F2, T2 |
+Figures are from the release run (`runs/release.rst`) and the sign-off runs named in
+the last column, recorded in `runs/`, and from the project's own checks on the same
+layouts. The release run's lane, front end and ECO lane are the layouts of runs L6, F4
+and E1 byte for byte.
+
+| Target | Specification | Base | ECO revision | Runs |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns | setup at SS / hold at FF: lane +30.0 / +14.1 ps, front end +71.8 / +12.8 ps, top +110.0 / +12.4 ps | lane +19.9 / +14.1 ps, top +110.0 / +12.4 ps | release run |
+| Flat timing of all levels | no violation | SS setup +24.6, hold +31.9 ps; FF setup +337.1, hold +12.3 ps | SS setup +7.8, hold +31.9 ps; FF setup +337.9, hold +12.3 ps | release run, `make check-flat-timing`, `make check-flat-timing-eco` |
+| Loop reserve for the ECO (DR-09) | rounding delay plus 15 ps | +89.2 ps into the second correction's registers, +129.3 ps into the first's (layout, SS) | +16.0 and +7.0 ps after the change | `runs/loop_reserve.rst` |
+| ECO size | at most 400 cells added or moved a lane | | 147 added, 0 moved (35 spares used, 37 resized) | E1 |
+| Window throughput | at most 500 cycles | 490 cycles | 490 cycles | bench workload |
+| Posterior latency | at most 9 cycles | at most 9 over 6,121 results | same RTL outside the correction, not measured | release run, `make check-latency` |
+| Lane size | about 27,000 cells | 26,466 cells at 7 PEs (synthesis) | 26,934 (the patched RTL resynthesized) | release run |
+| Front-end size | about 18,000 cells | 23,303 cells (specification, PE count) | base's | release run |
+| Top size | about 8,000 cells | 2,768 cells; 131,903 with all levels | 133,775 with all levels | release run |
+| SRAMs | 16 | 16 (8 in the front end, 2 in each lane) | 16 | RTL |
+| SLVT share | at most 25% of cells | lane 10.8%, front end 3.0%, top 4.0% | lane 11.0% | release run, `make checks`, `make checks-eco` |
+| Starting utilization | 52% | lane 52.0%, front end 51.9% | base's | `make checks` |
+| Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um | base's | `make checks` |
+| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.14%, front end 0.36%, top 1.71% | lane 0.14%, top 1.71% | release run |
+| Power on the workload | | 132.9 mW for the cluster (lanes 19.1 mW each, front end 54.6 mW) | 132.9 mW for the cluster (ECO lanes 19.1 mW each) | release run |
+| Sign-off | SIGNOFF PASS at every level | lane, front end and top PASS with the release bars | lane and top PASS with the release bars | release run |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided something.
+The SRAM models have typical views only, so paths that touch them and their power and
+IR drop are estimates.
 
 ## Test command
 
     make check
 
 It runs the reference model's tests, the testbench and the comparison of the sustained
-workload's east trace, `signoff run --only lock,design,bench,coverage,mutants` at every level,
-the lane from synthesis through global placement with its constraint, macro and supply
-checks and the floorplan and scan check, an equivalence proof of that netlist against
-the RTL, and `signoff run --early` at every level. Continuous integration runs
-`.ci/run`, which calls it. `make signoff` rebuilds every level to GDS and runs the whole
-sign-off and the project's own checks (`doc/checks.rst`); it runs outside CI.
+workload's east trace, the ECO revision's testbench on the patched RTL with its trace
+against the base's, `signoff run --only lock,design,bench,coverage,mutants` at every
+level, the lane from synthesis through global placement with its constraint, macro and
+supply checks and the floorplan and scan check, an equivalence proof of that netlist
+against the RTL, and `signoff run --early` at every level. Continuous integration runs
+`.ci/run`, which installs what it needs and calls it (about 17 minutes on this machine).
+
+## Building and signing off
+
+    make signoff                         # both revisions, GDS, sign-off and own checks
+    make signoff SIGNOFF_ARGS=--record   # the release run, which records its figures
+    make handoff                         # hand-off views of both revisions
+    make check-handoff
+
+`make signoff` builds, in this order: the base's lane and front end to GDS, their
+views, the base's top, the ECO lane from the base's routed lane and the ECO top. It
+then runs the whole sign-off at `align_lane`, `align_frontend`, `align_cluster`,
+`align_lane_eco` and `align_cluster_eco`, the own checks (`doc/checks.rst`) on both
+revisions, flat timing of both tops, the ECO lane's equivalence with the patched RTL and
+the hand-off views. From a clean checkout it took 63 minutes on this machine
+(15 cores). The views for the chip top, and what the chip top must provide, are
+described in `doc/integration.rst`.
 
 ## Tools
 
@@ -56,6 +84,11 @@ The project needs the installed sign-off command `signoff`, which judges every l
 equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD and OpenSTA,
 KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
+Sign-off refuses a frozen start that equals the final layout. The ECO top's DEF is the
+base's byte for byte, so its frozen table starts from the base's routed netlist (ports,
+netlist and clock tree), and `make check-eco-frozen` holds the DEF itself, the memories'
+places and the supply wiring.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -64,19 +97,28 @@ KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/`, `model/` | testbench, generated cases, bit-exact reference model |
 | `constraints/` | SDC for every level, both modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views |
-| `checks/` | the project's own checks: scan shift, four-state reset, SLVT, utilization, channels, latency, flat timing |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views, the ECO script, hand-off |
+| `checks/` | the project's own checks: scan shift, four-state reset, SLVT, utilization, channels, latency, flat timing, ECO frozen items, hand-off views |
 | `tools/` | make includes and scripts for the tools, and their versions |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
 | `runs/` | run table, run records and layout pictures |
-| `eco/` | the round-to-nearest change, kept for the ECO revision |
+| `eco/` | the round-to-nearest change, applied to a copy for the ECO revision |
+
+## Release
+
+Release 1.0 is commit 1cda700. `make signoff SIGNOFF_ARGS=--release` ran on a clean
+clone of it with an empty build folder and gave SIGNOFF PASS with the release bars at
+`align_lane`, `align_frontend`, `align_cluster` and `align_lane_eco`, and every own
+check passed. `align_cluster_eco` failed only its record check there, because the
+recorded wire length came from the working build's top before the last flow fix; the
+figure was recorded from the release layout and the ECO top's release run, repeated on
+the same build, gave SIGNOFF PASS (`runs/release.rst`). The commits after 1cda700 add
+run records, the recorded figure and documents only.
 
 ## Status
 
-RTL freeze is declared in the specification (RTL freeze and outline). The lane passes
-the whole sign-off. The front end misses its supply grid, which the routing pocket
-between its memory rows splits in two (and with it the middle memories' supply and the
-IR drop), and two slews by 1.7%; the top misses one slew on a front-end output by 4%,
-and its check of the levels waits for the front end. Each item stands in
-`signoff/pending` with its figure and cause, and the run records in `runs/` give the
-attempts. The ECO revision has not been started.
+RTL freeze is declared in the specification (RTL freeze and outline). `signoff/pending`
+holds no row. Open items that no limit covers are listed in `doc/integration.rst` (Open
+items): the IR drop with the chip's bump pattern, the models against flat timing at the
+chip, and the partitions' own netlists and parasitics, which the hand-off does not
+carry.

@@ -2,9 +2,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
-# threads by level: laypnr repeats a layout exactly only at the same count, these are
-# the counts of the signed-off layouts, and at 6 threads the top's repair miswired a
-# register's input (release run of 2026-12-25, caught by equivalence)
+# threads by level: laypnr repeats a layout exactly only at the same count, and these
+# are the counts of the signed-off layouts
 LAYOUT_THREADS_align_lane ?= 4
 LAYOUT_THREADS_align_frontend ?= 6
 LAYOUT_THREADS_align_cluster ?= 8

@@ -57,7 +57,8 @@ workload's east trace, the ECO revision's testbench on the patched RTL with its 
 against the base's, `signoff run --only lock,design,bench,coverage,mutants` at every
 level, the lane from synthesis through global placement with its constraint, macro and
 supply checks and the floorplan and scan check, an equivalence proof of that netlist
-against the RTL, and `signoff run --early` at every level. Continuous integration runs
+against the RTL, `signoff run --early` at every level, and the lane routed with the
+rounding ECO on it, proved equal to the patched RTL. Continuous integration runs
 `.ci/run`, which installs what it needs and calls it (about 17 minutes on this machine).
 
 ## Building and signing off

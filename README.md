@@ -59,7 +59,7 @@ level, the lane from synthesis through global placement with its constraint, mac
 supply checks and the floorplan and scan check, an equivalence proof of that netlist
 against the RTL, `signoff run --early` at every level, and the lane routed with the
 rounding ECO on it, proved equal to the patched RTL. Continuous integration runs
-`.ci/run`, which installs what it needs and calls it (about 17 minutes on this machine).
+`.ci/run`, which installs what it needs and calls it (13 minutes on a clean clone on this machine).
 
 ## Building and signing off
 

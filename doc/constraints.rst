@@ -243,6 +243,21 @@ ports (``scan_in``, ``scan_out``) have 40% of their clock's period in both modes
 is 470 ps in functional mode and 4 ns in shift mode on ``clk``, and 4 ns in both modes
 for ``scan_out[21]`` on ``ring_clk``.
 
+Layout margins
+--------------
+
+The layout times each stage with its own timer and extraction, and sign-off with OpenSTA
+on its own extraction of the same layout. The layout's extraction gives about 10% more
+capacitance, so the layout is pessimistic in setup on every endpoint within 150 ps of
+its limit (by 3 to 33 ps in the release build) and optimistic in hold by up to 8.2 ps on
+endpoints within 40 ps of theirs. The measurement is recorded in ``runs/correlation.rst``.
+
+Hold is therefore repaired to 12 ps in the layout (``HOLD_SLACK_MARGIN``), which covers
+that optimism with 3.8 ps to spare. Setup needs no layout margin. The only optimistic
+setup figures, up to 22.1 ps, lie on the top's west-stream inputs, which keep more than
+250 ps at sign-off, so a change that brings these inputs within 25 ps of their budget
+must be judged on sign-off's figure and not on the layout's.
+
 Synthesis results
 -----------------
 

@@ -75,3 +75,11 @@ its RTL check to the patched RTL, and the testbench with the rounding model pass
 the RTL and on the netlist. ``make equiv-align_lane_eco`` proved the routed netlist
 equal to the patched RTL independently, and ``make check-eco-frozen`` found the memories
 and the supply wiring unchanged.
+
+The loop figures above are the layout's, which are pessimistic on these paths.
+Sign-off's extraction gives the ECO lane's worst loop path (``difference_q[101]`` to
+``near_correction_q[5]`` of PE 5) +19.9 ps, and the layout's +7.0 ps. Of the 12.9 ps,
+12.1 ps come from the layout's extraction and 0.8 ps from its timer
+(``runs/correlation.rst``). Flat timing of the ECO top keeps +7.8 ps at SS on the same
+path inside ``u_lane0``, because it reads each partition's layout extraction. It is not
+a top-level path: the top's clock arrival and the lane's boundary play no part in it.

@@ -49,4 +49,6 @@ the decrement follows the old correction in series. The reserve left +89.2 ps on
 second correction's paths, which is the measured cost plus 16 ps, and the ECO lane closes
 at +7.0 ps. On the first correction's paths the base kept 129.3 ps, 7 ps short of the
 measured cost plus 15 ps, and the ECO lane keeps +7.0 ps there. Sign-off's figures for
-both lanes are in ``eco_round.rst``.
+both lanes are in ``eco_round.rst``. The layout's figures on the ECO lane's loop are
+12.9 ps pessimistic against sign-off's, which gives that lane +19.9 ps
+(``correlation.rst``).

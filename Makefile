@@ -95,8 +95,8 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 
 # both revisions from a clean checkout to GDS, then the whole sign-off and the project's
 # own checks: the base's partitions, their views, the base's top, the ECO on the base's
-# routed lane, then sign-off level by level, the ECO lane before the ECO top; the release
-# run records its figures with SIGNOFF_ARGS=--record
+# routed lane, then sign-off level by level, the ECO lane before the ECO top;
+# SIGNOFF_ARGS=--record records the figures, and SIGNOFF_ARGS=--release signs off a release
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:

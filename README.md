@@ -63,10 +63,15 @@ rounding ECO on it, proved equal to the patched RTL. Continuous integration runs
 
 ## Building and signing off
 
-    make signoff                         # both revisions, GDS, sign-off and own checks
-    make signoff SIGNOFF_ARGS=--record   # the release run, which records its figures
-    make handoff                         # hand-off views of both revisions
+    make signoff                          # both revisions, GDS, sign-off and own checks
+    make signoff SIGNOFF_ARGS=--record    # the same, and records the figures in runs/signoff.csv
+    make signoff SIGNOFF_ARGS=--release   # a release: the same with the release bars
+    make handoff                          # hand-off views of both revisions
     make check-handoff
+
+A release run holds each level to the release bars and compares its figures with those
+recorded in `runs/signoff.csv`. Sign-off refuses both arguments in one run, so figures
+are recorded in a run of their own before the release run.
 
 `make signoff` builds, in this order: the base's lane and front end to GDS, their
 views, the base's top, the ECO lane from the base's routed lane and the ECO top. It

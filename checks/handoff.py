@@ -1,4 +1,5 @@
 import argparse
+import gzip
 import re
 import sys
 from pathlib import Path
@@ -6,8 +7,12 @@ from pathlib import Path
 import netlist
 
 TOP = "align_cluster"
+PARTITIONS = ("align_lane", "align_frontend")
+LEVELS = (TOP,) + PARTITIONS
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
+SUPPLIES = ("VDD", "VSS")
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 
 SDC_COMMANDS = {
     "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
@@ -32,6 +37,12 @@ def view_files(folder):
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v"]
     names += [f"{TOP}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     names += [f"{TOP}_{mode}.sdc" for mode in MODES]
+    return [folder / name for name in names] + netlist_files(folder)
+
+
+def netlist_files(folder):
+    names = [f"{level}.v" for level in PARTITIONS] + [f"{level}_pg.v" for level in LEVELS]
+    names += [f"{level}_{corner}.spef" for level in PARTITIONS for corner in CORNERS]
     return [folder / name for name in names]
 
 
@@ -217,6 +228,380 @@ def spef_ports(path):
     return design, ports
 
 
+# cell libraries
+
+LIBERTY_GROUP = re.compile(r"""^\s*(?:(cell|pin|bus|type)\s*\(\s*"?([^")\s]*)"?\s*\)
+                              |(bus_type|bit_from|bit_to)\s*:\s*"?([^";\s]*))""", re.M | re.X)
+
+
+def library_cells(paths):
+    """Pins of every cell in the Liberty files, a bus as its bit names from bit_from to bit_to."""
+    if not paths:
+        raise CheckError("no Liberty library given, so no cell can be resolved")
+    cells = {}
+    for path in map(Path, paths):
+        if not path.is_file():
+            raise CheckError(f"{path}: no such library")
+        with (gzip.open if path.suffix == ".gz" else open)(path, "rt") as file:
+            text = re.sub(r"/\*.*?\*/", " ", file.read(), flags=re.S)
+        types = {}
+        kind = cell = bus = None
+        found = 0
+        for match in LIBERTY_GROUP.finditer(text):
+            group, name, attribute, value = match.groups()
+            if group == "type":
+                kind = types.setdefault(name, {})
+            elif attribute in ("bit_from", "bit_to") and kind is not None:
+                kind[attribute] = int(value)
+            elif group == "cell":
+                cell = cells.setdefault(name, {})
+                kind = bus = None
+                found += 1
+            elif group == "bus" and cell is not None:
+                bus = name
+                cell[bus] = None
+            elif attribute == "bus_type" and bus is not None:
+                bits = types.get(value, {})
+                if len(bits) != 2:
+                    raise CheckError(f"{path}: bus {bus} is of type {value}, which has no bit range")
+                step = 1 if bits["bit_to"] >= bits["bit_from"] else -1
+                cell[bus] = [f"{bus}[{index}]" for index in range(bits["bit_from"], bits["bit_to"] + step, step)]
+            elif group == "pin" and cell is not None and "[" not in name:
+                cell[name] = [name]
+        if not found:
+            raise CheckError(f"{path}: no cell")
+    for name, pins in cells.items():
+        for pin, bits in pins.items():
+            if bits is None:
+                raise CheckError(f"library cell {name}: bus {pin} has no bus_type")
+    return cells
+
+
+# netlists of the levels
+
+def read_netlist(path):
+    try:
+        return netlist.read(path)
+    except netlist.NetlistError as error:
+        raise CheckError(str(error))
+
+
+def master_pins(master, modules, cells):
+    """Bit names of each pin of a module or library cell, None where neither defines it."""
+    if master in modules:
+        module = modules[master]
+        return {port: module.bits(port) for port in module.ports}
+    return cells.get(master)
+
+
+def check_resolved(netlists, cells):
+    """Each file defines its level alone, and every instance resolves to a module or a library cell with its pins."""
+    problems = []
+    modules = {}
+    for level, (path, defined) in netlists.items():
+        if list(defined) != [level]:
+            problems.append(f"{path.name}: defines {', '.join(defined)}, expected {level} alone")
+        for name, module in defined.items():
+            if name in modules or name in cells:
+                problems.append(f"{path.name}: module {name} is defined twice or is a library cell")
+            modules[name] = module
+    counts = {}
+    for level, (path, defined) in netlists.items():
+        for module in defined.values():
+            for master, name, pins in module.instances:
+                counts[master] = counts.get(master, 0) + 1
+                ports = master_pins(master, modules, cells)
+                if ports is None:
+                    problems.append(f"{path.name}: {name} is of {master}, which neither the netlists nor the libraries define")
+                    continue
+                for pin, bits in pins.items():
+                    if pin not in ports:
+                        problems.append(f"{path.name}: {name} connects {pin}, which {master} has not")
+                    elif bits and len(bits) != len(ports[pin]):
+                        problems.append(f"{path.name}: {name} connects {len(bits)} bits to {pin}, which has {len(ports[pin])}")
+    for level in PARTITIONS:
+        if not counts.get(level):
+            problems.append(f"{TOP}.v: no instance of {level}")
+    return problems, modules, counts
+
+
+def check_signed_off(level, handoff, path):
+    """A partition's hand-off netlist against the routed netlist that it was signed off with."""
+    name = f"{level}.v"
+    routed = read_netlist(path)
+    problems = []
+    if sorted(handoff) != sorted(routed):
+        problems.append(f"{name}: modules {', '.join(sorted(handoff))}, {path} has {', '.join(sorted(routed))}")
+    for module in sorted(set(handoff) & set(routed)):
+        ours, theirs = handoff[module], routed[module]
+        if (ours.ports, ours.directions, ours.ranges) != (theirs.ports, theirs.directions, theirs.ranges):
+            problems.append(f"{name}: the ports of {module} differ from {path}")
+        after = {instance: (master, pins) for master, instance, pins in ours.instances}
+        before = {instance: (master, pins) for master, instance, pins in theirs.instances}
+        added = sorted(set(after) - set(before))
+        removed = sorted(set(before) - set(after))
+        changed = sorted(instance for instance in set(after) & set(before) if after[instance] != before[instance])
+        if added or removed or changed:
+            first = (added + removed + changed)[0]
+            problems.append(f"{name}: {len(added)} added, {len(removed)} removed and {len(changed)} changed "
+                            f"instances against {path}, first {first}")
+        if sorted(ours.assigns) != sorted(theirs.assigns):
+            problems.append(f"{name}: the assigns of {module} differ from {path}")
+    return problems
+
+
+def pin_nets(module, modules, cells):
+    """Net bit of each connected instance pin bit, keyed by instance and pin bit."""
+    nets = {}
+    for master, name, pins in module.instances:
+        ports = master_pins(master, modules, cells) or {}
+        for pin, bits in pins.items():
+            names = ports.get(pin, [])
+            if len(names) == len(bits):
+                nets.update(((name, bit), net) for bit, net in zip(names, bits))
+    return nets
+
+
+def net_bits(module, pins):
+    bits = set(pins.values())
+    for name in module.ports + list(module.ranges):
+        bits.update(module.bits(name))
+    for target, source in module.assigns:
+        bits.update((target, source))
+    return bits
+
+
+def aliases(module):
+    """Representative of each net bit, where assigns join nets."""
+    parent = {}
+
+    def find(bit):
+        while parent.get(bit, bit) != bit:
+            bit = parent[bit]
+        return bit
+
+    for target, source in module.assigns:
+        parent[find(target)] = find(source)
+    return find
+
+
+# parasitics against the netlists
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
+
+
+def check_parasitics(path, level, module, pins, nets, find):
+    """Every net, port and instance pin that a SPEF names must be in its level's netlist, on the same net."""
+    ports = {bit for port in module.ports for bit in module.bits(port)}
+    problems = []
+    failed = set()
+    names = {}
+    delimiter = ":"
+    design = None
+    section = None
+    net = None
+    count = 0
+
+    def report(text):
+        if text not in failed and len(failed) < 10:
+            problems.append(f"{path.name}: {text}")
+        failed.add(text)
+
+    def resolve(token):
+        if token.startswith("*"):
+            if token not in names:
+                report(f"{token} is not in the name map")
+            return names.get(token)
+        return unescape(token)
+
+    def split(token):
+        if "\\" in token:
+            match = re.fullmatch(rf"((?:\\.|[^\\{re.escape(delimiter)}])*)(?:{re.escape(delimiter)}(.*))?", token)
+            return match.group(1), match.group(2)
+        head, found, tail = token.partition(delimiter)
+        return head, tail if found else None
+
+    def node(token):
+        head, tail = split(token)
+        name = resolve(head)
+        if name is None:
+            return
+        if tail is None:
+            if name not in ports and name not in nets:
+                report(f"node {name} is no port or net of {level}")
+        elif tail.isdigit():
+            if name not in nets:
+                report(f"net {name} is not in {level}.v")
+        elif (name, unescape(tail)) not in pins:
+            report(f"pin {name}{delimiter}{unescape(tail)} is not in {level}.v")
+
+    with path.open() as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if section in ("cap", "res") and not key.startswith("*"):
+                for token in words[1:-1]:
+                    node(token)
+            elif section == "names" and key[1:].isdigit():
+                names[key] = unescape(words[1])
+            elif section == "ports" and (key[1:].isdigit() or not key.startswith("*")):
+                port = resolve(key)
+                if port is not None and port not in ports:
+                    report(f"port {port} is no port of {level}.v")
+            elif key == "*D_NET":
+                count += 1
+                net = resolve(words[1])
+                if net is not None and net not in nets:
+                    report(f"net {net} is not in {level}.v")
+                    net = None
+                section = "net"
+            elif key in ("*P", "*I") and section == "conn":
+                if key == "*P":
+                    port = resolve(words[1])
+                    if port is not None and port not in ports:
+                        report(f"port {port} is no port of {level}.v")
+                    elif port is not None and net is not None and find(port) != find(net):
+                        report(f"port {port} is on net {net}, the netlist joins it to {find(port)}")
+                    continue
+                head, tail = split(words[1])
+                instance = resolve(head)
+                pin = unescape(tail or "")
+                if instance is None:
+                    continue
+                if (instance, pin) not in pins:
+                    report(f"pin {instance}{delimiter}{pin} is not in {level}.v")
+                elif net is not None and find(pins[(instance, pin)]) != find(net):
+                    report(f"pin {instance}{delimiter}{pin} is on net {net}, the netlist has {pins[(instance, pin)]}")
+            elif key in ("*CONN", "*CAP", "*RES", "*INDUC"):
+                section = {"*CONN": "conn", "*CAP": "cap"}.get(key, "res")
+            elif key == "*END":
+                section = net = None
+            elif key == "*NAME_MAP":
+                section = "names"
+            elif key == "*PORTS":
+                section = "ports"
+            elif key == "*DESIGN":
+                design = unescape(line.split(None, 1)[1].strip().strip('"'))
+            elif key == "*DELIMITER":
+                delimiter = words[1]
+            elif key == "*BUS_DELIMITER" and words[1:] != ["[]"]:
+                report(f"bus delimiter {' '.join(words[1:])}, only [] is read")
+            elif key in ("*R_NET", "*D_PNET", "*R_PNET"):
+                report(f"{key} is not read")
+                section = net = None
+            else:
+                section = None
+    if design != level:
+        report(f"design {design}, expected {level}")
+    if not count:
+        report("no *D_NET")
+    if len(failed) > len(problems):
+        problems.append(f"{path.name}: and {len(failed) - len(problems)} more")
+    return problems, count
+
+
+# physical netlists against the logical ones
+
+def check_physical(level, logical, physical):
+    """Supplies on the module and on every instance, physical cells kept, the logical instances alone besides."""
+    name = f"{level}_pg.v"
+    problems = []
+    extra = [port for port in physical.ports if port not in logical.ports]
+    missing = [port for port in logical.ports if port not in physical.ports]
+    if missing:
+        problems.append(f"{name}: lacks the ports {', '.join(missing)}")
+    if sorted(extra) != sorted(SUPPLIES):
+        problems.append(f"{name}: ports {', '.join(extra) or 'none'} beside the logical ones, expected {', '.join(SUPPLIES)}")
+    cells = {instance: (master, pins) for master, instance, pins in logical.instances}
+    kinds = {"TAPCELL": 0, "FILLER": 0, "DECAP": 0}
+    kept = set()
+    unsupplied = []
+    differing = []
+    for master, instance, pins in physical.instances:
+        if any(pins.get(supply) != [supply] for supply in SUPPLIES):
+            unsupplied.append(instance)
+        kind = PHYSICAL.match(master)
+        if kind:
+            kinds[kind.group(1)] += 1
+            continue
+        kept.add(instance)
+        signals = {pin: bits for pin, bits in pins.items() if pin not in SUPPLIES}
+        if cells.get(instance) != (master, signals):
+            differing.append(instance)
+    absent = sorted(set(cells) - kept)
+    if unsupplied:
+        problems.append(f"{name}: {len(unsupplied)} of {len(physical.instances)} instances lack "
+                        f"{' or '.join(SUPPLIES)} on the net of that name, first {unsupplied[0]}")
+    for kind, count in kinds.items():
+        if not count:
+            problems.append(f"{name}: no {kind} cell")
+    if differing or absent:
+        problems.append(f"{name}: {len(differing)} instances not in {level}.v or connected otherwise, "
+                        f"{len(absent)} of its instances missing, first {(differing + absent)[0]}")
+    if sorted(physical.assigns) != sorted(logical.assigns):
+        problems.append(f"{name}: the assigns differ from {level}.v")
+    note = (f"{name}: {len(physical.instances)} instances, {len(kept)} of {len(cells)} logical, "
+            + ", ".join(f"{count} {kind}" for kind, count in kinds.items())
+            + f", {len(physical.instances) - len(unsupplied)} with both supplies")
+    return problems, note
+
+
+def check_netlists(folder, routed, libraries):
+    files = [folder / f"{TOP}.v"] + [folder / f"{TOP}_{corner}.spef" for corner in CORNERS] + netlist_files(folder)
+    problems = [f"{path}: missing or empty" for path in files if not path.is_file() or path.stat().st_size == 0]
+    if problems:
+        return problems, []
+    notes = []
+    cells = library_cells(libraries)
+    netlists = {level: (folder / f"{level}.v", read_netlist(folder / f"{level}.v")) for level in LEVELS}
+
+    # elaboration
+    found, modules, counts = check_resolved(netlists, cells)
+    problems += found
+    cell_instances = sum(count for master, count in counts.items() if master in cells)
+    notes.append(f"netlists: {len(modules)} modules, {cell_instances} instances of library cells "
+                 f"({len(cells)} cells read), "
+                 + ", ".join(f"{counts.get(level, 0)} of {level}" for level in PARTITIONS)
+                 + (", every instance resolved" if not found else ""))
+
+    # partitions as signed off
+    for level in PARTITIONS:
+        if level not in routed:
+            problems.append(f"no routed netlist of {level} given")
+            continue
+        found = check_signed_off(level, netlists[level][1], routed[level])
+        problems += found
+        notes.append(f"{level}.v: " + ("the module of " if not found else "differs from ") + str(routed[level]))
+
+    # parasitics
+    for level in LEVELS:
+        module = modules.get(level)
+        if module is None:
+            problems.append(f"{level}.v: no module {level}, so its parasitics were not read")
+            continue
+        pins = pin_nets(module, modules, cells)
+        nets = net_bits(module, pins)
+        find = aliases(module)
+        for corner in CORNERS:
+            found, count = check_parasitics(folder / f"{level}_{corner}.spef", level, module, pins, nets, find)
+            problems += found
+            notes.append(f"{level}_{corner}.spef: {count} nets" + (", every name in the netlist" if not found else ""))
+
+    # physical netlists
+    for level in LEVELS:
+        physical = read_netlist(folder / f"{level}_pg.v")
+        if list(physical) != [level] or level not in modules:
+            problems.append(f"{level}_pg.v: defines {', '.join(physical)}, expected {level} alone")
+            continue
+        found, note = check_physical(level, modules[level], physical[level])
+        problems += found
+        notes.append(note)
+    return problems, notes
+
+
 # SDC
 
 def sdc_commands(path):
@@ -316,7 +701,7 @@ def output_clocks(path, ports):
     return clocks
 
 
-def check_views(folder):
+def check_views(folder, routed, libraries):
     problems = []
     files = view_files(folder)
     for path in files:
@@ -423,7 +808,10 @@ def check_views(folder):
         problems += found
         notes.append(f"{path.name}: {len(sdc_commands(path))} commands, "
                      + ("stands alone" if not found else f"{len(found)} problems"))
-    return problems, notes
+
+    # netlists and the partitions' parasitics
+    found, more = check_netlists(folder, routed, libraries)
+    return problems + found, notes + more
 
 
 # a hand-off SDC against the original, both as OpenSTA wrote them back
@@ -534,11 +922,22 @@ def check_sdc(original, handoff):
     return problems, notes
 
 
+def routed_netlist(text):
+    level, separator, path = text.partition("=")
+    if not separator or level not in PARTITIONS:
+        raise argparse.ArgumentTypeError(f"'{text}' is no LEVEL=FILE with a level of {', '.join(PARTITIONS)}")
+    return level, Path(path)
+
+
 def main():
     parser = argparse.ArgumentParser(description="reads the hand-off views back")
     commands = parser.add_subparsers(dest="command", required=True)
-    views = commands.add_parser("views")
-    views.add_argument("folder", type=Path)
+    for name in ("views", "netlists"):
+        level = commands.add_parser(name)
+        level.add_argument("folder", type=Path)
+        level.add_argument("--routed", action="append", default=[], type=routed_netlist,
+                           help="LEVEL=FILE, the routed netlist that a partition was signed off with")
+        level.add_argument("--liberty", action="append", default=[])
     sdc = commands.add_parser("sdc")
     sdc.add_argument("original")
     sdc.add_argument("handoff")
@@ -546,8 +945,11 @@ def main():
 
     try:
         if args.command == "views":
-            problems, notes = check_views(args.folder)
+            problems, notes = check_views(args.folder, dict(args.routed), args.liberty)
             label = f"handoff views {args.folder}"
+        elif args.command == "netlists":
+            problems, notes = check_netlists(args.folder, dict(args.routed), args.liberty)
+            label = f"handoff netlists {args.folder}"
         else:
             problems, notes = check_sdc(args.original, args.handoff)
             label = f"handoff sdc {Path(args.handoff).name}"

@@ -1,5 +1,6 @@
 # hand-off of the top to the chip, one folder a revision: views by laypnr one
-# corner a session, the SDC generated in tclsh and read back in OpenSTA
+# corner a session, netlists for LVS one level a session, the SDC generated in
+# tclsh and read back in OpenSTA
 HANDOFF := $(BUILD)/handoff
 HANDOFF_REVISIONS := base eco
 REVISION ?= $(HANDOFF_REVISIONS)
@@ -14,19 +15,25 @@ handoff_lane_base := $(BUILD)/align_lane
 handoff_top_eco := $(BUILD)/align_cluster_eco
 handoff_lane_eco := $(BUILD)/align_lane_eco
 handoff_frontend := $(BUILD)/align_frontend
+handoff_level = $(if $(filter align_cluster,$(2)),$(handoff_top_$(1)),$(if $(filter align_lane,$(2)),$(handoff_lane_$(1)),$(handoff_frontend)))
 
 handoff_inputs = $(if $(handoff_top_$(1)),,$(error REVISION takes base or eco, not $(1)))$(handoff_top_$(1))/route/6_final.odb \
   $(handoff_top_$(1))/route/6_final.gds $(handoff_top_$(1))/route/cts.sha \
   $(foreach corner,$(HANDOFF_CORNERS),$(handoff_lane_$(1))/views/align_lane_$(corner).lib \
-    $(handoff_frontend)/views/align_frontend_$(corner).lib)
+    $(handoff_frontend)/views/align_frontend_$(corner).lib) \
+  $(foreach level,$(PARTITIONS),$(addprefix $(call handoff_level,$(1),$(level))/,route/6_final.odb route/6_final.v \
+    $(foreach corner,$(HANDOFF_CORNERS),views/$(level)_$(corner).spef)))
 handoff_scripts = flow/views.tcl flow/handoff_views.tcl $(call route_settings,align_cluster) tools/handoff.mk
 handoff_files := align_cluster.gds align_cluster.lef align_cluster.v \
   $(foreach corner,$(HANDOFF_CORNERS),align_cluster_$(corner).lib align_cluster_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),align_cluster_$(mode).sdc)
+handoff_physical := $(LEVELS:=_pg.v)
+handoff_partitions := $(PARTITIONS:=.v) \
+  $(foreach level,$(PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef))
 
 # the work folder's files stay after each copy
 .NOTINTERMEDIATE: $(addprefix $(HANDOFF)/%/work/,inputs.sha views.sdc \
-  $(filter-out %.gds %.sdc,$(handoff_files)) $(foreach corner,$(HANDOFF_CORNERS),latency_$(corner).txt))
+  $(filter-out %.gds %.sdc,$(handoff_files)) $(handoff_physical) $(foreach corner,$(HANDOFF_CORNERS),latency_$(corner).txt))
 
 # inputs of a revision, stamped by content. The partitions' views must be those
 # the top was routed with, as its clock tree stamp lists them, because the
@@ -69,10 +76,34 @@ define handoff_copy
 $$(HANDOFF)/%/$(1): $$(HANDOFF)/%/work/$(1)
 	@cp $$< $$@
 endef
-$(foreach file,$(filter-out %.gds %.sdc,$(handoff_files)),$(eval $(call handoff_copy,$(file))))
+$(foreach file,$(filter-out %.gds %.sdc,$(handoff_files)) $(handoff_physical),$(eval $(call handoff_copy,$(file))))
 
 $(HANDOFF)/%/align_cluster.gds: $(HANDOFF)/%/work/inputs.sha
 	@cp $(handoff_top_$*)/route/6_final.gds $@
+
+# the partitions' routed netlists and parasitics, as they were signed off
+define handoff_partition
+$$(HANDOFF)/%/$(1).v: $$(HANDOFF)/%/work/inputs.sha
+	@cp $$(call handoff_level,$$*,$(1))/route/6_final.v $$@
+endef
+
+define handoff_parasitics
+$$(HANDOFF)/%/$(1)_$(2).spef: $$(HANDOFF)/%/work/inputs.sha
+	@cp $$(call handoff_level,$$*,$(1))/views/$(1)_$(2).spef $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call handoff_partition,$(level))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,$(level),$(corner)))))
+
+# netlists for LVS with supplies, taps, decaps and fill, one layout session a level
+handoff_netlist_session = $(call route_session,$(2),flow/handoff_netlists.tcl,$(HANDOFF)/$(1)/work/netlist_$(2).log,\
+  CORNERS=ss NETLIST_DIR=$(HANDOFF)/$(1)/work RESULTS_DIR=$(call handoff_level,$(1),$(2))/route \
+  BUILD_DIR=$(HANDOFF)/$(1)/work/blocks)
+
+define handoff_netlist
+$$(HANDOFF)/%/work/$(1)_pg.v: $$(HANDOFF)/%/work/inputs.sha flow/handoff_netlists.tcl
+	$$(call handoff_netlist_session,$$*,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_netlist,$(level))))
 
 # the chip's SDC of each mode, with budgets and latencies as numbers, read back
 # in OpenSTA beside the original and compared
@@ -97,17 +128,45 @@ $$(HANDOFF)/%/work/sdc_$(1).txt: $$(HANDOFF)/%/align_cluster_$(1).sdc $$(HANDOFF
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
 
+# the netlists are resolved against the standard cells and memories alone
 define handoff_revision
 .PHONY: handoff-$(1) check-handoff-$(1)
-handoff-$(1): $(addprefix $(HANDOFF)/$(1)/,$(handoff_files)) \
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/,$(handoff_files) $(handoff_partitions) $(handoff_physical)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/work/sdc_$(mode).txt)
 	@echo "handoff $(1): $(HANDOFF)/$(1)"
 
 check-handoff-$(1):
-	@$(PYTHON) -B checks/handoff.py views $(HANDOFF)/$(1)
+	@$(PYTHON) -B checks/handoff.py views $(HANDOFF)/$(1) \
+	  $(foreach level,$(PARTITIONS),--routed $(level)=$(call handoff_level,$(1),$(level))/route/6_final.v) \
+	  $(addprefix --liberty ,$(ASAP7_LIBERTY) $(ASAP7_MACRO_LIBERTY))
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 .PHONY: handoff check-handoff
 handoff: $(foreach revision,$(REVISION),handoff-$(revision))
 check-handoff: $(foreach revision,$(REVISION),check-handoff-$(revision))
+
+# the netlist checks on small hand-made folders: the good one must pass, and each
+# bad one, the good one with its own files laid over it, must fail with the line
+# in its expect.txt
+HANDOFF_CASES := tests/cases/handoff
+handoff_case_check = $(PYTHON) -B checks/handoff.py netlists $(1) --liberty $(HANDOFF_CASES)/cells.lib \
+  $(foreach level,$(PARTITIONS),--routed $(level)=$(1)/routed/$(level).v) > $(1).log
+
+.PHONY: check-handoff-cases
+check-handoff-cases:
+	@[ -n "$(wildcard $(HANDOFF_CASES)/bad/*/expect.txt)" ] || { echo "FAIL handoff cases: no bad case"; exit 1; }
+	@rm -rf $(BUILD)/handoff_cases && mkdir -p $(BUILD)/handoff_cases
+	@cp -r $(HANDOFF_CASES)/good $(BUILD)/handoff_cases/good
+	@$(call handoff_case_check,$(BUILD)/handoff_cases/good) \
+	  || { cat $(BUILD)/handoff_cases/good.log; echo "FAIL handoff cases: the good case fails"; exit 1; }
+	@echo "  good: $$(tail -n 1 $(BUILD)/handoff_cases/good.log)"
+	@for case in $(notdir $(wildcard $(HANDOFF_CASES)/bad/*)); do \
+	  folder=$(BUILD)/handoff_cases/$$case; \
+	  cp -r $(HANDOFF_CASES)/good $$folder && cp -r $(HANDOFF_CASES)/bad/$$case/. $$folder/ || exit 1; \
+	  if $(call handoff_case_check,$$folder); then cat $$folder.log; echo "FAIL handoff case $$case: passed"; exit 1; fi; \
+	  grep -qF -f $$folder/expect.txt $$folder.log \
+	    || { cat $$folder.log; echo "FAIL handoff case $$case: failed without '$$(cat $$folder/expect.txt)'"; exit 1; }; \
+	  echo "  $$case: $$(grep -hF -f $$folder/expect.txt $$folder.log | head -n 1 | sed 's/^ *//')"; \
+	done
+	@echo "PASS handoff cases: the good case passes and $(words $(wildcard $(HANDOFF_CASES)/bad/*)) bad ones fail"

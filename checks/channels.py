@@ -38,7 +38,10 @@ def main():
     parser.add_argument("--widest", type=float, default=12.0)
     parser.add_argument("--aspect", type=float, default=2.0)
     parser.add_argument("--aspect-tolerance", type=float, default=0.01)
+    parser.add_argument("--name", help="top and revision that every line names, as align_cluster_eco")
     args = parser.parse_args()
+    label = f" {args.name}" if args.name else ""
+    prefix = f"{args.name}  " if args.name else ""
 
     try:
         design = layout.read_def(args.def_file)
@@ -49,7 +52,7 @@ def main():
             die = block["die"]
             sizes[name] = ((die[2] - die[0]) / block["dbu"], (die[3] - die[1]) / block["dbu"])
     except layout.LayoutError as error:
-        print(f"FAIL channels: {error}")
+        print(f"FAIL channels{label}: {error}")
         sys.exit(1)
     dbu = design["dbu"]
     faults = []
@@ -69,7 +72,7 @@ def main():
         width = gap / dbu
         ok = 0 <= width <= args.widest
         text = f"{first} to {second} along {across}: {width:.3f} um"
-        print(f"     {text}")
+        print(f"     {prefix}{text}")
         if not ok:
             faults.append(f"channel {text}" + (", the blocks overlap" if width < 0 else ""))
 
@@ -77,16 +80,16 @@ def main():
     width = (die[2] - die[0]) / dbu
     height = (die[3] - die[1]) / dbu
     ratio = width / height
-    print(f"     outline {width:.3f} x {height:.3f} um, {ratio:.4f}:1")
+    print(f"     {prefix}outline {width:.3f} x {height:.3f} um, {ratio:.4f}:1")
     if abs(ratio / args.aspect - 1) > args.aspect_tolerance:
         faults.append(f"outline {width:.3f} x {height:.3f} um is {ratio:.3f}:1, not {args.aspect:g}:1 "
                       f"within {args.aspect_tolerance:.0%}")
 
     for text in faults:
-        print(f"FAIL channels: {text}")
+        print(f"FAIL channels{label}: {text}")
     if faults:
         sys.exit(1)
-    print(f"PASS channels: {len(boxes)} partitions, widest channel "
+    print(f"PASS channels{label}: {len(boxes)} partitions, widest channel "
           f"{max(gap for *_, gap in channels(boxes)) / dbu:.3f} um (limit {args.widest:g} um), "
           f"outline {ratio:.3f}:1")
 

@@ -6,6 +6,10 @@ import sys
 PLACEMENT = re.compile(r"^\s*- (\S+) (\S+)\b.*?\+ (PLACED|FIXED|FIRM|LOCKED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
+class FrozenError(Exception):
+    pass
+
+
 def sections(path):
     """The DEF's components and special nets, each as text lines."""
     found = {"COMPONENTS": [], "SPECIALNETS": []}
@@ -23,7 +27,7 @@ def sections(path):
                 found[current].append(line.rstrip("\n"))
     for name, lines in found.items():
         if not lines:
-            sys.exit(f"eco frozen: {path} has no {name} section")
+            raise FrozenError(f"{path} has no {name} section")
     return found
 
 
@@ -55,10 +59,16 @@ def main():
     parser.add_argument("start", help="DEF of the database that the ECO started from")
     parser.add_argument("final", help="DEF of the ECO's layout")
     parser.add_argument("--macro-prefix", default="fakeram", help="masters that count as macros")
+    parser.add_argument("--name", help="level and revision that every line names, as align_lane_eco")
     args = parser.parse_args()
+    label = f" {args.name}" if args.name else ""
 
-    start = sections(args.start)
-    final = sections(args.final)
+    try:
+        start = sections(args.start)
+        final = sections(args.final)
+    except (FrozenError, OSError) as error:
+        print(f"FAIL eco frozen{label}: {error}")
+        sys.exit(1)
     faults = []
 
     before = macros(start["COMPONENTS"], args.macro_prefix)
@@ -80,11 +90,12 @@ def main():
             faults.append(f"supply net {name}: {changed} of {len(nets_before[name])} statements differ")
 
     for fault in faults:
-        print(f"FAIL {fault}")
+        print(f"FAIL eco frozen{label}: {fault}")
     if faults:
         sys.exit(1)
     shapes = sum(len(lines) for lines in nets_after.values())
-    print(f"PASS {len(after)} macros in place, {len(nets_after)} supply nets with {shapes} statements unchanged")
+    print(f"PASS eco frozen{label}: {len(after)} macros in place, {len(nets_after)} supply nets "
+          f"with {shapes} statements unchanged")
 
 
 if __name__ == "__main__":

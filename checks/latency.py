@@ -13,7 +13,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+")
     parser.add_argument("--limit", type=int, default=9)
+    parser.add_argument("--name", help="design and revision that every line names, as align_cluster_eco")
     args = parser.parse_args()
+    label = f" {args.name}" if args.name else ""
+    prefix = f"{args.name}  " if args.name else ""
 
     faults = []
     total = 0
@@ -36,7 +39,7 @@ def main():
             match = BUCKET.match(line)
             if match:
                 buckets[int(match.group(1))] = buckets.get(int(match.group(1)), 0) + int(match.group(2))
-        print(f"     {name:<22} {results:5d} results, {shortest} to {worst} cycles"
+        print(f"     {prefix}{name:<22} {results:5d} results, {shortest} to {worst} cycles"
               + (f", longest on lane {lane} event {event}" if results else ""))
         if results == 0:
             faults.append(f"{name}: no result reached the east pins")
@@ -48,15 +51,15 @@ def main():
             longest = (worst, name, lane, event)
 
     if buckets:
-        print("     " + ", ".join(f"{cycles} cycles: {count}" for cycles, count in sorted(buckets.items())))
+        print(f"     {prefix}" + ", ".join(f"{cycles} cycles: {count}" for cycles, count in sorted(buckets.items())))
     if longest and longest[0] > args.limit:
         faults.append(f"{longest[0]} cycles from the column to the east pins ({longest[1]}, lane {longest[2]}, "
                       f"event {longest[3]}), limit {args.limit}")
     for text in faults:
-        print(f"FAIL latency: {text}")
+        print(f"FAIL latency{label}: {text}")
     if faults or longest is None:
         sys.exit(1)
-    print(f"PASS latency: at most {longest[0]} cycles over {total} results (limit {args.limit})")
+    print(f"PASS latency{label}: at most {longest[0]} cycles over {total} results (limit {args.limit})")
 
 
 if __name__ == "__main__":

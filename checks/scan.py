@@ -34,9 +34,12 @@ endmodule
 """
 
 
+class ScanError(Exception):
+    pass
+
+
 def fail(text):
-    print(f"FAIL scan: {text}")
-    sys.exit(1)
+    raise ScanError(text)
 
 
 # cell models from Liberty
@@ -61,7 +64,7 @@ def write_cells(args):
         fail(f"yosys could not read the Liberty files, see {out / 'yosys.log'}")
     for name in ("cells.v", "macros.v"):
         (out / f"{name}.new").replace(out / name)
-    print(f"scan: cell models in {out}")
+    print(f"scan: cell models in {out}" + (f" for {args.name}" if args.name else ""))
 
 
 def defined_modules(path):
@@ -209,7 +212,7 @@ def prepare(args):
     files = [cells / "cells.v", cells / "macros.v", out / "models.v"] + [Path(block) for block in args.block]
     files += [Path(args.netlist), out / "scan_harness.sv"]
     write_if_changed(out / "files.f", "".join(f"{path.resolve()}\n" for path in files))
-    print(f"scan: {args.top}, {len(chains)} chains, {cycles} shift cycles")
+    print(f"scan: {args.name or args.top}, {len(chains)} chains, {cycles} shift cycles")
 
 
 def judge(args):
@@ -235,6 +238,8 @@ def judge(args):
     order = plan["order"]
     if any(len(value) != len(order) for value in inputs + outputs):
         fail(f"{args.log} does not hold {len(order)} scan bits a cycle")
+    label = args.name or plan["top"]
+    prefix = f"{args.name}  " if args.name else ""
     faults = []
     totals = {}
     invert = str.maketrans("01", "10")
@@ -256,11 +261,12 @@ def judge(args):
         if len(lengths) != 1:
             output = plan["scan_out"] + chain["port"][len(plan["scan_in"]):]
             faults.append(f"{chain['port']} ({place}): the pattern does not reach {output}")
-            print(f"     {chain['port']:>14}  {place:<24} broken")
+            print(f"     {prefix}{chain['port']:>14}  {place:<24} broken")
             continue
         length, inverted = lengths[0]
         totals[group] = totals.get(group, 0) + length
-        print(f"     {chain['port']:>14}  {place:<24} {length:5d} flops, {'inverted' if inverted else 'as pushed'}")
+        print(f"     {prefix}{chain['port']:>14}  {place:<24} {length:5d} flops, "
+              f"{'inverted' if inverted else 'as pushed'}")
         if inverted != bool(length % 2):
             faults.append(f"{chain['port']} ({place}) {'inverts' if inverted else 'does not invert'} "
                           f"over {length} flops")
@@ -272,10 +278,10 @@ def judge(args):
             faults.append(f"{group}: chains hold {totals[group]} of {figures['flops']} scan flops")
 
     for text in faults:
-        print(f"FAIL scan {plan['top']}: {text}")
+        print(f"FAIL scan {label}: {text}")
     if faults:
         sys.exit(1)
-    print(f"PASS scan {plan['top']}: {len(plan['chains'])} chains shift, "
+    print(f"PASS scan {label}: {len(plan['chains'])} chains shift, "
           f"{sum(totals.values())} scan flops, {plan['cycles']} cycles")
 
 
@@ -286,6 +292,7 @@ def main():
     cells.add_argument("--out", required=True)
     cells.add_argument("--liberty", action="append", default=[])
     cells.add_argument("--macro", action="append", default=[])
+    cells.add_argument("--name", help="revision that every line names")
     prepared = commands.add_parser("prepare")
     prepared.add_argument("--top", required=True)
     prepared.add_argument("--netlist", required=True)
@@ -296,11 +303,17 @@ def main():
     prepared.add_argument("--scan-enable", default="scan_en")
     prepared.add_argument("--scan-in", default="scan_in")
     prepared.add_argument("--scan-out", default="scan_out")
+    prepared.add_argument("--name", help="level and revision that every line names, as align_lane_eco")
     judged = commands.add_parser("judge")
     judged.add_argument("--out", required=True)
     judged.add_argument("log")
+    judged.add_argument("--name", help="level and revision that every line names, as align_lane_eco")
     args = parser.parse_args()
-    {"cells": write_cells, "prepare": prepare, "judge": judge}[args.command](args)
+    try:
+        {"cells": write_cells, "prepare": prepare, "judge": judge}[args.command](args)
+    except ScanError as error:
+        print(f"FAIL scan{' ' + args.name if args.name else ''}: {error}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

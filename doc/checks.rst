@@ -78,6 +78,12 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        lane instances
      - no negative setup or hold slack at SS and at FF
      - Reads the same script as ``check-flat-timing``, whose failure is given above
+   * - ``check-latency-eco``
+     - as ``check-latency``, with the ECO revision's RTL, the runs of the ECO bench (with
+       ``+eco``) and the case ``rounding``
+     - as ``check-latency``
+     - The ECO RTL with the collector of the ``check-latency`` failure gave 10 cycles, and
+       every run's testbench still passed
    * - ``bench-eco``
      - the ECO revision's RTL (``build/eco/rtl``), the testbench with ``+eco`` and the
        cases in ``tests/cases/eco``
@@ -164,6 +170,12 @@ columns in order, by lane and event index, and fails on a result without a colum
 column without a result. Runs that pulse the core reset (``core_reset`` and
 ``reset_sweep``) are left out, because a core reset drops the results in flight.
 
+``check-latency-eco`` builds the same testbench and probe on ``build/eco/rtl`` in
+``build/checks_eco/latency/``. It runs the list of ``designs/align_cluster_eco.json``,
+whose runs carry ``+eco`` and so read the cases in ``tests/cases/eco``, and the case
+``rounding``, again without the runs that pulse the core reset. Every line of its output
+names ``align_cluster_eco``.
+
 ECO revision
 ------------
 
@@ -172,6 +184,14 @@ The ECO revision is checked on a copy of the RTL in ``build/eco/rtl``, which
 that no longer fits the base stops the build. A ``loop_correction.sv`` with its comment
 reworded left the hunk rejected. ``bench-eco`` and ``bench-eco-trace-check`` run in
 ``make check``, not in ``make checks``.
+
+``make checks-eco`` runs ``check-eco-frozen`` and then the scan, SLVT, utilization and
+channel checks on the routed layouts, with the ECO lane's netlist and DEF in place of the
+base's, in ``build/checks_eco/``. It sets ``CHECK_REVISION=eco``, and every line then
+names its level with the revision appended (``PASS scan align_lane_eco``). The front
+end, which the ECO revision takes from the base, is named ``align_frontend_eco`` in
+these lines. Without ``CHECK_REVISION`` the lines name the level alone, as in
+``make checks``.
 
 The model's unit tests hold the checks of the rounding model. They compare the figures
 under Rounding bias in ``tests/cases/README.rst`` with the model and with a

@@ -8,6 +8,11 @@ CHECK_STAGE ?= place
 
 CHECK_PERIOD_NS ?= 1.176
 
+# a revision's checks name each level after it (align_lane_eco), the base's by the level alone
+CHECK_REVISION ?=
+check_label = $(1)$(if $(CHECK_REVISION),_$(CHECK_REVISION))
+check_name = $(if $(CHECK_REVISION),--name $(call check_label,$(1)))
+
 VERILATOR ?= verilator
 POPPY ?= poppy
 CHECK_VERILATOR = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -46,7 +51,8 @@ scan_blocks_align_frontend :=
 scan_blocks_align_cluster := $(foreach block,$(PARTITIONS),$(netlist_$(block)))
 
 $(CHECKS)/cells/cells.v: $(ASAP7_LIBERTY) $(ASAP7_MACRO_LIBERTY) checks/scan.py
-	@$(PYTHON) -B checks/scan.py cells --out $(CHECKS)/cells $(addprefix --liberty ,$(ASAP7_LIBERTY)) \
+	@$(PYTHON) -B checks/scan.py cells --out $(CHECKS)/cells $(if $(CHECK_REVISION),--name $(CHECK_REVISION)) \
+	  $(addprefix --liberty ,$(ASAP7_LIBERTY)) \
 	  $(addprefix --macro ,$(ASAP7_MACRO_LIBERTY))
 
 SCAN_DIR ?= $(CHECKS)/scan
@@ -54,14 +60,14 @@ SCAN_DIR ?= $(CHECKS)/scan
 define scan_level
 .PHONY: check-scan-$(1)
 check-scan-$(1): $(CHECKS)/cells/cells.v
-	@echo "scan shift: $(1) ($(netlist_$(1)) $(scan_blocks_$(1)))"
-	@$(PYTHON) -B checks/scan.py prepare --top $(1) --netlist $(netlist_$(1)) \
+	@echo "scan shift: $(call check_label,$(1)) ($(netlist_$(1)) $(scan_blocks_$(1)))"
+	@$(PYTHON) -B checks/scan.py prepare --top $(1) $(call check_name,$(1)) --netlist $(netlist_$(1)) \
 	  $(addprefix --block ,$(scan_blocks_$(1))) $(addprefix --clock ,$(scan_clocks_$(1))) \
 	  --cells $(CHECKS)/cells --out $(SCAN_DIR)/$(1)
-	$(call check_build,$(SCAN_DIR)/$(1),scan_harness,scan $(1))
+	$(call check_build,$(SCAN_DIR)/$(1),scan_harness,scan $(call check_label,$(1)))
 	@cd $(SCAN_DIR)/$(1) && timeout $(CHECK_TIMEOUT) obj/scan_harness +verilator+seed+7 > shift.log 2>&1 \
-	  || { tail -n 20 shift.log; echo "FAIL scan $(1): the simulation ended with an error"; exit 1; }
-	@$(PYTHON) -B checks/scan.py judge --out $(SCAN_DIR)/$(1) $(SCAN_DIR)/$(1)/shift.log
+	  || { tail -n 20 shift.log; echo "FAIL scan $(call check_label,$(1)): the simulation ended with an error"; exit 1; }
+	@$(PYTHON) -B checks/scan.py judge $(call check_name,$(1)) --out $(SCAN_DIR)/$(1) $(SCAN_DIR)/$(1)/shift.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_level,$(level))))
 
@@ -71,7 +77,7 @@ check-scan: $(foreach level,$(LEVELS),check-scan-$(level))
 define slvt_level
 .PHONY: check-slvt-$(1)
 check-slvt-$(1):
-	@$(PYTHON) -B checks/slvt.py $(1) $(netlist_$(1)) $(addprefix --block ,$(PARTITIONS))
+	@$(PYTHON) -B checks/slvt.py $(1) $(netlist_$(1)) $(call check_name,$(1)) $(addprefix --block ,$(PARTITIONS))
 endef
 $(foreach level,$(LEVELS),$(eval $(call slvt_level,$(level))))
 
@@ -84,7 +90,7 @@ ASAP7_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 define utilization_level
 .PHONY: check-utilization-$(1)
 check-utilization-$(1):
-	@$(PYTHON) -B checks/utilization.py $(1) $(def_$(1)) $(BUILD)/$(1)/synth/synth.v \
+	@$(PYTHON) -B checks/utilization.py $(1) $(def_$(1)) $(BUILD)/$(1)/synth/synth.v $(call check_name,$(1)) \
 	  --plan $(BUILD)/$(1)/pnr/floorplan_plan.tcl $(addprefix --lef ,$(ASAP7_LEF))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call utilization_level,$(level))))
@@ -92,7 +98,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call utilization_level,$(level))))
 check-utilization: $(foreach level,$(PARTITIONS),check-utilization-$(level))
 
 check-channels:
-	@$(PYTHON) -B checks/channels.py $(def_align_cluster) \
+	@$(PYTHON) -B checks/channels.py $(def_align_cluster) $(call check_name,align_cluster) \
 	  $(foreach block,$(PARTITIONS),--block $(block)=$(def_$(block)))
 
 # unknown control outputs of the top after both resets, in four states
@@ -108,23 +114,33 @@ check-xprop:
 # posterior latency over the bench's runs without a core reset, with an own probe bound into the bench
 LATENCY_SKIP := core_reset reset_sweep
 LATENCY_SOURCES = $(RTL_CLUSTER) $(sort $(wildcard tb/models/*.sv)) tb/align_tb.sv checks/latency_probe.sv
-LATENCY_RUNS = $(PYTHON) -c 'import json, sys; bench = json.load(open("designs/align_cluster.json"))["bench"]; \
-  print("\n".join(run for run in bench["plusargs"] if run.split()[0][6:] not in sys.argv[1:]))' $(LATENCY_SKIP)
+LATENCY_BENCH = designs/align_cluster.json
+LATENCY_EXTRA_RUNS =
+LATENCY_RUNS = $(PYTHON) -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
+  runs = bench["plusargs"] + sys.argv[3:]; skip = sys.argv[2].split(); \
+  print("\n".join(run for run in runs if run.split()[0][6:] not in skip))' \
+  $(LATENCY_BENCH) "$(LATENCY_SKIP)" $(LATENCY_EXTRA_RUNS)
 
 LATENCY_DIR ?= $(CHECKS)/latency
+latency_label = latency$(if $(CHECK_REVISION), $(call check_label,align_cluster))
+
+# the recipe of both revisions, the ECO's with its own sources and runs
+define latency_check
+@mkdir -p $(LATENCY_DIR)
+@printf '%s\n' $(abspath $(LATENCY_SOURCES)) > $(LATENCY_DIR)/files.f
+$(call check_build,$(LATENCY_DIR),align_tb,$(latency_label))
+@rm -rf $(LATENCY_DIR)/runs && mkdir -p $(LATENCY_DIR)/runs
+@failed=0; \
+while read -r args; do \
+  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+  timeout $(CHECK_TIMEOUT) $(LATENCY_DIR)/obj/align_tb $$args +period_ns=$(CHECK_PERIOD_NS) \
+    > $(LATENCY_DIR)/runs/$$name.log 2>&1 || { echo "FAIL $(latency_label): run $$name exited with $$?"; failed=1; }; \
+done < <($(LATENCY_RUNS)); \
+$(PYTHON) -B checks/latency.py $(call check_name,align_cluster) $(LATENCY_DIR)/runs/*.log && exit $$failed
+endef
 
 check-latency:
-	@mkdir -p $(LATENCY_DIR)
-	@printf '%s\n' $(abspath $(LATENCY_SOURCES)) > $(LATENCY_DIR)/files.f
-	$(call check_build,$(LATENCY_DIR),align_tb,latency)
-	@rm -rf $(LATENCY_DIR)/runs && mkdir -p $(LATENCY_DIR)/runs
-	@failed=0; \
-	while read -r args; do \
-	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-	  timeout $(CHECK_TIMEOUT) $(LATENCY_DIR)/obj/align_tb $$args +period_ns=$(CHECK_PERIOD_NS) \
-	    > $(LATENCY_DIR)/runs/$$name.log 2>&1 || { echo "FAIL latency: run $$name exited with $$?"; failed=1; }; \
-	done < <($(LATENCY_RUNS)); \
-	$(PYTHON) -B checks/latency.py $(LATENCY_DIR)/runs/*.log && exit $$failed
+	$(latency_check)
 
 # flat timing across the hierarchy, one corner a session, with OpenSTA
 .PHONY: check-flat-timing

@@ -92,16 +92,30 @@ equiv-align_lane_eco: $(BUILD)/align_lane_eco/equiv/route/verdict.txt
 # macros and supply wiring as the base left them, which the frozen table cannot name
 .PHONY: check-eco-frozen checks-eco
 check-eco-frozen: $(ECO_LANE)/route/6_final.def $(ECO_TOP)/route/6_final.def
-	$(PYTHON) checks/eco_frozen.py $(BUILD)/align_lane/route/6_final.def $(ECO_LANE)/route/6_final.def
-	$(PYTHON) checks/eco_frozen.py --macro-prefix align_ $(BUILD)/align_cluster/route/6_final.def \
-	  $(ECO_TOP)/route/6_final.def
+	@$(PYTHON) checks/eco_frozen.py --name $(notdir $(ECO_LANE)) $(BUILD)/align_lane/route/6_final.def \
+	  $(ECO_LANE)/route/6_final.def
+	@$(PYTHON) checks/eco_frozen.py --name $(notdir $(ECO_TOP)) --macro-prefix align_ \
+	  $(BUILD)/align_cluster/route/6_final.def $(ECO_TOP)/route/6_final.def
 	@cmp $(BUILD)/align_cluster/route/6_final.def $(ECO_TOP)/route/6_final.def \
-	  && echo "PASS the ECO top's DEF is the base's" || { echo "FAIL the ECO top's DEF differs from the base's"; exit 1; }
+	  && echo "PASS eco frozen $(notdir $(ECO_TOP)): DEF equal to the base's" \
+	  || { echo "FAIL eco frozen $(notdir $(ECO_TOP)): DEF differs from the base's"; exit 1; }
 
 # the layout checks on the ECO lane, and the top with it
 checks-eco: check-eco-frozen
-	$(MAKE) -k check-scan check-slvt check-utilization check-channels CHECK_STAGE=final CHECKS=$(BUILD)/checks_eco \
+	@$(MAKE) --no-print-directory -k check-scan check-slvt check-utilization check-channels CHECK_STAGE=final \
+	  CHECK_REVISION=eco CHECKS=$(BUILD)/checks_eco \
 	  netlist_align_lane=$(ECO_LANE)/route/6_final.v def_align_lane=$(ECO_LANE)/route/6_final.def
+
+# posterior latency of the patched RTL, over the ECO bench's runs and its rounding case
+.PHONY: check-latency-eco
+check-latency-eco: CHECK_REVISION = eco
+check-latency-eco: CHECKS = $(BUILD)/checks_eco
+check-latency-eco: LATENCY_SOURCES = $(RTL_CLUSTER_ECO) $(sort $(wildcard tb/models/*.sv)) tb/align_tb.sv \
+  checks/latency_probe.sv
+check-latency-eco: LATENCY_BENCH = designs/align_cluster_eco.json
+check-latency-eco: LATENCY_EXTRA_RUNS = '+test=rounding +eco'
+check-latency-eco: eco-rtl
+	$(latency_check)
 
 # flat timing of the ECO top: the base's top and front end with the ECO lane
 .PHONY: check-flat-timing-eco

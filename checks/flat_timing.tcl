@@ -1,6 +1,5 @@
 # flat timing of the cluster: every level's final netlist and parasitics in one session, one corner
 set corner $::env(FLAT_CORNER)
-set build $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tag [string toupper $corner]
 
@@ -17,21 +16,27 @@ foreach memory {fakeram_256x128 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$memory.lib
 }
 
-# netlists of every level, linked at the top; the ECO revision names its own lane
-set lane_dir [expr {[info exists ::env(FLAT_LANE_DIR)] ? $::env(FLAT_LANE_DIR) : "$build/align_lane/route"}]
-read_verilog $lane_dir/6_final.v
-foreach level {align_frontend align_cluster} {
-  read_verilog $build/$level/route/6_final.v
+# Netlists and parasitics of every level as sign-off extracted them, the partitions'
+# under each instance. The layout's own extraction reads hold up to 8 ps better.
+set signoff $::env(FLAT_SIGNOFF_DIR)
+set lane [expr {[info exists ::env(FLAT_LANE)] ? $::env(FLAT_LANE) : "align_lane"}]
+set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "align_cluster"}]
+foreach level [list $lane align_frontend $top] {
+  foreach file [list layout/final.v parasitics/$tag.spef] {
+    if {![file readable $signoff/$level/$file]} {
+      puts "FAIL flat timing at $corner: no $signoff/$level/$file"
+      exit 1
+    }
+  }
+  read_verilog $signoff/$level/layout/final.v
 }
 link_design align_cluster
 
-# parasitics, the partitions' under each instance
-read_spef $build/align_cluster/route/6_final.spef
-set lane_spef $lane_dir/6_final.spef
+read_spef $signoff/$top/parasitics/$tag.spef
 foreach instance {u_lane0 u_lane1 u_lane2 u_lane3} {
-  read_spef -path $instance $lane_spef
+  read_spef -path $instance $signoff/$lane/parasitics/$tag.spef
 }
-read_spef -path u_frontend $build/align_frontend/route/6_final.spef
+read_spef -path u_frontend $signoff/align_frontend/parasitics/$tag.spef
 report_parasitic_annotation -report_unannotated
 
 # the top's functional constraints with the tree built

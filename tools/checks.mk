@@ -142,12 +142,13 @@ endef
 check-latency:
 	$(latency_check)
 
-# flat timing across the hierarchy, one corner a session, with OpenSTA
+# flat timing across the hierarchy, one corner a session, with OpenSTA, on the netlists
+# and parasitics of each level's sign-off run
 .PHONY: check-flat-timing
 check-flat-timing:
 	@mkdir -p $(BUILD)/checks/flat
 	@for corner in ss ff; do \
-	  FLAT_CORNER=$$corner BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_CORNER=$$corner FLAT_SIGNOFF_DIR=$(BUILD)/signoff FLOW_HOME=$(FLOW_HOME) \
 	    sta -no_init -no_splash -threads 4 -exit checks/flat_timing.tcl \
 	    > $(BUILD)/checks/flat/$$corner.log 2>&1; status=$$?; \
 	  grep -E "^(flat|PASS|FAIL)" $(BUILD)/checks/flat/$$corner.log || tail -n 20 $(BUILD)/checks/flat/$$corner.log; \

@@ -117,12 +117,14 @@ check-latency-eco: LATENCY_EXTRA_RUNS = '+test=rounding +eco'
 check-latency-eco: eco-rtl
 	$(latency_check)
 
-# flat timing of the ECO top: the base's top and front end with the ECO lane
+# flat timing of the ECO top: the ECO top and the base's front end with the ECO lane, on
+# their sign-off runs' netlists and parasitics
 .PHONY: check-flat-timing-eco
-check-flat-timing-eco: $(ECO_LANE)/route/6_final.odb
+check-flat-timing-eco:
 	@mkdir -p $(BUILD)/checks_eco/flat
 	@for corner in ss ff; do \
-	  FLAT_CORNER=$$corner FLAT_LANE_DIR=$(ECO_LANE)/route BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_CORNER=$$corner FLAT_LANE=align_lane_eco FLAT_TOP=align_cluster_eco FLAT_SIGNOFF_DIR=$(BUILD)/signoff \
+	    FLOW_HOME=$(FLOW_HOME) \
 	    sta -no_init -no_splash -threads 4 -exit checks/flat_timing.tcl \
 	    > $(BUILD)/checks_eco/flat/$$corner.log 2>&1; status=$$?; \
 	  grep -E "^(flat|PASS|FAIL)" $(BUILD)/checks_eco/flat/$$corner.log || tail -n 20 $(BUILD)/checks_eco/flat/$$corner.log; \

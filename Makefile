@@ -42,6 +42,7 @@ all: synth
 -include tools/route.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/model_compare.mk
 -include tools/eco.mk
 
 # reference model
@@ -92,6 +93,8 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 	$(MAKE) equiv-align_lane-place placed_align_lane=$(BUILD)/align_lane/pnr/3_1_global.v
 	$(MAKE) early
 	$(MAKE) equiv-align_lane_eco
+	$(MAKE) check-handoff-cases
+	$(MAKE) check-models-cases
 
 # both revisions from a clean checkout to GDS, then the whole sign-off and the project's
 # own checks: the base's partitions, their views, the base's top, the ECO on the base's
@@ -112,6 +115,7 @@ signoff:
 	$(MAKE) check-flat-timing || status=1; \
 	$(MAKE) equiv-align_lane_eco || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
+	$(MAKE) check-latency-eco || status=1; \
 	$(MAKE) check-flat-timing-eco || status=1; \
-	$(MAKE) handoff && $(MAKE) check-handoff || status=1; \
+	$(MAKE) handoff && $(MAKE) -k check-handoff || status=1; \
 	exit $$status

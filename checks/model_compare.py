@@ -1,0 +1,211 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("ss", "tt", "ff")
+SIDES = ("model", "flat")
+
+# The model may be optimistic by a quarter of the 8 ps hold uncertainty, which is all
+# the block leaves for the chip's clock jitter, and pessimistic by one 5% derate over
+# the arc's window, the clock period or a reset's maximum delay if that is shorter.
+OPTIMISM_PS = 2.0
+PESSIMISM_SHARE = 0.05
+
+NUMBER = r"-?\d+(?:\.\d+)?"
+LINE = re.compile(rf"""
+    clock\t(?P<clock>\S+)\t(?P<period>{NUMBER})
+  | bound\t(?P<port>\S+)\t(?P<bound>{NUMBER})
+  | arc\t(?P<pin>\S+)\t(?P<type>setup|hold|output_max|output_min|max_delay)\t
+      (?:(?P<related>[^\s-]\S*)\t(?P<slack>{NUMBER})|-\tnone)
+""", re.VERBOSE)
+
+
+class CheckError(Exception):
+    pass
+
+
+class Misses:
+    """Known misses: a port pattern (* alone is a wildcard), an arc type, the largest error in ps and the reason."""
+
+    def __init__(self, path):
+        self.path = path
+        self.entries = []
+        if path is None:
+            return
+        if not path.is_file():
+            raise CheckError(f"{path}: missing")
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 4 or not re.fullmatch(NUMBER, fields[2]) or not fields[3].strip():
+                raise CheckError(f"{path}:{number}: expected port, type, largest error in ps and reason, "
+                                 f"separated by tabs: '{line}'")
+            self.entries.append({"port": fields[0], "type": fields[1], "largest": float(fields[2]),
+                                 "reason": fields[3].strip(), "used": 0})
+
+    def take(self, port, kind, difference):
+        """True where a listed miss covers the error, which then counts as used."""
+        for entry in self.entries:
+            pattern = ".*".join(re.escape(part) for part in entry["port"].split("*"))
+            if entry["type"] == kind and re.fullmatch(pattern, port):
+                if abs(difference) <= entry["largest"]:
+                    entry["used"] += 1
+                    return True
+                return False
+        return False
+
+
+class Table:
+    def __init__(self, path):
+        self.path = path
+        self.periods = {}
+        self.bounds = {}
+        self.arcs = {}
+        if not path.is_file():
+            raise CheckError(f"{path}: missing")
+        lines = path.read_text().splitlines()
+        if not lines:
+            raise CheckError(f"{path}: empty")
+        for number, line in enumerate(lines, 1):
+            match = LINE.fullmatch(line)
+            if not match:
+                raise CheckError(f"{path}:{number}: unparsed line '{line}'")
+            if match["clock"]:
+                self.periods[match["clock"]] = float(match["period"])
+            elif match["port"]:
+                self.bounds[match["port"]] = float(match["bound"])
+            else:
+                key = (match["pin"], match["type"])
+                if key in self.arcs:
+                    raise CheckError(f"{path}:{number}: {key[0]} {key[1]} given twice")
+                self.arcs[key] = (match["related"], float(match["slack"])) if match["slack"] else None
+        if not self.arcs:
+            raise CheckError(f"{path}: no arc")
+
+
+def compare(corner, model, flat, misses):
+    rows, problems, written = [], [], []
+    if model.periods != flat.periods:
+        problems.append(f"{corner}: clocks differ, {model.periods} in the model, {flat.periods} in flat timing")
+    if model.bounds != flat.bounds:
+        problems.append(f"{corner}: reset bounds differ, {model.bounds} in the model, {flat.bounds} in flat timing")
+    unconstrained = 0
+    for key in sorted(model.arcs.keys() | flat.arcs.keys()):
+        port, kind = key
+        if key not in model.arcs or key not in flat.arcs:
+            side = "model" if key not in model.arcs else "flat timing"
+            problems.append(f"{corner}: {port} {kind} missing in the {side} table")
+            continue
+        model_arc, flat_arc = model.arcs[key], flat.arcs[key]
+        if model_arc is None and flat_arc is None:
+            unconstrained += 1
+            continue
+        if model_arc is None or flat_arc is None:
+            side = "model" if model_arc is None else "flat timing"
+            problems.append(f"{corner}: {port} {kind} constrained on one side only, not in {side}")
+            continue
+        if model_arc[0] != flat_arc[0]:
+            problems.append(f"{corner}: {port} {kind} on {model_arc[0]} in the model, on {flat_arc[0]} in flat timing")
+            continue
+        clock = model_arc[0]
+        difference = model_arc[1] - flat_arc[1]
+        if kind == "max_delay":
+            if (port, "setup") not in model.arcs:
+                problems.append(f"{corner}: {port} has no setup arc with the latency counted")
+            written.append((port, model_arc[1], flat_arc[1], difference))
+            continue
+        if clock not in model.periods:
+            problems.append(f"{corner}: {port} {kind} on clock {clock}, which has no period")
+            continue
+        window = min(model.periods[clock], model.bounds.get(port, model.periods[clock]))
+        limit = -PESSIMISM_SHARE * window
+        status = "ok"
+        if difference > OPTIMISM_PS:
+            status = "optimistic"
+        elif difference < limit:
+            status = "pessimistic"
+        if status != "ok" and misses.take(port, kind, difference):
+            status = f"listed {status}"
+        rows.append((corner, port, kind, clock, window, model_arc[1], flat_arc[1], difference, limit, status))
+        if status in ("optimistic", "pessimistic"):
+            problems.append(f"{corner}: {port} {kind} {status} by {abs(difference):.2f} ps "
+                            f"(model {model_arc[1]:.2f}, flat {flat_arc[1]:.2f})")
+    return rows, problems, written, unconstrained
+
+
+def arc_text(row):
+    corner, port, kind, clock, window, model, flat, difference, limit, status = row
+    return f"{port} {kind} on {clock}: model {model:.2f}, flat {flat:.2f}, difference {difference:+.2f} ps"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="compares the model's arcs with flat timing, port bit by port bit")
+    parser.add_argument("folder", type=Path, help="folder with CORNER_model.tsv and CORNER_flat.tsv")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    parser.add_argument("--table", type=Path, required=True)
+    parser.add_argument("--label", default="")
+    parser.add_argument("--misses", type=Path, help="known misses, each with its largest error and reason")
+    args = parser.parse_args()
+    label = f"model compare{' ' + args.label if args.label else ''}"
+
+    rows, problems = [], []
+    try:
+        misses = Misses(args.misses)
+    except CheckError as error:
+        print(f"  {error}")
+        print(f"FAIL {label}: the list of known misses cannot be read")
+        return 1
+    for corner in args.corners:
+        try:
+            model, flat = (Table(args.folder / f"{corner}_{side}.tsv") for side in SIDES)
+        except CheckError as error:
+            problems.append(str(error))
+            continue
+        corner_rows, corner_problems, written, unconstrained = compare(corner, model, flat, misses)
+        rows += corner_rows
+        problems += corner_problems
+        if not corner_rows:
+            problems.append(f"{corner}: no arc constrained on both sides")
+        print(f"  {corner}: {len(corner_rows)} arcs compared, {unconstrained} unconstrained on both sides")
+        if corner_rows:
+            optimistic = max(corner_rows, key=lambda row: row[7])
+            pessimistic = min(corner_rows, key=lambda row: row[7])
+            print(f"    most optimistic  {arc_text(optimistic)}")
+            print(f"    most pessimistic {arc_text(pessimistic)}")
+        for port, model_slack, flat_slack, difference in written:
+            print(f"    {port} as written, latency ignored: model {model_slack:.2f}, flat {flat_slack:.2f}, "
+                  f"difference {difference:+.2f} ps, not bounded")
+
+    args.table.parent.mkdir(parents=True, exist_ok=True)
+    with args.table.open("w") as table:
+        table.write("corner\tport\ttype\tclock\twindow_ps\tmodel_ps\tflat_ps\tdifference_ps\tpessimism_limit_ps\tstatus\n")
+        for row in sorted(rows, key=lambda row: -row[7]):
+            corner, port, kind, clock, window, model, flat, difference, limit, status = row
+            table.write(f"{corner}\t{port}\t{kind}\t{clock}\t{window:.1f}\t{model:.3f}\t{flat:.3f}\t"
+                        f"{difference:+.3f}\t{limit:.1f}\t{status}\n")
+
+    for entry in misses.entries:
+        if entry["used"]:
+            print(f"  listed miss {entry['port']} {entry['type']}: {entry['used']} arcs within "
+                  f"{entry['largest']:g} ps, {entry['reason']}")
+        else:
+            problems.append(f"listed miss {entry['port']} {entry['type']} misses nowhere any more: "
+                            f"take it off {args.misses}")
+    listed = sum(1 for row in rows if row[9].startswith("listed"))
+
+    for problem in problems[:40]:
+        print(f"  {problem}")
+    if len(problems) > 40:
+        print(f"  and {len(problems) - 40} more")
+    if problems:
+        print(f"FAIL {label}: {len(problems)} {'problem' if len(problems) == 1 else 'problems'}, table {args.table}")
+        return 1
+    print(f"PASS {label}: {len(rows) - listed} arcs within +{OPTIMISM_PS:g} ps and -{PESSIMISM_SHARE:.0%} of their "
+          f"window, {listed} listed misses within their listed error, table {args.table}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

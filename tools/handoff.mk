@@ -76,7 +76,32 @@ define handoff_copy
 $$(HANDOFF)/%/$(1): $$(HANDOFF)/%/work/$(1)
 	@cp $$< $$@
 endef
-$(foreach file,$(filter-out %.gds %.sdc,$(handoff_files)) $(handoff_physical),$(eval $(call handoff_copy,$(file))))
+$(foreach file,$(filter-out %.gds %.sdc %.lib,$(handoff_files)) $(handoff_physical),$(eval $(call handoff_copy,$(file))))
+
+# the top's models, one corner a laypnr session, from the netlists and parasitics of
+# every level in the folder under the hand-off SDC of func mode without drivers and
+# with the clocks propagated; the views sessions' models, written over the
+# partitions' models, stay in the work folder
+HANDOFF_MODEL_THREADS := 4
+.NOTINTERMEDIATE: $(HANDOFF)/%/work/model/model.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%/work/model/align_cluster_$(corner).lib)
+
+$(HANDOFF)/%/work/model/model.sdc: $(HANDOFF)/%/align_cluster_func.sdc
+	@mkdir -p $(@D)
+	@{ grep -v '^ *set_driving_cell' $<; echo 'set_propagated_clock [all_clocks]'; } > $@
+
+define handoff_model
+$$(HANDOFF)/%/work/model/align_cluster_$(1).lib: $$(HANDOFF)/%/work/model/model.sdc flow/handoff_model.tcl \
+  $$(addprefix $$(HANDOFF)/%/,$(LEVELS:=.v) $(foreach level,$(LEVELS),$(level)_$(1).spef))
+	@echo "handoff $$*: model at $(1)"
+	@CORNERS=$(1) VIEWS_DIR=$$(HANDOFF)/$$* MODEL_DIR=$$(@D) MODEL_SDC=$$< FLOW_HOME=$$(FLOW_HOME) \
+	  $$(LAYPNR) -threads $$(HANDOFF_MODEL_THREADS) -no_splash -exit flow/handoff_model.tcl \
+	  > $$(@D)/model_$(1).log 2>&1 || { tail -n 20 $$(@D)/model_$(1).log; exit 1; }
+
+$$(HANDOFF)/%/align_cluster_$(1).lib: $$(HANDOFF)/%/work/model/align_cluster_$(1).lib
+	@cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 
 $(HANDOFF)/%/align_cluster.gds: $(HANDOFF)/%/work/inputs.sha
 	@cp $(handoff_top_$*)/route/6_final.gds $@
@@ -144,7 +169,7 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 
 .PHONY: handoff check-handoff
 handoff: $(foreach revision,$(REVISION),handoff-$(revision))
-check-handoff: $(foreach revision,$(REVISION),check-handoff-$(revision))
+check-handoff: $(foreach revision,$(REVISION),check-handoff-$(revision) check-models-$(revision))
 
 # the netlist checks on small hand-made folders: the good one must pass, and each
 # bad one, the good one with its own files laid over it, must fail with the line

@@ -58,11 +58,12 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
      - A collector with a second east register gave 10 cycles, while the testbench still
        passed in each of these runs
    * - ``check-flat-timing``
-     - final netlists and parasitics of every level in one session (each lane's and the
-       front end's under their instances), the top's functional SDC, one corner a session
+     - netlists and parasitics of every level from its sign-off run, in one session (each
+       lane's and the front end's under their instances), the top's functional SDC, one
+       corner a session
      - no negative setup or hold slack at SS and at FF
      - The lane's parasitics with every capacitance times 40 gave -7.9 ns of setup slack
-       at SS
+       at SS. A sign-off folder without a level's run stops it with that file named
    * - ``check-eco-frozen``
      - DEF of the base's routed lane and of the ECO lane, and of the base's top and the
        ECO top
@@ -74,8 +75,7 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        it gave 5,674 of 20,793 statements of ``VDD`` and 5,709 of 20,918 of ``VSS`` changed.
        The top's DEF with one component line removed failed the byte comparison
    * - ``check-flat-timing-eco``
-     - as ``check-flat-timing``, with the ECO lane's netlist and parasitics under the four
-       lane instances
+     - as ``check-flat-timing``, with the ECO top's and the ECO lane's sign-off runs
      - no negative setup or hold slack at SS and at FF
      - Reads the same script as ``check-flat-timing``, whose failure is given above
    * - ``check-latency-eco``
@@ -210,8 +210,11 @@ Flat timing
 -----------
 
 ``checks/flat_timing.tcl`` runs in OpenSTA, which links the netlists without a
-technology. It lists the drivers without parasitics; on the routed levels these are the
-unloaded carry outputs of adders, the unused memory outputs and the spare cells' outputs.
+technology. It reads the netlists and parasitics that sign-off wrote for each level,
+because the layout's own extraction reads hold up to 8 ps better than sign-off's
+(``runs/correlation.rst``). It lists the drivers without parasitics; on the routed levels
+these are the unloaded carry outputs of adders, the unused memory outputs and the spare
+cells' outputs.
 
 Hand-off views
 --------------
@@ -224,6 +227,23 @@ an edge arc at every output from the clock of that output's delay in the functio
 SDC. Each SPEF must name the design and list the same ports and directions. Both SDC
 files may hold only SDC commands and object queries, with no variable left. A view that
 is missing or empty stops the check before the rest is read.
+
+The netlists and parasitics are checked against each other and against the libraries.
+Every instance of the three logical netlists must be one of the three modules or a cell
+of the standard-cell and memory libraries, with its pins and bus widths. Each partition's
+netlist must equal, instance for instance and connection for connection, the routed
+netlist that the partition was signed off with. Every net, port and pin that a SPEF file
+names must exist in its level's netlist, each pin on the same net. Each physical netlist
+must have ``VDD`` and ``VSS`` as ports and on every instance, at least one tap, fill and
+decap cell, and the logical netlist's instances and signal connections. The hand-made
+cases in ``tests/cases/handoff`` (``make check-handoff-cases``) fail each of these rules.
+
+The models are compared with flat timing, arc by arc, as the integration notes describe
+(Models against flat timing). ``checks/model_compare.py`` fails on an arc beyond the
+bounds that is not listed in ``checks/model_misses.txt`` or beyond its listed error, on a
+listed miss that no arc shows any more, on an arc constrained on one side only or on
+another clock, on a missing table and on an unparsed line. The hand-made tables in
+``tests/cases/models`` (``make check-models-cases``) fail each of these.
 
 ``make handoff`` also reads each generated SDC in OpenSTA (``checks/handoff_sdc.tcl``)
 against the hand-off netlist, the SS libraries with the partitions' SS models and the top's parasitics, and reads the

@@ -52,9 +52,12 @@ same in both reports, since both read ``constraints/align_lane.sdc`` and the sam
 tree. The loop reserve plays no part: the ECO lane's stages run without it, and on the
 base lane it adds setup uncertainty only on the correction registers, which the worst
 path does not reach. Flat timing of the ECO top (+7.8 ps at SS) reports the same ECO
-lane path inside ``u_lane0``, because it reads the layout's extraction of each
+lane path inside ``u_lane0``, because it read the layout's extraction of each
 partition; with sign-off's extraction that path has +19.9 ps. The top's clock arrival
-and the lane's boundary play no part in it.
+and the lane's boundary play no part in it. Flat timing now reads each level's netlist
+and parasitics from its sign-off run, as sign-off's own notes describe for a flat run.
+On the release 1.0 build it gives the base SS setup +30.0 and hold +31.7 ps, FF setup
++340.7 and hold +12.4 ps, and the ECO top SS setup +19.9 ps.
 
 Every endpoint
 --------------

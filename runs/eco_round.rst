@@ -80,6 +80,7 @@ The loop figures above are the layout's, which are pessimistic on these paths.
 Sign-off's extraction gives the ECO lane's worst loop path (``difference_q[101]`` to
 ``near_correction_q[5]`` of PE 5) +19.9 ps, and the layout's +7.0 ps. Of the 12.9 ps,
 12.1 ps come from the layout's extraction and 0.8 ps from its timer
-(``runs/correlation.rst``). Flat timing of the ECO top keeps +7.8 ps at SS on the same
-path inside ``u_lane0``, because it reads each partition's layout extraction. It is not
+(``runs/correlation.rst``). Flat timing of the ECO top kept +7.8 ps at SS on the same
+path inside ``u_lane0``, because it read each partition's layout extraction. It is not
 a top-level path: the top's clock arrival and the lane's boundary play no part in it.
+On sign-off's parasitics, which flat timing now reads, it keeps +19.9 ps.

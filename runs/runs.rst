@@ -337,6 +337,28 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - 698 cells
      - no PEs
      - ``release.rst``
+   * - T5
+     - top, buffer at each input pin whose first cell is over 20 um away
+     - routing
+     - +78.7
+     - 0
+     - +13.1
+     - none over real tracks
+     - 0
+     - not read
+     - no PEs
+     - ``model_compare.rst``
+   * - T6
+     - top, no buffer on inputs that reach only a partition's pin beside them
+     - sign-off of timing alone (``--only timing``)
+     - +141.3
+     - 0
+     - +4.9
+     - not read
+     - not run
+     - not read
+     - no PEs
+     - ``model_compare.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

@@ -156,7 +156,7 @@ Clocks
 
 The insertion delay runs from the clock port to the mean arrival at the top's own
 registers, without a driver at the port. It was measured on the base's routed top in
-the layout sessions that wrote the models of the release run. The
+the hand-off's layout sessions of the release 1.1 run, one corner a session. The
 SDC sets the FF value as ``-min`` and the SS value as ``-max`` latency, and the models
 carry the tree from each clock port as clock tree paths. The chip top balances its own
 tree to these delays. The block was timed with a setup uncertainty of 35 ps and a hold

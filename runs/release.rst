@@ -1,6 +1,52 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+Release 1.1 was made by ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit
+e8d05e8, with an empty build folder, on this machine (15 cores, with the test command of
+the same commit running beside it for the first 13 minutes). It built both revisions to
+GDS in 8 minutes (17:13:05 to 17:21:13), signed off the five levels with the release bars
+in 37 minutes, ran the own checks of both revisions, flat timing of both tops on the
+sign-off runs' parasitics, the ECO lane's equivalence with the patched RTL and the ECO
+revision's latency, and built and checked the hand-off folders with the model
+comparison. The whole run took 84 minutes and make ended with status 0::
+
+    SIGNOFF PASS align_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    flat ss setup_wns 30.0 hold_wns 31.7
+    flat ff setup_wns 340.7 hold_wns 12.4
+    flat ss setup_wns 19.9 hold_wns 31.7      (ECO top)
+    flat ff setup_wns 340.7 hold_wns 12.4      (ECO top)
+    PASS latency align_cluster_eco: at most 9 cycles over 6201 results (limit 9)
+    PASS handoff views build/handoff/base
+    PASS model compare base: 1063 arcs within +2 ps and -5% of their window, 209 listed misses within their listed error
+    PASS handoff views build/handoff/eco
+    PASS model compare eco: 1063 arcs within +2 ps and -5% of their window, 209 listed misses within their listed error
+
+The layouts are those of release 1.0 byte for byte, and every sign-off figure equals
+release 1.0's (setup and hold at each level, IR drop, power, cell counts), so the record
+check passed against ``runs/signoff.csv`` at every level without a new recording. What
+changed is the hand-off and the checks around it:
+
+* each revision's folder holds the logical netlists of the three levels, the netlists
+  for LVS with supplies and physical cells, and the SPEF of every level at SS, TT and FF,
+  beside the GDS, LEF, models and SDC of both modes; ``make check-handoff`` reads them
+  against each other and against the libraries;
+* the top's models are written from every level's netlist and parasitics and compared
+  with flat timing arc by arc (``model_compare.rst``), with the hold arcs at the west
+  inputs and three scan inputs listed as misses of up to 6.4 ps;
+* flat timing reads the sign-off runs' netlists and parasitics (``correlation.rst``);
+* the ECO revision's posterior latency is measured, and its own checks name the revision
+  in every line.
+
+Release 1.0
+-----------
+
 Release 1.0 was made by ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit
 1cda700, with an empty build folder. The run built both revisions to GDS in 9 minutes
 (from 12:00:47 to 12:09:50 on this machine, 15 cores), then ran the whole sign-off with

@@ -359,6 +359,61 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - not read
      - no PEs
      - ``model_compare.rst``
+   * - L8
+     - lane
+     - release 1.1 sign-off
+     - +30.0
+     - 0
+     - +14.1
+     - as L6 (same DEF)
+     - 0
+     - 4,640 cells
+     - +26.5 (flow, no reserve)
+     - ``release.rst``
+   * - F6
+     - front end
+     - release 1.1 sign-off
+     - +71.8
+     - 0
+     - +12.8
+     - as F4 (same DEF)
+     - 0
+     - 5,151 cells
+     - no PEs
+     - ``release.rst``
+   * - T7
+     - top
+     - release 1.1 sign-off
+     - +110.0
+     - 0
+     - +12.4
+     - as T4 (same DEF)
+     - 0
+     - 698 cells
+     - no PEs
+     - ``release.rst``
+   * - E5
+     - ECO lane
+     - release 1.1 sign-off
+     - +19.9
+     - 0
+     - +14.1
+     - as E1 (same DEF)
+     - 0
+     - 4,659 cells
+     - +7.0 (flow), +19.9 (sign-off)
+     - ``release.rst``
+   * - E6
+     - ECO top
+     - release 1.1 sign-off
+     - +110.0
+     - 0
+     - +12.4
+     - T4's layout
+     - 0
+     - 698 cells
+     - no PEs
+     - ``release.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

@@ -2,8 +2,8 @@ Floorplan
 =========
 
 The cluster is laid out in three levels. The front end and the lane are hardened
-partitions, and the top places them as blocks: the front end on the west edge at full
-height, the four lanes in two columns of two, and the result collector in a strip along
+partitions, and the top places them as blocks: the front end on the west side at full
+height behind a strip of rows for the west ports' buffers, the four lanes in two columns of two, and the result collector in a strip along
 the east edge. Every outline follows from the synthesized cell area, so the numbers
 below move with each synthesis. They are given here for the netlists that the tables
 name, and the flow recomputes them on every run (``flow/floorplan.py``).
@@ -181,8 +181,10 @@ Top
      - 410.4 x 205.2 um (2:1), with a 2.16 um margin
    * - channels between partitions
      - 11.88 um across, 11.34 um between the lanes of a column
+   * - west strip
+     - 4.32 um of rows between the core's west edge and the front end
    * - east strip
-     - 45.4 um
+     - 41.9 um
    * - top's own logic
      - 411.8 um2 synthesized
 
@@ -192,11 +194,11 @@ Top
    * - Object
      - Place
    * - ``u_frontend``
-     - west edge of the core, full height
+     - x = 6.48 um, east of the west strip, full height
    * - ``u_lane0``, ``u_lane1``
-     - west column, south at y = 2.16 um and north at y = 108.0 um, R0
+     - west column at x = 144.504 um, south at y = 2.16 um and north at y = 108.0 um, R0
    * - ``u_lane2``, ``u_lane3``
-     - east column, south at y = 2.16 um and north at y = 108.0 um, R0
+     - east column at x = 261.36 um, south at y = 2.16 um and north at y = 108.0 um, R0
    * - result collector
      - east strip
    * - ring node and its reset synchronizer (``u_ring*``)
@@ -207,8 +209,21 @@ Top
      - east edge
    * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
      - north edge, above the east strip
-   * - ``clk``, ``rst_n``, ``scan_*``
-     - north edge, west of the east strip
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - north edge, over the channel east of the front end
+   * - ``scan_in``, ``scan_out``
+     - north edge, between the front end's east edge and the east strip
+
+The west strip holds the buffers of the 68 ``west_*`` ports beside their pins. Without
+it the front end stood against the core's west edge, 2.16 um from the die's edge, with no
+row between them. Each west port's buffer then stood east of the front end, and its net
+ran about 130 um past the front end and back (10 to 20 fF, 1.2 to 2.0 kOhm), which made
+the top's models optimistic in hold at those ports. The strip is two steps of the block
+grid wide, so the partitions keep their place on the grid and the M6 straps (4.32 um
+pitch) cross them as before. Beyond the 2 um halo it leaves 2.32 um of rows, room for
+about four port buffers in each row across the 21 um span of the west pins, and for their
+hold buffers. The space comes from the east strip, and the outline is unchanged. For the
+same reason no north pin stands over the front end, which fills the core's height.
 
 All lanes have the same orientation, so their link inputs face west and their results
 east. The north lanes stand on the block grid, 0.54 um short of the core's north edge.
@@ -218,6 +233,23 @@ pins: the channel west of the lane columns for lanes 0 and 1, and the channel be
 the columns for lanes 2 and 3. The result registers of lanes 0 and 1 also sit in the
 channel between the columns, and those of lanes 2 and 3 in the east strip beside the
 collector.
+
+Port nets
+---------
+
+Every port of the top has its first cell beside its pin. The flow puts a buffer at each
+port (the clock ports get their tree's root buffer), and at the top it places an input's
+buffer at its pin wherever the input's first cell stands more than 20 um away, and keeps
+it there through repair. ``check-port-nets`` holds each port's net, from the pin to its
+first cells, to 20 um of routed wire and 4 fF of wire capacitance.
+
+The bounds follow from the models' bound of 2 ps (Integration, Models). A port net of the
+top lies in M2 to M5 at about 15 Ohm and 0.15 to 0.2 fF a micrometre (release 1.1's west
+port nets gave 1.2 to 2.0 kOhm and 17 to 22 fF over 130 to 148 um). At 20 um and 4 fF the
+wire's Elmore delay into a port buffer is about 300 Ohm times 2.6 fF, or 0.8 ps, well
+inside the 2 ps that the models may be optimistic, so a model that lumps the net into the
+pin's capacitance stays within its bound. 4 fF is 20 um at 0.2 fF a micrometre, the most
+that short port nets show with their vias and pin shapes.
 
 Power grid
 ----------
@@ -343,6 +375,8 @@ away from the edge it is flush with, the chain count of ``align_pkg``, chains th
 from each ``scan_in`` to its ``scan_out`` and cover every scan flip-flop, lengths
 within 1%, every scan and gate enable on ``scan_en``, fences whose cells centre inside
 them, signal pins within the level's top routing layer and supply on the grid's
-layers. At the top it also checks the 2:1 outline, the front end on the west edge at
-full height, channels of at most 12 um, and partition abstracts that block M1 to M5 and
+layers. At the top it also checks the 2:1 outline, the front end at full height and
+exactly one west strip (``WEST_STRIP``, wider than the halo) east of the core's west
+edge, so that rows stand between the west pins and the front end, channels of at most
+12 um, and partition abstracts that block M1 to M5 and
 nothing above.

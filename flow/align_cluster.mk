@@ -5,9 +5,14 @@ export BLOCKS = align_frontend align_lane
 # floorplan
 export CORE_ASPECT_RATIO = 0.5
 export CHANNEL_WIDTH = 12
+# rows west of the front end for the west ports' buffers (floorplan document, Top)
+export WEST_STRIP = 4.32
 export MAX_ROUTING_LAYER = M7
 export RING_INSTANCES = u_ring*
 export RING_DEPTH = 6
+
+# inputs get a buffer beside the pin where their first cell stands further away
+export PORT_BUFFER_INPUT_REACH = 20
 
 # power grid
 export PDN_TCL = flow/pdn_top.tcl

@@ -375,7 +375,7 @@ def main():
     if args.level == "align_cluster":
         check.expect(abs(width / height - 2) <= 2 * ASPECT_TOLERANCE, "utilization",
                      f"outline {width:.1f} x {height:.1f} um, 2:1 within {ASPECT_TOLERANCE:.0%}")
-        check_channels(check, boxes, design, dbu)
+        check_channels(check, boxes, design, dbu, settings, plan_text)
     else:
         halo = float(settings["MACRO_PLACE_HALO"].split()[0])
         area, _, _ = logic_area(ROOT / "build" / args.level / "synth" / "synth.v", settings["DESIGN_NAME"], lefs)
@@ -419,7 +419,7 @@ def check_fences(check, design, report):
                      f"{name}: {len(places)} cells centred at {x / dbu:.1f} {y / dbu:.1f}")
 
 
-def check_channels(check, boxes, design, dbu):
+def check_channels(check, boxes, design, dbu, settings, plan_text):
     names = sorted(boxes)
     die = design["die"]
 
@@ -448,11 +448,19 @@ def check_channels(check, boxes, design, dbu):
                 continue
             check.expect(gap / dbu <= MAX_CHANNEL, "keep-outs",
                          f"channel between {first} and {second} is {gap / dbu:.2f} um")
+    # the front end takes the west side at full height, one west strip of rows from
+    # the core's west edge: the strip holds the west ports' buffers beside their pins
     frontend = [box for name, box in boxes.items() if "frontend" in name]
     if frontend:
         box = frontend[0]
-        check.expect(box[0] - die[0] <= 3 * dbu and box[3] - box[1] >= 0.95 * (die[3] - die[1]),
-                     "keep-outs", "front end on the west edge, full height")
+        core = [round(float(value) * dbu) for value in
+                re.search(r"set core_area \{([\d. ]+)\}", plan_text).group(1).split()]
+        strip = round(float(settings["WEST_STRIP"]) * dbu)
+        halo = round(float(settings["MACRO_PLACE_HALO"].split()[0]) * dbu)
+        check.expect(abs(box[0] - core[0] - strip) <= 1 and strip > halo
+                     and box[3] - box[1] >= 0.95 * (die[3] - die[1]), "keep-outs",
+                     f"front end {(box[0] - core[0]) / dbu:.2f} um east of the core's west edge "
+                     f"(west strip {strip / dbu:.2f} um, halo {halo / dbu:.2f} um), full height")
 
 
 if __name__ == "__main__":

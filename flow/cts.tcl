@@ -33,6 +33,20 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
         set bare 1
       }
     }
+    # at the top, whose ports are the chip's pins, an input's first cells stand
+    # beside the pin as well: the port net is then not read into the models'
+    # lumped pin capacitance (floorplan document, Top, Port nets)
+    if {$side eq "input" && [info exists ::env(PORT_BUFFER_INPUT_REACH)]} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL"} {
+        lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found px py
+        set box [[$block findBTerm [get_full_name $port]] getBBox]
+        set reach [expr {(abs($px - [$box xCenter]) + abs($py - [$box yCenter])) / double([$block getDbUnitsPerMicron])}]
+        if {$reach > $::env(PORT_BUFFER_INPUT_REACH)} {
+          set bare 1
+        }
+      }
+    }
     if {[string match $::env(SYNC_FIRST_STAGE) [get_full_name [get_cells -of_objects $pin]]]} {
       set synchronized 1
     }
@@ -70,6 +84,24 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     if {$synchronized} {
       set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] \
         -filter "direction == input"]]
+    }
+    # at the top the buffer starts beside its pin, and repair neither moves its
+    # load away nor takes it out
+    if {[info exists ::env(PORT_BUFFER_INPUT_REACH)]} {
+      # the buffer's name gets a number appended, so it is found as the port's load
+      set loads [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] \
+        -filter "direction == input"]]
+      if {[llength $loads] != 1} {
+        error "port [get_full_name $port]: [llength $loads] loads after its buffer was inserted"
+      }
+      set buffer [$block findInst [get_full_name $loads]]
+      set box [[$block findBTerm [get_full_name $port]] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set_dont_touch $loads
     }
     incr index
   }

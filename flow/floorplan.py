@@ -276,7 +276,14 @@ def plan_cluster(settings, area, blocks, lefs):
     stack = core_height - 2 * lane["height"]
     die_height = core_height + 2 * TOP_MARGIN
     die_width = up(die_height / float(settings["CORE_ASPECT_RATIO"]), BLOCK_X)
-    strip = die_width - 2 * TOP_MARGIN - frontend["width"] - 2 * lane["width"] - 2 * channel
+    # rows between the core's west edge and the front end, for the buffers of the
+    # west ports beside their pins; a whole number of block grid steps, so that the
+    # partitions keep their place on the grid
+    grid = block_grid()
+    west = float(settings["WEST_STRIP"])
+    if abs(west / grid - round(west / grid)) > 1e-6 or west <= halo:
+        sys.exit(f"floorplan: the west strip ({west} um) must be a multiple of {grid} um wider than the halo")
+    strip = die_width - 2 * TOP_MARGIN - west - frontend["width"] - 2 * lane["width"] - 2 * channel
     if strip * core_height * util < area:
         sys.exit(f"floorplan: the east strip ({strip:.1f} um) cannot hold the top's logic")
 
@@ -284,14 +291,14 @@ def plan_cluster(settings, area, blocks, lefs):
     plan.die = (0, 0, die_width, die_height)
     plan.core = (TOP_MARGIN, TOP_MARGIN, die_width - TOP_MARGIN, die_height - TOP_MARGIN)
 
-    # front end west, lanes in two columns of two, collector strip east
-    x = TOP_MARGIN
+    # west strip, front end, lanes in two columns of two, collector strip east
+    x = TOP_MARGIN + west
     plan.macro("align_frontend", x, TOP_MARGIN, "R0")
-    x += frontend["width"] + channel
+    frontend_east = x + frontend["width"]
+    x = frontend_east + channel
     west_column = x
     east_column = x + lane["width"] + channel
     # the upper lanes stand on the block grid, a little short of the core's north edge
-    grid = block_grid()
     upper = down(TOP_MARGIN + core_height - lane["height"], grid)
     stack = upper - TOP_MARGIN - lane["height"]
     for column in (west_column, east_column):
@@ -311,7 +318,13 @@ def plan_cluster(settings, area, blocks, lefs):
     plan.pin_group("north", strip_x, die_width - TOP_MARGIN,
                    ["ring_in_valid", "ring_in_data*", "ring_out_valid", "ring_out_data*", "ring_clk",
                     "ring_rst_n"])
-    plan.pin_group("north", TOP_MARGIN, strip_x, ["clk", "rst_n", "scan_en", "scan_in*", "scan_out*"])
+    # the front end fills the core's height, so no row lies under the north edge above
+    # it: these pins stand east of it, over the channels and lanes, whose rows are
+    # at most the lane's halo away. The clock, reset and scan enable stand over the
+    # channel east of the front end, where the clock tree's root buffer can stand
+    # beside its pin
+    plan.pin_group("north", frontend_east, frontend_east + channel, ["clk", "rst_n", "scan_en"])
+    plan.pin_group("north", frontend_east, strip_x, ["scan_in*", "scan_out*"])
 
     # ring logic under the ring pins
     ring_depth = float(settings["RING_DEPTH"])
@@ -319,7 +332,7 @@ def plan_cluster(settings, area, blocks, lefs):
                          (strip_x + halo, die_height - TOP_MARGIN - ring_depth,
                           die_width - TOP_MARGIN, die_height - TOP_MARGIN)))
 
-    plan.figures = {"logic_area_um2": round(area, 1), "strip_um": round(strip, 3),
+    plan.figures = {"logic_area_um2": round(area, 1), "strip_um": round(strip, 3), "west_strip_um": west,
                     "stack_channel_um": round(stack, 3), "channel_um": channel}
     return plan
 

@@ -3,8 +3,8 @@ Design checks
 
 Sign-off judges the cluster by its own rules. Some rules of the specification, the
 interface and the floorplan lie outside them: the scan chains in shift mode, unknown
-control outputs after reset, the share of SLVT cells, the floorplan's sizes and the
-posterior latency. The project checks these itself. Each check is a make target that
+control outputs after reset, the share of SLVT cells, the floorplan's sizes, the top's
+port nets and the posterior latency. The project checks these itself. Each check is a make target that
 exits with an error on a violation, and also when it cannot run because a file is
 missing or unreadable, a build fails or a simulation ends early or times out.
 ``make checks`` runs them all, and they work in ``build/checks/``.
@@ -51,6 +51,15 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        within 1%
      - The top DEF with lanes 2 and 3 moved 5 um east gave two channels of 16.88 um, and a
        die 10 um wider gave 2.049:1
+   * - ``check-port-nets``
+     - routed DEF of the top and the layout's extraction (``6_final.spef``), in both
+       revisions
+     - every port's net at most 20 um of routed wire and 4 fF of wire capacitance, from
+       its pin to its first cells (Floorplan, Port nets)
+     - The release 1.1 top failed on 82 of 216 ports: the 67 west inputs, ``west_ready``
+       and 14 scan inputs, up to 148.4 um and 21.7 fF. Nine hand-made layouts in
+       ``tests/cases/port_nets`` fail with their expected line (``make
+       check-port-nets-cases``)
    * - ``check-latency``
      - the bench's runs without a core reset, with ``checks/latency_probe.sv`` bound in
      - at most 9 cycles from the last slot of a backward column in the recurrence's result
@@ -152,6 +161,17 @@ is the box of the DEF's rows less each memory with one 2 um halo in each directi
 less the keep-outs of the floorplan plan. A
 channel is the gap between two partitions of the top that face each other with no third
 partition between them. The sizes of the partitions are taken from their own DEF files.
+
+Port nets
+---------
+
+A port's net runs from its pin to the cells that it reaches directly, which are its port
+buffer, a clock tree's root buffer or, for some ring outputs, the register's own output
+buffer. Its length is the sum of the routed segments in the DEF, vias and patches left
+out, and its capacitance is the net's total in the SPEF, pin capacitance left out. A net
+that is missing from either file, has no routing or reaches no cell fails the check, as
+does any statement of the DEF that cannot be read. The ECO top is read with the base's
+extraction, because ``check-eco-frozen`` finds its DEF equal to the base's.
 
 SLVT share
 ----------

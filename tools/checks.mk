@@ -35,8 +35,8 @@ checked_def = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/route/6_final.de
 $(foreach level,$(LEVELS),$(eval netlist_$(level) ?= $(call checked_netlist,$(level))))
 $(foreach level,$(LEVELS),$(eval def_$(level) ?= $(call checked_def,$(level))))
 
-.PHONY: checks check-scan check-xprop check-slvt check-utilization check-channels check-latency
-checks: check-scan check-xprop check-slvt check-utilization check-channels check-latency
+.PHONY: checks check-scan check-xprop check-slvt check-utilization check-channels check-latency check-port-nets
+checks: check-scan check-xprop check-slvt check-utilization check-channels check-latency check-port-nets
 
 # scan shift through every chain, with cell models read from the slow-corner Liberty
 ASAP7_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,\
@@ -100,6 +100,44 @@ check-utilization: $(foreach level,$(PARTITIONS),check-utilization-$(level))
 check-channels:
 	@$(PYTHON) -B checks/channels.py $(def_align_cluster) $(call check_name,align_cluster) \
 	  $(foreach block,$(PARTITIONS),--block $(block)=$(def_$(block)))
+
+# every port's net to its first cells on the routed top, with the layout's extraction;
+# the bounds are derived in the floorplan document (Top, Port nets)
+PORT_NET_LENGTH := 20
+PORT_NET_CAP := 4
+port_nets_def ?= $(BUILD)/align_cluster/route/6_final.def
+port_nets_spef ?= $(BUILD)/align_cluster/route/6_final.spef
+port_nets_check = $(PYTHON) -B checks/port_nets.py $(1) $(2) --max-length $(PORT_NET_LENGTH) --max-cap $(PORT_NET_CAP) \
+  --name $(3)
+
+check-port-nets:
+	@$(call port_nets_check,$(port_nets_def),$(port_nets_spef),$(call check_label,align_cluster))
+
+# the check on small hand-made layouts: the good case must pass, and each bad one, the
+# good case with its own files laid over it and those in remove.txt taken away, must
+# fail with the line in its expect.txt
+PORT_NET_CASES := tests/cases/port_nets
+
+.PHONY: check-port-nets-cases
+check-port-nets-cases:
+	@[ -n "$(wildcard $(PORT_NET_CASES)/bad/*/expect.txt)" ] || { echo "FAIL port net cases: no bad case"; exit 1; }
+	@rm -rf $(BUILD)/port_net_cases && mkdir -p $(BUILD)/port_net_cases
+	@cp -r $(PORT_NET_CASES)/good $(BUILD)/port_net_cases/good
+	@$(call port_nets_check,$(BUILD)/port_net_cases/good/top.def,$(BUILD)/port_net_cases/good/top.spef,good) \
+	  > $(BUILD)/port_net_cases/good.log || { cat $(BUILD)/port_net_cases/good.log; \
+	  echo "FAIL port net cases: the good case fails"; exit 1; }
+	@echo "  good: $$(tail -n 1 $(BUILD)/port_net_cases/good.log)"
+	@for case in $(notdir $(wildcard $(PORT_NET_CASES)/bad/*)); do \
+	  folder=$(BUILD)/port_net_cases/$$case; \
+	  cp -r $(PORT_NET_CASES)/good $$folder && cp -r $(PORT_NET_CASES)/bad/$$case/. $$folder/ || exit 1; \
+	  if [ -f $$folder/remove.txt ]; then (cd $$folder && rm -f $$(cat remove.txt)); fi; \
+	  if $(call port_nets_check,$$folder/top.def,$$folder/top.spef,$$case) > $$folder.log; then \
+	    cat $$folder.log; echo "FAIL port net case $$case: passed"; exit 1; fi; \
+	  grep -qF -f $$folder/expect.txt $$folder.log \
+	    || { cat $$folder.log; echo "FAIL port net case $$case: failed without '$$(cat $$folder/expect.txt)'"; exit 1; }; \
+	  echo "  $$case: $$(grep -hF -f $$folder/expect.txt $$folder.log | head -n 1 | sed 's/^ *//')"; \
+	done
+	@echo "PASS port net cases: the good case passes and $(words $(wildcard $(PORT_NET_CASES)/bad/*)) bad ones fail"
 
 # unknown control outputs of the top after both resets, in four states
 XPROP_SOURCES = $(RTL_CLUSTER) $(sort $(wildcard tb/models/*.sv)) tests/xprop_tb.sv

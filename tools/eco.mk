@@ -100,11 +100,13 @@ check-eco-frozen: $(ECO_LANE)/route/6_final.def $(ECO_TOP)/route/6_final.def
 	  && echo "PASS eco frozen $(notdir $(ECO_TOP)): DEF equal to the base's" \
 	  || { echo "FAIL eco frozen $(notdir $(ECO_TOP)): DEF differs from the base's"; exit 1; }
 
-# the layout checks on the ECO lane, and the top with it
+# the layout checks on the ECO lane, and the top with it; the ECO top's port nets are
+# read with the base's extraction, whose DEF check-eco-frozen finds equal
 checks-eco: check-eco-frozen
-	@$(MAKE) --no-print-directory -k check-scan check-slvt check-utilization check-channels CHECK_STAGE=final \
-	  CHECK_REVISION=eco CHECKS=$(BUILD)/checks_eco \
-	  netlist_align_lane=$(ECO_LANE)/route/6_final.v def_align_lane=$(ECO_LANE)/route/6_final.def
+	@$(MAKE) --no-print-directory -k check-scan check-slvt check-utilization check-channels check-port-nets \
+	  CHECK_STAGE=final CHECK_REVISION=eco CHECKS=$(BUILD)/checks_eco \
+	  netlist_align_lane=$(ECO_LANE)/route/6_final.v def_align_lane=$(ECO_LANE)/route/6_final.def \
+	  port_nets_def=$(ECO_TOP)/route/6_final.def port_nets_spef=$(BUILD)/align_cluster/route/6_final.spef
 
 # posterior latency of the patched RTL, over the ECO bench's runs and its rounding case
 .PHONY: check-latency-eco

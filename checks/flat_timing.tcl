@@ -51,6 +51,28 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 puts [format "flat %s setup_wns %.1f hold_wns %.1f" $corner $setup $hold]
+
+# the west stream at the top's pins; a search frees the paths of the one before
+proc worst_path {delay args} {
+  set path [lindex [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+set west_inputs [get_ports -filter "direction == input" west_*]
+foreach {delay check} {max setup min hold} {
+  set from [worst_path $delay -from $west_inputs]
+  set to [worst_path $delay -to [get_ports west_ready]]
+  if {$from eq "" || $to eq ""} {
+    puts "FAIL flat timing at $corner: no $check path at the west ports"
+    exit 1
+  }
+  report_checks -from $west_inputs -path_delay $delay -digits 1
+  puts [format "flat %s west %s from the inputs %.1f (%s) to west_ready %.1f" $corner $check \
+    [lindex $from 0] [lindex $from 1] [lindex $to 0]]
+}
+
 if {$setup < 0 || $hold < 0} {
   puts "FAIL flat timing at $corner"
   exit 1

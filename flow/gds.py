@@ -65,5 +65,8 @@ for cell in layout.each_cell():
 if empty:
     fail(f"no layout for {len(empty)} cells, such as {sorted(empty)[:5]}")
 
-layout.write(out_file)
+# no time stamps, so that one layout always gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"gds: {top.name} with {layout.cells()} cells to {out_file}")

@@ -22,6 +22,12 @@ foreach {control value} {
   lappend options -display_option [list $control $value]
 }
 
+# the whole die, or a window of it in um
 set block [ord::get_db_block]
-set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image {*}$options -resolution [expr {$width / 600.0}] $::env(PICTURE)
+if {[info exists ::env(PICTURE_AREA)]} {
+  lassign $::env(PICTURE_AREA) x0 y0 x1 y1
+  save_image {*}$options -area [list $x0 $y0 $x1 $y1] -resolution [expr {($x1 - $x0) / 600.0}] $::env(PICTURE)
+} else {
+  set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+  save_image {*}$options -resolution [expr {$width / 600.0}] $::env(PICTURE)
+}

@@ -83,6 +83,15 @@ cts-$(1): $(call route_dir,$(1))/4_cts.odb
 route-$(1): $(call route_dir,$(1))/6_final.gds $(call route_dir,$(1))/$(1)_route.png
 endef
 
+# the top's west edge, where the west ports' buffers stand beside their pins
+WEST_PICTURE_AREA := 0 88 16 114
+$(call route_dir,align_cluster)/align_cluster_west.png: $(call route_dir,align_cluster)/6_final.odb flow/route_picture.tcl
+	@echo "picture: align_cluster west edge"
+	@DESIGN_NAME=align_cluster BUILD_DIR=$(BUILD) RESULTS_DIR=$(call route_dir,align_cluster) FLOW_HOME=$(FLOW_HOME) \
+	  PICTURE=$@ PICTURE_AREA="$(WEST_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash \
+	  -threads $(ROUTE_THREADS) -exit flow/route_picture.tcl > $(call route_dir,align_cluster)/picture_west.log 2>&1 \
+	  || { tail -n 20 $(call route_dir,align_cluster)/picture_west.log; exit 1; }
+
 $(foreach level,$(LEVELS),$(eval $(call route_level,$(level))))
 
 # views of a partition for the top: each corner's model and parasitics in a

@@ -33,9 +33,15 @@ class CheckError(Exception):
     pass
 
 
+def model_name(mode, corner):
+    """The func models keep the names they had before the shift models."""
+    return f"{TOP}_{corner}.lib" if mode == "func" else f"{TOP}_{mode}_{corner}.lib"
+
+
 def view_files(folder):
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v"]
-    names += [f"{TOP}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"{TOP}_{corner}.spef" for corner in CORNERS]
+    names += [model_name(mode, corner) for mode in MODES for corner in CORNERS]
     names += [f"{TOP}_{mode}.sdc" for mode in MODES]
     return [folder / name for name in names] + netlist_files(folder)
 
@@ -750,37 +756,38 @@ def check_views(folder, routed, libraries):
             if abs(box.width() - size[0]) > 0.001 or abs(box.height() - size[1]) > 0.001:
                 problems.append(f"{TOP}.gds: {box.width()} x {box.height()} um, the abstract has {size[0]} x {size[1]}")
 
-    # models
-    clocks = output_clocks(folder / f"{TOP}_func.sdc", ports)
-    for corner in CORNERS:
-        name = f"{TOP}_{corner}.lib"
-        try:
-            lib = liberty_pins(folder / name)
-        except CheckError as error:
-            problems.append(str(error))
-            continue
-        for pin in sorted(set(ports) - set(lib)):
-            problems.append(f"{name}: no pin {pin}")
-        for pin in sorted(set(lib) - set(ports)):
-            problems.append(f"{name}: pin {pin} is no port of the netlist")
-        arcs = 0
-        for pin, group in sorted(lib.items()):
-            if pin not in ports:
+    # models, each against its mode's output delays
+    for mode in MODES:
+        clocks = output_clocks(folder / f"{TOP}_{mode}.sdc", ports)
+        for corner in CORNERS:
+            name = model_name(mode, corner)
+            try:
+                lib = liberty_pins(folder / name)
+            except CheckError as error:
+                problems.append(str(error))
                 continue
-            if group.attributes.get("direction") != ports[pin]:
-                problems.append(f"{name}: {pin} is {group.attributes.get('direction')}, the netlist has {ports[pin]}")
-            if ports[pin] != "output":
-                continue
-            related = {timing.attributes.get("related_pin") for timing in group.children("timing")
-                       if timing.attributes.get("timing_type") in ("rising_edge", "falling_edge")}
-            expected = clocks.get(pin)
-            if not expected:
-                problems.append(f"{name}: output {pin} has no output delay in {TOP}_func.sdc")
-            elif not expected <= related:
-                problems.append(f"{name}: output {pin} has no arc from {', '.join(sorted(expected - related))}")
-            else:
-                arcs += 1
-        notes.append(f"{name}: {len(lib)} pins, {arcs} outputs with an arc from their clock")
+            for pin in sorted(set(ports) - set(lib)):
+                problems.append(f"{name}: no pin {pin}")
+            for pin in sorted(set(lib) - set(ports)):
+                problems.append(f"{name}: pin {pin} is no port of the netlist")
+            arcs = 0
+            for pin, group in sorted(lib.items()):
+                if pin not in ports:
+                    continue
+                if group.attributes.get("direction") != ports[pin]:
+                    problems.append(f"{name}: {pin} is {group.attributes.get('direction')}, the netlist has {ports[pin]}")
+                if ports[pin] != "output":
+                    continue
+                related = {timing.attributes.get("related_pin") for timing in group.children("timing")
+                           if timing.attributes.get("timing_type") in ("rising_edge", "falling_edge")}
+                expected = clocks.get(pin)
+                if not expected:
+                    problems.append(f"{name}: output {pin} has no output delay in {TOP}_{mode}.sdc")
+                elif not expected <= related:
+                    problems.append(f"{name}: output {pin} has no arc from {', '.join(sorted(expected - related))}")
+                else:
+                    arcs += 1
+            notes.append(f"{name}: {len(lib)} pins, {arcs} outputs with an arc from their clock")
 
     # parasitics
     for corner in CORNERS:

@@ -1,4 +1,5 @@
 set side $::env(MODEL_SIDE)
+set mode $::env(MODEL_MODE)
 set corner $::env(MODEL_CORNER)
 set out $::env(MODEL_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -14,9 +15,13 @@ if {$side eq "model"} {
   puts "FAIL model compare: MODEL_SIDE takes model or flat, not $side"
   exit 1
 }
+if {$mode ni {func shift}} {
+  puts "FAIL model compare: MODEL_MODE takes func or shift, not $mode"
+  exit 1
+}
 foreach name $inputs {
   if {![info exists ::env($name)] || ![file readable $::env($name)] || [file size $::env($name)] == 0} {
-    puts "FAIL model compare $side $corner: $name names no readable file"
+    puts "FAIL model compare $side $mode $corner: $name names no readable file"
     exit 1
   }
 }
@@ -94,7 +99,7 @@ if {$side eq "model"} {
     }
   }
   if {[llength $loaded] > 0} {
-    puts "FAIL model compare $side $corner: [llength $loaded] loaded drivers without parasitics, [lrange $loaded 0 4]"
+    puts "FAIL model compare $side $mode $corner: [llength $loaded] loaded drivers without parasitics, [lrange $loaded 0 4]"
     exit 1
   }
 }
@@ -104,6 +109,20 @@ if {$side eq "model"} {
 # SDC sets no cell check derate.
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
+
+# In shift mode flat timing holds scan_en at 1 on the flip-flops' SE pins alone. Held at
+# the port, it also reaches the clock gates, where OpenSTA then drops the unconditional
+# CLK to GCLK arc for the conditional one, which in ASAP7's ICG carries the falling edge
+# only, so every flip-flop behind a gate would lose its clock.
+if {$side eq "flat" && $mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set flops [get_cells -hierarchical * -filter "ref_name =~ SDF*"]
+  if {[llength $flops] == 0} {
+    puts "FAIL model compare $side $mode $corner: no scan flip-flop to hold scan_en on"
+    exit 1
+  }
+  set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+}
 
 # The model's arcs hold the block's own clock tree. The hand-off latencies stand for that
 # tree on ideal clocks, so they are removed to keep them out of either side.
@@ -180,4 +199,4 @@ dict for {name bound} $resets {
 set file [open $out.tsv w]
 puts $file [join $rows "\n"]
 close $file
-puts "model compare $side $corner: [llength [lsearch -all $rows arc*]] arcs in $out.tsv"
+puts "model compare $side $mode $corner: [llength [lsearch -all $rows arc*]] arcs in $out.tsv"

@@ -240,13 +240,13 @@ Hand-off views
 --------------
 
 ``checks/handoff.py views`` reads the netlist's ports of ``align_cluster`` and holds
-each other view to them. The LEF's signal pins must match in name and direction, and
-it must have a power and a ground pin. The GDS must have ``align_cluster`` as its only
-top cell, with the LEF's outline. Each model must have the same pins and directions and
-an edge arc at every output from the clock of that output's delay in the functional
-SDC. Each SPEF must name the design and list the same ports and directions. Both SDC
-files may hold only SDC commands and object queries, with no variable left. A view that
-is missing or empty stops the check before the rest is read.
+each other view to them. The LEF's signal pins must match in name and direction, and it
+must have a power and a ground pin. The GDS must have ``align_cluster`` as its only top
+cell, with the LEF's outline. Each model must have the same pins and directions and an
+edge arc at every output from the clock of that output's delay in the SDC of its mode.
+Each SPEF must name the design and list the same ports and directions. Both SDC files
+may hold only SDC commands and object queries, with no variable left. A view that is
+missing or empty stops the check before the rest is read.
 
 The netlists and parasitics are checked against each other and against the libraries.
 Every instance of the three logical netlists must be one of the three modules or a cell
@@ -258,12 +258,17 @@ must have ``VDD`` and ``VSS`` as ports and on every instance, at least one tap, 
 decap cell, and the logical netlist's instances and signal connections. The hand-made
 cases in ``tests/cases/handoff`` (``make check-handoff-cases``) fail each of these rules.
 
-The models are compared with flat timing, arc by arc, as the integration notes describe
-(Models against flat timing). ``checks/model_compare.py`` fails on an arc beyond the
-bounds that is not listed in ``checks/model_misses.txt`` or beyond its listed error, on a
-listed miss that no arc shows any more, on an arc constrained on one side only or on
-another clock, on a missing table and on an unparsed line. The hand-made tables in
-``tests/cases/models`` (``make check-models-cases``) fail each of these.
+The models of both modes are compared with flat timing, arc by arc, as the integration
+notes describe (Models against flat timing). Each mode and corner gives a table from the
+model's session and one from the flat session, and every line of the report names its
+mode and corner. ``checks/model_compare.py`` fails on an arc beyond the bounds that is
+not listed in ``checks/model_misses.txt`` for its mode or is beyond its listed error, on
+a listed miss that no arc shows any more, on an arc constrained on one side only or on
+another clock, on a missing table and on an unparsed line. A listed miss begins with its
+mode (``func`` or ``shift``), and a line without one is a ``func`` miss. The hand-made
+tables in ``tests/cases/models`` (``make check-models-cases``) fail each of these in
+``func`` mode, and an optimistic arc, a pessimistic arc and a missing table also in
+``shift`` mode.
 
 ``make handoff`` also reads each generated SDC in OpenSTA (``checks/handoff_sdc.tcl``)
 against the hand-off netlist, the SS libraries with the partitions' SS models and the top's parasitics, and reads the

@@ -41,8 +41,10 @@ or a partition's view differs from the one listed in the top's clock tree stamp
      - netlists for LVS, one a level, with ``VDD`` and ``VSS`` as ports and connected on
        every instance, tap, fill and decap cells included
    * - ``align_cluster_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at SS, TT and FF, each written in a session of its own from the
-       netlists and parasitics of every level
+     - timing models of ``func`` mode at SS, TT and FF, each written in a session of its
+       own from the netlists and parasitics of every level
+   * - ``align_cluster_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models of ``shift`` mode, written in the same way
    * - ``align_cluster_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the top's own nets
    * - ``align_lane_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -53,16 +55,19 @@ or a partition's view differs from the one listed in the top's clock tree stamp
      - constraints of each mode, with budgets and clock latencies as numbers
 
 The models are written by ``flow/handoff_model.tcl`` from the three logical netlists and
-every level's parasitics, under the hand-off SDC of ``func`` mode without input drivers
-and with the clocks propagated, because a driver on ``clk`` would be counted into every
-arc. Written over the partitions' own models, as before release 1.1, the top's model read
-hold at the partitions' scan inputs up to 6.6 ps later than flat timing, because a
-partition's model gives each of its pins as a lumped capacitance. The layout leaves
-``scan_en`` free, so the models carry the arcs of both modes. The model writer leaves out exceptions that
-have ``-to`` or ``-through``. At the top these are the bounds on the clock crossings,
-which lie between registers inside the block and reach no port. ASAP7 has one set of
-extraction rules, so the three SPEF files of a level hold the same parasitics under the
-names of the library corners.
+every level's parasitics, one mode and corner a session. Each mode's models are written
+under that mode's hand-off SDC without input drivers and with the clocks propagated,
+because a driver on ``clk`` would be counted into every arc. A session never loads a
+second corner, because the fast model would then be written with the slow delays. The
+libraries are named as their files (``align_cluster_ss``, ``align_cluster_shift_ss``),
+and each holds the cell ``align_cluster``. Written over the partitions' own models, as
+before release 1.1, the top's model read hold at the partitions' scan inputs up to 6.6
+ps later than flat timing, because a partition's model gives each of its pins as a
+lumped capacitance. The layout leaves ``scan_en`` free, so the models carry the arcs of
+both modes. The model writer leaves out exceptions that have ``-to`` or ``-through``. At
+the top these are the bounds on the clock crossings, which lie between registers inside
+the block and reach no port. ASAP7 has one set of extraction rules, so the three SPEF
+files of a level hold the same parasitics under the names of the library corners.
 
 The three logical netlists hold every module of the block, and they elaborate with the
 ASAP7 standard-cell libraries and the memory libraries ``fakeram_256x128`` and
@@ -103,13 +108,20 @@ Models against flat timing
 --------------------------
 
 ``make check-handoff`` compares each revision's models with flat timing of the hand-off
-netlists and parasitics at SS, TT and FF in OpenSTA (``checks/model_compare.tcl``). Both
-sides read ``align_cluster_func.sdc`` with its ``BUFx4`` drivers and 5 fF loads and with
-the clocks propagated. The SDC's clock latencies are removed on both sides, because the
-model already holds the block's clock tree. For every port bit, the worst setup and hold
-slack of the paths from each input and the worst maximum and minimum slack at each output
-are taken on both sides. The model's error is its slack minus the flat slack, so a
-positive error is optimistic.
+netlists and parasitics at SS, TT and FF in OpenSTA (``checks/model_compare.tcl``), in
+both modes. In each mode both sides read that mode's hand-off SDC with its ``BUFx4``
+drivers and 5 fF loads and with the clocks propagated, and the model side reads that
+mode's model. The SDC's clock latencies are removed on both sides, because the model
+already holds the block's clock tree. For every port bit, the worst setup and hold slack
+of the paths from each input and the worst maximum and minimum slack at each output are
+taken on both sides. The model's error is its slack minus the flat slack, so a positive
+error is optimistic.
+
+In ``shift`` mode flat timing holds ``scan_en`` at 1 on the SE pins of the scan
+flip-flops instead of at the port. Given the constant at a clock gate, OpenSTA keeps
+only the conditional CLK to GCLK arc of ASAP7's ICG, which carries the falling edge
+alone, and every flip-flop behind a gate would have no clock. Flat timing of the block
+in ``shift`` mode must set ``scan_en`` in the same way.
 
 A model may be optimistic by at most 2 ps on any arc, a quarter of the 8 ps hold
 uncertainty that the block leaves for the jitter of the chip's clocks. It may be
@@ -118,17 +130,18 @@ period or the reset ports' bound of 1176 ps. The reset ports are compared with t
 latency counted, because the model's setup arc at a reset port already takes off the
 insertion delay to its synchronizer.
 
-Every setup, clock-to-output and reset arc meets these bounds at every corner in both
-revisions. Hold at 67 west-stream inputs and at ``scan_in[19]`` to ``scan_in[21]`` does
-not. These pins lie beside the front end, on the die's west edge or on its north edge
-above the front end, where no row lies, so each port buffer stands east of the front end
-and the port net runs past the front end to it (10 to 20 fF, 1.2 to 2.0 kOhm). The model
-gives that net as a pin capacitance, which slows the chip's driver more than the net does.
-The model therefore reads hold up to 6.4 ps later than flat timing at the west inputs and
-up to 3.7 ps later at the three scan inputs. These misses are listed with their largest
-error in ``checks/model_misses.txt``, and the check fails on any miss beyond it. At these
-inputs the chip must keep 6.5 ps of hold margin beyond the model's figure, or time them
-flat. The comparison is recorded in ``runs/model_compare.rst``.
+In ``func`` mode every setup, clock-to-output and reset arc meets these bounds at every
+corner in both revisions. Hold at 67 west-stream inputs and at ``scan_in[19]`` to
+``scan_in[21]`` does not. These pins lie beside the front end, on the die's west edge or
+on its north edge above the front end, where no row lies, so each port buffer stands
+east of the front end and the port net runs past the front end to it (10 to 20 fF, 1.2
+to 2.0 kOhm). The model gives that net as a pin capacitance, which slows the chip's
+driver more than the net does. The model therefore reads hold up to 6.4 ps later than
+flat timing at the west inputs and up to 3.7 ps later at the three scan inputs. These
+misses are listed with their mode and largest error in ``checks/model_misses.txt``, and
+the check fails on any miss beyond it. At these inputs the chip must keep 6.5 ps of hold
+margin beyond the model's figure, or time them flat. The comparison is recorded in
+``runs/model_compare.rst``.
 
 The model's clock-to-output and clock-tree arcs are written without derates, and its
 setup and hold arcs include them. The chip must therefore apply its cell delay derates to

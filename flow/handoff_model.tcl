@@ -29,5 +29,7 @@ foreach instance {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 read_spef -path u_frontend $views/align_frontend_$corner.spef
 
+# model of one mode and corner
+set name $::env(MODEL_NAME)
 read_sdc $::env(MODEL_SDC)
-write_timing_model -library_name align_cluster_$corner $::env(MODEL_DIR)/align_cluster_$corner.lib
+write_timing_model -library_name $name $::env(MODEL_DIR)/$name.lib

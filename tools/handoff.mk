@@ -24,8 +24,11 @@ handoff_inputs = $(if $(handoff_top_$(1)),,$(error REVISION takes base or eco, n
   $(foreach level,$(PARTITIONS),$(addprefix $(call handoff_level,$(1),$(level))/,route/6_final.odb route/6_final.v \
     $(foreach corner,$(HANDOFF_CORNERS),views/$(level)_$(corner).spef)))
 handoff_scripts = flow/views.tcl flow/handoff_views.tcl $(call route_settings,align_cluster) tools/handoff.mk
-handoff_files := align_cluster.gds align_cluster.lef align_cluster.v \
-  $(foreach corner,$(HANDOFF_CORNERS),align_cluster_$(corner).lib align_cluster_$(corner).spef) \
+# the func models keep the names they had before the shift models came
+handoff_model_name = align_cluster_$(if $(filter func,$(1)),,$(1)_)$(2)
+handoff_models := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_name,$(mode),$(corner))))
+handoff_files := align_cluster.gds align_cluster.lef align_cluster.v $(handoff_models:=.lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),align_cluster_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),align_cluster_$(mode).sdc)
 handoff_physical := $(LEVELS:=_pg.v)
 handoff_partitions := $(PARTITIONS:=.v) \
@@ -78,30 +81,36 @@ $$(HANDOFF)/%/$(1): $$(HANDOFF)/%/work/$(1)
 endef
 $(foreach file,$(filter-out %.gds %.sdc %.lib,$(handoff_files)) $(handoff_physical),$(eval $(call handoff_copy,$(file))))
 
-# the top's models, one corner a laypnr session, from the netlists and parasitics of
-# every level in the folder under the hand-off SDC of func mode without drivers and
-# with the clocks propagated; the views sessions' models, written over the
+# the top's models, one mode and corner a laypnr session, from the netlists and
+# parasitics of every level in the folder under the mode's hand-off SDC without drivers
+# and with the clocks propagated; the views sessions' models, written over the
 # partitions' models, stay in the work folder
 HANDOFF_MODEL_THREADS := 4
-.NOTINTERMEDIATE: $(HANDOFF)/%/work/model/model.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%/work/model/align_cluster_$(corner).lib)
+.NOTINTERMEDIATE: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/%/work/model/model_$(mode).sdc) \
+  $(addprefix $(HANDOFF)/%/work/model/,$(handoff_models:=.lib))
 
-$(HANDOFF)/%/work/model/model.sdc: $(HANDOFF)/%/align_cluster_func.sdc
-	@mkdir -p $(@D)
-	@{ grep -v '^ *set_driving_cell' $<; echo 'set_propagated_clock [all_clocks]'; } > $@
+define handoff_model_sdc
+$$(HANDOFF)/%/work/model/model_$(1).sdc: $$(HANDOFF)/%/align_cluster_$(1).sdc
+	@mkdir -p $$(@D)
+	@{ grep -v '^ *set_driving_cell' $$<; echo 'set_propagated_clock [all_clocks]'; } > $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model_sdc,$(mode))))
 
+# Several corners in one session give the fast model the slow delays, so each corner
+# has a session of its own.
 define handoff_model
-$$(HANDOFF)/%/work/model/align_cluster_$(1).lib: $$(HANDOFF)/%/work/model/model.sdc flow/handoff_model.tcl \
-  $$(addprefix $$(HANDOFF)/%/,$(LEVELS:=.v) $(foreach level,$(LEVELS),$(level)_$(1).spef))
-	@echo "handoff $$*: model at $(1)"
-	@CORNERS=$(1) VIEWS_DIR=$$(HANDOFF)/$$* MODEL_DIR=$$(@D) MODEL_SDC=$$< FLOW_HOME=$$(FLOW_HOME) \
+$$(HANDOFF)/%/work/model/$(3).lib: $$(HANDOFF)/%/work/model/model_$(1).sdc flow/handoff_model.tcl \
+  $$(addprefix $$(HANDOFF)/%/,$(LEVELS:=.v) $(foreach level,$(LEVELS),$(level)_$(2).spef))
+	@echo "handoff $$*: $(1) model at $(2)"
+	@CORNERS=$(2) MODEL_NAME=$(3) VIEWS_DIR=$$(HANDOFF)/$$* MODEL_DIR=$$(@D) MODEL_SDC=$$< FLOW_HOME=$$(FLOW_HOME) \
 	  $$(LAYPNR) -threads $$(HANDOFF_MODEL_THREADS) -no_splash -exit flow/handoff_model.tcl \
-	  > $$(@D)/model_$(1).log 2>&1 || { tail -n 20 $$(@D)/model_$(1).log; exit 1; }
+	  > $$(@D)/model_$(1)_$(2).log 2>&1 || { tail -n 20 $$(@D)/model_$(1)_$(2).log; exit 1; }
 
-$$(HANDOFF)/%/align_cluster_$(1).lib: $$(HANDOFF)/%/work/model/align_cluster_$(1).lib
+$$(HANDOFF)/%/$(3).lib: $$(HANDOFF)/%/work/model/$(3).lib
 	@cp $$< $$@
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model,$(mode),$(corner),$(call handoff_model_name,$(mode),$(corner))))))
 
 $(HANDOFF)/%/align_cluster.gds: $(HANDOFF)/%/work/inputs.sha
 	@cp $(handoff_top_$*)/route/6_final.gds $@

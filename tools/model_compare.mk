@@ -1,6 +1,7 @@
 # the top's models against flat timing of the netlists and parasitics, in OpenSTA under
-# the hand-off SDC of func mode, one corner a session
+# the hand-off SDC of each mode, one mode and corner a session
 MODELS_CORNERS := ss tt ff
+MODELS_MODES := func shift
 MODELS_THREADS := 4
 models_dir = $(HANDOFF)/$(1)/work/models
 
@@ -10,11 +11,17 @@ models_frontend_netlist = $(HANDOFF)/$(1)/align_frontend.v
 models_lane_spef = $(HANDOFF)/$(1)/align_lane_$(2).spef
 models_frontend_spef = $(HANDOFF)/$(1)/align_frontend_$(2).spef
 
-models_inputs = $(HANDOFF)/$(1)/align_cluster_func.sdc $(HANDOFF)/$(1)/align_cluster.v \
-  $(call models_lane_netlist,$(1)) $(call models_frontend_netlist,$(1)) \
-  $(foreach corner,$(MODELS_CORNERS),$(HANDOFF)/$(1)/align_cluster_$(corner).lib $(HANDOFF)/$(1)/align_cluster_$(corner).spef \
+# files of each mode; func keeps the names it had alone, the others are prefixed
+models_prefix = $(if $(filter func,$(1)),,$(1)_)
+models_lib = $(HANDOFF)/$(1)/align_cluster_$(call models_prefix,$(2))$(3).lib
+
+models_inputs = $(HANDOFF)/$(1)/align_cluster.v $(call models_lane_netlist,$(1)) $(call models_frontend_netlist,$(1)) \
+  $(foreach mode,$(MODELS_MODES),$(HANDOFF)/$(1)/align_cluster_$(mode).sdc \
+    $(foreach corner,$(MODELS_CORNERS),$(call models_lib,$(1),$(mode),$(corner)))) \
+  $(foreach corner,$(MODELS_CORNERS),$(HANDOFF)/$(1)/align_cluster_$(corner).spef \
     $(call models_lane_spef,$(1),$(corner)) $(call models_frontend_spef,$(1),$(corner)))
-models_tables := $(foreach corner,$(MODELS_CORNERS),$(corner)_model.tsv $(corner)_flat.tsv)
+models_tables := $(foreach mode,$(MODELS_MODES),$(foreach corner,$(MODELS_CORNERS),\
+  $(call models_prefix,$(mode))$(corner)_model.tsv $(call models_prefix,$(mode))$(corner)_flat.tsv))
 .NOTINTERMEDIATE: $(addprefix $(HANDOFF)/%/work/models/,inputs.sha $(models_tables))
 
 # inputs of a revision, stamped by content; the hand-off is not rebuilt from here
@@ -25,33 +32,35 @@ $(HANDOFF)/%/work/models/inputs.sha: tools/model_compare.mk FORCE
 	@sha256sum $(call models_inputs,$*) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-models_session = MODEL_SIDE=$(3) MODEL_CORNER=$(2) MODEL_OUT=$(call models_dir,$(1))/$(2)_$(3) FLOW_HOME=$(FLOW_HOME) \
-  MODEL_SDC=$(HANDOFF)/$(1)/align_cluster_func.sdc MODEL_LIB=$(HANDOFF)/$(1)/align_cluster_$(2).lib \
-  MODEL_TOP_NETLIST=$(HANDOFF)/$(1)/align_cluster.v MODEL_TOP_SPEF=$(HANDOFF)/$(1)/align_cluster_$(2).spef \
-  MODEL_LANE_NETLIST=$(call models_lane_netlist,$(1)) MODEL_LANE_SPEF=$(call models_lane_spef,$(1),$(2)) \
-  MODEL_FRONTEND_NETLIST=$(call models_frontend_netlist,$(1)) MODEL_FRONTEND_SPEF=$(call models_frontend_spef,$(1),$(2)) \
+models_session = MODEL_SIDE=$(4) MODEL_MODE=$(2) MODEL_CORNER=$(3) \
+  MODEL_OUT=$(call models_dir,$(1))/$(call models_prefix,$(2))$(3)_$(4) FLOW_HOME=$(FLOW_HOME) \
+  MODEL_SDC=$(HANDOFF)/$(1)/align_cluster_$(2).sdc MODEL_LIB=$(call models_lib,$(1),$(2),$(3)) \
+  MODEL_TOP_NETLIST=$(HANDOFF)/$(1)/align_cluster.v MODEL_TOP_SPEF=$(HANDOFF)/$(1)/align_cluster_$(3).spef \
+  MODEL_LANE_NETLIST=$(call models_lane_netlist,$(1)) MODEL_LANE_SPEF=$(call models_lane_spef,$(1),$(3)) \
+  MODEL_FRONTEND_NETLIST=$(call models_frontend_netlist,$(1)) MODEL_FRONTEND_SPEF=$(call models_frontend_spef,$(1),$(3)) \
   $(STA) -no_init -no_splash -threads $(MODELS_THREADS) -exit checks/model_compare.tcl \
-  > $(call models_dir,$(1))/$(2)_$(3).log 2>&1
+  > $(call models_dir,$(1))/$(call models_prefix,$(2))$(3)_$(4).log 2>&1
 
 # the model's session beside the flat one, so two sessions at once
-models_corner = echo "model compare $(1): $(2)"; \
-  $(call models_session,$(1),$(2),model) & model=$$!; \
-  $(call models_session,$(1),$(2),flat); flat=$$?; wait $$model; model=$$?; \
+models_corner = echo "model compare $(1): $(2) $(3)"; \
+  $(call models_session,$(1),$(2),$(3),model) & model=$$!; \
+  $(call models_session,$(1),$(2),$(3),flat); flat=$$?; wait $$model; model=$$?; \
   for side in model flat; do \
     status=$$model; [ $$side = model ] || status=$$flat; \
-    [ $$status -eq 0 ] || { tail -n 20 $(call models_dir,$(1))/$(2)_$$side.log; \
-      echo "FAIL model compare $(1): $(2) $$side session"; exit 1; }; \
+    [ $$status -eq 0 ] || { tail -n 20 $(call models_dir,$(1))/$(call models_prefix,$(2))$(3)_$$side.log; \
+      echo "FAIL model compare $(1): $(2) $(3) $$side session"; exit 1; }; \
   done
 
 $(addprefix $(HANDOFF)/%/work/models/,$(models_tables)): $(HANDOFF)/%/work/models/inputs.sha checks/model_compare.tcl
 	@rm -f $(addprefix $(@D)/,$(models_tables))
-	@$(foreach corner,$(MODELS_CORNERS),$(call models_corner,$*,$(corner));)
+	@$(foreach mode,$(MODELS_MODES),$(foreach corner,$(MODELS_CORNERS),$(call models_corner,$*,$(mode),$(corner));))
 
 MODELS_MISSES := checks/model_misses.txt
 
 $(HANDOFF)/%/work/models/compare.txt: $(addprefix $(HANDOFF)/%/work/models/,$(models_tables)) checks/model_compare.py \
   $(MODELS_MISSES)
-	@$(PYTHON) -B checks/model_compare.py $(@D) --table $(@D)/compare.tsv --label $* --misses $(MODELS_MISSES) > $@ \
+	@$(PYTHON) -B checks/model_compare.py $(@D) --modes $(MODELS_MODES) --corners $(MODELS_CORNERS) \
+	  --table $(@D)/compare.tsv --label $* --misses $(MODELS_MISSES) > $@ \
 	  || { cat $@; rm -f $@; exit 1; }
 
 define models_revision
@@ -69,7 +78,8 @@ check-models: check-models-base .WAIT check-models-eco
 # the good case with its own files laid over it and those in remove.txt taken away,
 # must fail with the line in its expect.txt
 MODELS_CASES := tests/cases/models
-models_case_check = $(PYTHON) -B checks/model_compare.py $(1) --corners ss --table $(1)/compare.tsv --label $(2) \
+models_case_check = $(PYTHON) -B checks/model_compare.py $(1) --modes $(MODELS_MODES) --corners ss \
+  --table $(1)/compare.tsv --label $(2) \
   $$([ -f $(1)/misses.txt ] && echo --misses $(1)/misses.txt) > $(1).log
 
 .PHONY: check-models-cases

@@ -173,6 +173,16 @@ that is missing from either file, has no routing or reaches no cell fails the ch
 does any statement of the DEF that cannot be read. The ECO top is read with the base's
 extraction, because ``check-eco-frozen`` finds its DEF equal to the base's.
 
+GDS comparison
+--------------
+
+The flow writes GDS without time stamps, so one layout gives the same bytes on every
+build. ``checks/gds_compare.py`` compares two GDS files record by record with the dates
+of the library and structure headers set to zero, for files written before that change.
+It fails on the first record that differs, on a different record count, and on a file
+that is cut off or has no end record. The release 1.2 lane's GDS against the ECO lane's
+failed at record 171,599, and a lane GDS cut at 1 MB failed on its last record.
+
 SLVT share
 ----------
 

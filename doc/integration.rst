@@ -130,17 +130,15 @@ period or the reset ports' bound of 1176 ps. The reset ports are compared with t
 latency counted, because the model's setup arc at a reset port already takes off the
 insertion delay to its synchronizer.
 
-In ``func`` mode every setup, clock-to-output and reset arc meets these bounds at every
-corner in both revisions. Hold at 67 west-stream inputs and at ``scan_in[19]`` to
-``scan_in[21]`` does not. These pins lie beside the front end, on the die's west edge or
-on its north edge above the front end, where no row lies, so each port buffer stands
-east of the front end and the port net runs past the front end to it (10 to 20 fF, 1.2
-to 2.0 kOhm). The model gives that net as a pin capacitance, which slows the chip's
-driver more than the net does. The model therefore reads hold up to 6.4 ps later than
-flat timing at the west inputs and up to 3.7 ps later at the three scan inputs. These
-misses are listed with their mode and largest error in ``checks/model_misses.txt``, and
-the check fails on any miss beyond it. At these inputs the chip must keep 6.5 ps of hold
-margin beyond the model's figure, or time them flat. The comparison is recorded in
+Every arc meets these bounds at every corner, in both modes and both revisions: hold is
+at most 0.05 ps optimistic and setup at most 2.94 ps pessimistic. Each port's net from
+its pin to its first cell is at most 20 um and 4 fF (Floorplan, Port nets), so the
+models' lumped pin capacitances stand for the port nets within the bound. Up to release
+1.1 the west-stream inputs and three scan inputs had port nets of 10 to 20 fF that ran
+past the front end to their buffers, and the models read hold up to 6.4 ps later than
+flat timing there. ``checks/model_misses.txt`` can list a miss with its mode and largest
+error, and the check fails on any other miss, on a listed one beyond its figure and on a
+listed one that no arc shows. It lists none. The comparison is recorded in
 ``runs/model_compare.rst``.
 
 The model's clock-to-output and clock-tree arcs are written without derates, and its
@@ -359,10 +357,11 @@ Open items
      - Only the drop with every M9 strap held at the supply is known. The drop with the
        chip's bump pattern has not been computed.
    * - Models against flat timing
-     - Hold at the 67 west-stream inputs and at ``scan_in[19]`` to ``scan_in[21]`` is
-       optimistic in the models by up to 6.4 ps, against a bound of 2 ps, because the
-       port nets run past the front end to their buffers (Models against flat timing).
-       A layout with rows between the front end and the die's edge would remove it.
+     - Every arc of both modes lies within its bound at SS, TT and FF, with no listed
+       miss. The comparison uses ``BUFx4`` drivers and 5 fF loads only.
    * - LVS of the physical netlists
      - The netlists for LVS are checked for supplies, physical cells and agreement with
-       the logical netlists, but have not been compared with the GDS by an LVS tool.
+       the logical netlists, but have not been compared with the GDS by an LVS tool, for
+       which the kit gives no deck. Sign-off's ``lvs`` item traces the GDS's metal and
+       vias to the cells' pins against the routed database at every level (opens,
+       shorts, port labels, cells, wells), and extracts no device.

@@ -110,4 +110,57 @@ ignores the latency reads them 284 ps (``rst_n``) and 47 ps (``ring_rst_n``) opt
 SS. They are compared with the latency counted, and the as-written figures are printed
 without a bound.
 
-Not run: the comparison in ``shift`` mode, and with drivers other than ``BUFx4``.
+Release 1.2 models
+------------------
+
+The top of release 1.2 has a strip of rows between the front end and the die's west
+edge, and no north pin over the front end (``west_strip.rst``), so every port's buffer
+stands beside its pin. The hand-off also holds models of ``shift`` mode, compared in the
+same way. In ``shift`` mode flat timing holds ``scan_en`` on the scan flip-flops' SE
+pins (integration notes, Models against flat timing). The figures are from the hand-off
+of the recording run (runs T9 and E7), base revision.
+
+.. list-table:: Release 1.1 and release 1.2 models (ps, model minus flat, over SS, TT and FF)
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.1, ``func``
+     - Release 1.2, ``func``
+     - Release 1.2, ``shift``
+   * - setup, most optimistic
+     - +0.24, ``ring_rst_n``
+     - +0.35, ``scan_in[3]``
+     - +0.35, ``scan_in[3]``
+   * - setup, most pessimistic
+     - -7.18, ``west_data[21]``
+     - -2.94, ``ring_in_data[7]``
+     - -2.94, ``ring_in_data[7]``
+   * - hold, most optimistic
+     - +6.42, ``west_data[21]`` (listed)
+     - +0.05, ``scan_in[0]``
+     - +0.05, ``scan_in[0]``
+   * - hold, most pessimistic
+     - -0.93, ``ring_in_data[6]``
+     - -0.93, ``ring_in_data[6]``
+     - -0.93, ``ring_in_data[6]``
+   * - clock to output, maximum
+     - -0.12 to -1.12
+     - -0.14 to -1.20
+     - -0.14 to -1.20
+   * - clock to output, minimum
+     - +0.26 to -0.54
+     - +0.28 to -0.49
+     - +0.28 to -0.49
+   * - within the bounds
+     - 1,063 arcs, 209 listed misses
+     - 1,272 arcs
+     - 1,272 arcs
+
+Every arc lies within its bound at every corner in both modes, and
+``checks/model_misses.txt`` lists no miss. The ECO revision gives the same extremes but
+one (setup at ``scan_in[3]``, +0.36 ps). The errors of the two modes differ by at most
+0.004 ps on any arc, though the slacks differ with the shift period. The layout leaves
+``scan_en`` free and the model writer does not act on its case analysis, so the two
+models differ only in their library names and the clock's minimum period.
+
+Not run: the comparison with drivers other than ``BUFx4``.

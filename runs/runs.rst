@@ -414,6 +414,39 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - 698 cells
      - no PEs
      - ``release.rst``
+   * - T8
+     - top with the west strip, input buffers at their pins
+     - routing (working build)
+     - +109.3
+     - 0
+     - +16.8
+     - none over real tracks
+     - 0
+     - not read
+     - no PEs
+     - ``west_strip.rst``
+   * - T9
+     - top
+     - sign-off, recording run
+     - +145.7
+     - 0
+     - +16.6
+     - as T8 (same DEF)
+     - 0
+     - 697.2 um2
+     - no PEs
+     - ``west_strip.rst``
+   * - E7
+     - ECO top
+     - sign-off, recording run
+     - +145.7
+     - 0
+     - +16.6
+     - T8's layout
+     - 0
+     - 697.2 um2
+     - no PEs
+     - ``west_strip.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

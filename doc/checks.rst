@@ -180,7 +180,7 @@ The flow writes GDS without time stamps, so one layout gives the same bytes on e
 build. ``checks/gds_compare.py`` compares two GDS files record by record with the dates
 of the library and structure headers set to zero, for files written before that change.
 It fails on the first record that differs, on a different record count, and on a file
-that is cut off or has no end record. The release 1.2 lane's GDS against the ECO lane's
+that is cut off or has no end record. Release 1.1's lane GDS against its ECO lane's
 failed at record 171,599, and a lane GDS cut at 1 MB failed on its last record.
 
 SLVT share

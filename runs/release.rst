@@ -1,6 +1,68 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 was made by ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit
+ca73963, with an empty build folder, on this machine (15 cores, with the test command of
+the same commit running beside it for its first 7 minutes). It built both revisions to
+GDS in 6 minutes (22:51:45 to 22:57:43), signed off the five levels with the release
+bars in 34 minutes, ran the own checks of both revisions, flat timing of both tops, the ECO lane's equivalence with the
+patched RTL and the ECO revision's latency, and built and checked the hand-off folders
+with the model comparison of both modes. The whole run took 92 minutes and make
+ended with status 0::
+
+    SIGNOFF PASS align_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS port nets align_cluster: 216 ports within 20 um and 4 fF
+    flat ss setup_wns 30.0 hold_wns 32.3
+    flat ff setup_wns 360.2 hold_wns 12.8
+    PASS port nets align_cluster_eco: 216 ports within 20 um and 4 fF
+    flat ss setup_wns 19.9 hold_wns 32.3      (ECO top)
+    flat ff setup_wns 360.9 hold_wns 12.8      (ECO top)
+    PASS latency align_cluster_eco: at most 9 cycles over 6201 results (limit 9)
+    PASS model compare base: 2544 arcs of func and shift mode within +2 ps and -5% of their window, 0 listed misses within their listed error
+    PASS model compare eco: 2544 arcs of func and shift mode within +2 ps and -5% of their window, 0 listed misses within their listed error
+
+The figures had been recorded from the same layouts by ``make signoff
+SIGNOFF_ARGS=--record`` on the working build (runs T9 and E7, ``west_strip.rst``), and
+the release run's record check passed against them at every level. The release run's
+DEF and GDS of every level equal the recording run's byte for byte.
+
+The lane, the front end and the ECO lane are release 1.1's layouts. Their DEF files
+equal release 1.1's byte for byte. Their GDS files equal release 1.1's record for record
+outside the time stamps that release 1.1's GDS writer put into the library and structure
+headers (``checks/gds_compare.py``), and they now carry no time stamp:
+
+.. list-table:: Partition GDS, SHA-256
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2 (no time stamps)
+     - Release 1.1 (with time stamps)
+   * - ``align_lane``
+     - ``6546fdba490db555...``
+     - ``65fdcc0573dfc351...``
+   * - ``align_frontend``
+     - ``56fb6dcf0e5c869b...``
+     - ``24e293ec2902722b...``
+   * - ``align_lane_eco``
+     - ``0a4651cf1dfb18ea...``
+     - ``dd5122e3359160a5...``
+
+The comparison found 4,336,096, 4,511,130 and 4,356,591 records equal, so each
+release 1.1 file with its time stamps set to zero has the checksum of the release 1.2
+file.
+
+What changed is the top: a strip of rows west of the front end for the west ports'
+buffers, no north pin over the front end, and input buffers at their pins
+(``west_strip.rst``), with the port-net check, and the top's models of ``shift`` mode in
+the hand-off (``model_compare.rst``).
+
 Release 1.1
 -----------
 

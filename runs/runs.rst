@@ -447,6 +447,28 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - 697.2 um2
      - no PEs
      - ``west_strip.rst``
+   * - T10
+     - top
+     - release 1.2 sign-off
+     - +145.7
+     - 0
+     - +16.6
+     - as T8 (same DEF)
+     - 0
+     - 697.2 um2
+     - no PEs
+     - ``release.rst``
+   * - E8
+     - ECO top
+     - release 1.2 sign-off
+     - +145.7
+     - 0
+     - +16.6
+     - T8's layout
+     - 0
+     - 697.2 um2
+     - no PEs
+     - ``release.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

@@ -261,10 +261,24 @@ open, and no scan chain crosses between the two clocks.
 Clock gates (``clock_gate``, an integrated gate with its test enable on ``scan_en``)
 sit on each PE's parameter sets, on the loop and emission registers while a lane is
 idle, on the reducer outside the backward pass, on the front end's divider, window
-buffers and table registers. Every gate's enable comes from a register.
+buffers and table registers, and on every memory's clock. The enables of the register
+gates and of the front end's table banks come from registers. Those of a lane's forward
+and event stores are combinational, from the sequencer and the event store's buffer.
 
-Each partition builds its own ``clk`` tree from its clock pin, with the memories'
-clock pins on the register tree. The top builds the trees of its own registers and
+Each memory wrapper gates its macro's clock with the memory's own enable, so the macro
+sees a rising edge exactly in the cycles in which the enable is high, and in no other.
+Read data is defined only in the cycle after an enabled read (enable high, write low).
+After an idle cycle the macro's read data holds, where an ungated macro would have
+changed it, so a reader must never sample it later. In ``shift`` mode ``scan_en`` holds
+the memory gates open, as it holds every other gate, and the macros are clocked in
+every shift cycle with enables and write data that come from shifting flip-flops, as
+they were before the gates were added. The memories' contents are therefore undefined
+after a scan shift, and a scan test must not rely on them.
+
+Each partition builds its own ``clk`` tree from its clock pin. Each memory's gate stands
+beside the memory's clock pin and hangs on the register tree, two levels above a
+register leaf, so that the gate's delay takes the place of those levels and the macro
+is clocked with the registers around it. The top builds the trees of its own registers and
 balances them against the partitions' insertion delays from their timing models. Setup
 uncertainty is 35 ps and hold uncertainty 8 ps at every level, with 5% derates on
 cells and nets and 10% on the memories, which have a typical view only.

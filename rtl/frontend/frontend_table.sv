@@ -121,6 +121,7 @@ module frontend_table (
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_256x128 u_bank (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(bank_enable[b]),
       .write(write),
       .address(address),
@@ -162,5 +163,16 @@ module frontend_table (
   end
 
   assign idle = load_state == LOAD_IDLE && bank_enable == '0 && !read_valid;
+
+  // row sampled only in the cycle after a read of the bank it comes from
+  table_entry_read_timing: assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    read_valid |-> !$past(write) && |($past(bank_enable) & (BANKS'(1) << read_bank))
+  );
+
+  table_merge_read_timing: assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    load_state == LOAD_MERGE |-> !$past(write) && |($past(bank_enable) & (BANKS'(1) << read_bank))
+  );
 
 endmodule

@@ -188,6 +188,7 @@ module align_lane
 
   lane_event_store u_event_store (
     .clk(clk),
+    .scan_en(scan_en),
     .loop_clk(loop_clk),
     .reset(reset),
     .word_valid(event_word),
@@ -296,6 +297,7 @@ module align_lane
 
   lane_forward_store u_forward_store (
     .clk(clk),
+    .scan_en(scan_en),
     .reducer_clk(reducer_clk),
     .reset(reset),
     .write(store_write),

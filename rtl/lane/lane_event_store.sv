@@ -2,6 +2,7 @@ module lane_event_store (
   input  logic        clk,
   input  logic        loop_clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [63:0] word_data,
   input  logic [7:0]  word_address,
@@ -59,6 +60,7 @@ module lane_event_store (
   // the running window reads first
   sram_256x32 u_memory (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(read || write),
     .write(write),
     .address(read ? {run_set, 1'b0, read_entry} : write_address),
@@ -77,6 +79,13 @@ module lane_event_store (
 
   event_store_one_access: assert property (
     @(posedge clk) disable iff (reset !== 1'b0) !(read && write)
+  );
+
+  // data_read is read one stage later, and in that cycle pair passes read
+  // data straight to event_value
+  event_store_read_timing: assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    data_read |-> $past(read || write) && !$past(write)
   );
 
   // a new word may only replace a buffer that empties this cycle

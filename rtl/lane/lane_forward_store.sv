@@ -4,6 +4,7 @@ module lane_forward_store
   input  logic                    clk,
   input  logic                    reducer_clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    write,
   input  logic [7:0]              write_row,
   input  logic [NUM_PE-1:0][15:0] write_values,
@@ -20,6 +21,7 @@ module lane_forward_store
 
   sram_256x128 u_memory (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write || read),
     .write(write),
     .address(write ? write_row : read_row),
@@ -49,6 +51,11 @@ module lane_forward_store
 
   forward_store_one_access: assert property (
     @(posedge clk) disable iff (reset !== 1'b0) !(write && read)
+  );
+
+  forward_store_read_timing: assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    read_done_q |-> $past(write || read) && !$past(write)
   );
 
 endmodule

@@ -13,9 +13,9 @@ export PDN_TCL = flow/pdn_partition.tcl
 # scan
 export SCAN_CHAINS = 4
 
-# placement: spares beside each PE's first correction register
+# placement: spares beside the drivers of each PE's loop corrections
 export SPARE_CELLS = NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
-export SPARE_ANCHORS = u_recurrence.near_correction_q*
+export SPARE_ANCHORS = *.u_recurrence.near_correction[*] *.u_recurrence.far_correction[*]
 
 # setup kept in hand for the rounding ECO on the registers behind both corrections:
 # the constraints' 35 ps of uncertainty and 20 ps more (design review, DR-09)

@@ -109,25 +109,41 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 puts "ports: $index buffers added"
 global_connect
 
-# memories leave the clock until the tree stands, or the tree builder gives
-# them a macro tree of their own that runs well ahead of the registers
-set memory_clocks {}
+# memories: each clock gate leaves the clock until the tree stands, or the tree
+# builder gives the memories a tree of their own that runs well ahead of the
+# registers, and moves beside its memory's clock pin
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend memory_clocks [list [$inst getName] [[$pin getNet] getName]]
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]: its clock pin is not driven by a clock gate"
+  }
+  $gate swapMaster [[ord::get_db] findMaster $::env(MEMORY_GATE)]
+  set pin [$gate findITerm CLK]
+  lappend memory_gates [list [$gate getName] [[$pin getNet] getName] [$inst getName]]
   $pin disconnect
+  lassign [[$inst findITerm clk] getAvgXY] found px py
+  $gate setLocation $px $py
+  $gate setPlacementStatus PLACED
 }
+detailed_placement
 
 # clock trees
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_ARGS)
 
-# memories: each joins the tree at the nearest buffer that drives registers of
-# its own clock net without a gate between. A memory's clock pin loads a leaf
-# like fifty flip-flops, so no two memories share one.
+# memory gates: each joins the tree MEMORY_GATE_LEVELS above a register leaf, on
+# the nearest such net, so that the gate's delay into its memory's pin takes the
+# place of those levels' buffers and the memory is clocked with the registers
+# around it
 proc tree_leaves {net} {
   set leaves {}
   set registers 0
@@ -153,26 +169,45 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+proc tree_parents {nets} {
+  set parents {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"
+            && [lsearch -exact {POWER GROUND} [[$input getNet] getSigType]] < 0} {
+          set parent [$input getNet]
+          if {[lsearch -exact $parents $parent] < 0} {
+            lappend parents $parent
+          }
+        }
+      }
+    }
+  }
+  return $parents
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set hookup [open $reports/4_cts_memories.rpt w]
-set hooked {}
-foreach entry $memory_clocks {
-  lassign $entry name root
-  set pin [[$block findInst $name] findITerm clk]
+foreach entry $memory_gates {
+  lassign $entry name root memory
+  set pin [[$block findInst $name] findITerm CLK]
   lassign [$pin getAvgXY] found px py
   set best ""
-  foreach net [tree_leaves [$block findNet $root]] {
-    if {[lsearch -exact $hooked [$net getName]] >= 0} {
-      continue
-    }
+  set nets [tree_leaves [$block findNet $root]]
+  for {set level 0} {$level < $::env(MEMORY_GATE_LEVELS)} {incr level} {
+    set nets [tree_parents $nets]
+  }
+  foreach net $nets {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found dx dy
-        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-        if {$best eq "" || $distance < $nearest} {
-          set best $net
-          set nearest $distance
-        }
+      lassign [$iterm getAvgXY] found dx dy
+      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best $net
+        set nearest $distance
       }
     }
   }
@@ -180,8 +215,8 @@ foreach entry $memory_clocks {
     error "no register leaf of $root for $name"
   }
   $pin connect $best
-  lappend hooked [$best getName]
-  puts $hookup [format "%s on %s, driver %.1f um away" $name [$best getName] [expr {$nearest / double($dbu)}]]
+  puts $hookup [format "%s (gate %s) on %s, nearest pin %.1f um away" $memory $name [$best getName] \
+    [expr {$nearest / double($dbu)}]]
 }
 close $hookup
 

@@ -12,15 +12,24 @@ global_route -congestion_report_file $reports/5_global_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_global
 
-# repair on global routes
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
-detailed_placement
+# repair on global routes. The incremental reroute can carry repaired nets round
+# the memories, which only the next round sees, so repair runs again while setup
+# misses, up to GLOBAL_ROUTE_REPAIR_ROUNDS times.
+for {set round 1} {$round <= $::env(GLOBAL_ROUTE_REPAIR_ROUNDS)} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set setup [worst_slack -max -corner ss]
+  puts [format "global route repair, round %d: setup %.1f ps at ss" $round $setup]
+  if {$setup >= $::env(SETUP_SLACK_MARGIN)} {
+    break
+  }
+}
 check_placement -verbose -report_file_name $reports/5_global_legality.rpt
-global_route -end_incremental
-estimate_parasitics -global_routing
 report_stage 5_repaired
 
 # detailed routing only from a placement that is close to timing

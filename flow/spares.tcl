@@ -1,37 +1,35 @@
-# spare gates beside each PE's loop correction, whose logic is found as the
-# fan-in of the correction registers; inputs tied low, outputs open
+# spare gates beside each PE's loop corrections, at the mean place of the cells
+# that drive the correction nets, which is where the rounding ECO puts its gates;
+# inputs tied low, outputs open
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set anchors [get_cells -quiet $::env(PE_INSTANCES)*.$::env(SPARE_ANCHORS)]
+set anchors [get_nets -quiet $::env(SPARE_ANCHORS)]
 if {[llength $anchors] == 0} {
-  error "spares: no correction register matches $::env(SPARE_ANCHORS)"
+  error "spares: no correction net matches $::env(SPARE_ANCHORS)"
 }
 
-set groups [dict create]
-foreach cell $anchors {
-  regexp "^$::env(PE_INSTANCES)\\\[(\[0-9\]+)\\\]" [get_full_name $cell] -> pe
-  dict lappend groups $pe [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+set places [dict create]
+foreach net $anchors {
+  regexp "^$::env(PE_INSTANCES)\\\[(\[0-9\]+)\\\]" [get_full_name $net] -> pe
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    dict lappend places $pe [$inst getLocation]
+  }
 }
 
 set tie_master [$db findMaster [lindex $::env(TIE_CELLS) 0]]
 set tie_pin [lindex $::env(TIE_CELLS) 1]
-dict for {pe pins} $groups {
+dict for {pe locations} $places {
   set sx 0
   set sy 0
-  set count 0
-  foreach cell [get_fanin -to $pins -only_cells] {
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || [regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
+  foreach location $locations {
+    lassign $location x y
     incr sx $x
     incr sy $y
-    incr count
   }
-  set x [expr {$sx / $count}]
-  set y [expr {$sy / $count}]
+  set x [expr {$sx / [llength $locations]}]
+  set y [expr {$sy / [llength $locations]}]
 
   set tie [odb::dbInst_create $block $tie_master spare_pe${pe}_tie]
   set low [odb::dbNet_create $block spare_pe${pe}_low]

@@ -111,3 +111,50 @@ bench-eco-trace: $(ECO_TB_BUILD)/east_trace.txt
 # cycles, lanes, events and positions as in the base recording, values from the rounding model
 bench-eco-trace-check: $(ECO_TB_BUILD)/east_trace.txt
 	$(PYTHON) tests/compare_trace.py $(ECO_CASES)/east_trace.txt $< --base tests/cases/east_trace.txt
+
+# memory fault cases: each patch goes to its own copy of the rtl, and the workload run
+# must stop at the assertion named for it before any other failure
+MEMORY_CHECK_CASES := tests/cases/memory_checks
+MEMORY_CHECK_BUILD := $(BUILD)/memory_checks
+MEMORY_CHECK_NAMES := $(basename $(notdir $(wildcard $(MEMORY_CHECK_CASES)/*.patch)))
+
+# expected assertion of each case
+memory_check_gate_enable_high := memory_clock_edge
+memory_check_late_read := table_merge_read_timing
+
+.PHONY: check-memory-checks-cases
+.PRECIOUS: $(MEMORY_CHECK_BUILD)/%.sha
+
+# the stamp names the patch's path, so a case folder given on the command line rebuilds
+$(MEMORY_CHECK_BUILD)/%.sha: $(MEMORY_CHECK_CASES)/%.patch $(TB_SOURCES) FORCE
+	$(content_stamp)
+
+$(MEMORY_CHECK_BUILD)/%/obj/align_tb: $(MEMORY_CHECK_BUILD)/%.sha
+	@rm -rf $(MEMORY_CHECK_BUILD)/$* && mkdir -p $(MEMORY_CHECK_BUILD)/$*
+	@cp -r rtl $(MEMORY_CHECK_BUILD)/$*/rtl
+	@patch --batch --no-backup-if-mismatch -s -F 0 -p1 -d $(MEMORY_CHECK_BUILD)/$* < $(MEMORY_CHECK_CASES)/$*.patch \
+	  || { echo "FAIL memory check case $*: the patch does not apply"; exit 1; }
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(TB_THREADS) --Mdir $(MEMORY_CHECK_BUILD)/$*/obj \
+	  --top-module align_tb -o align_tb $(patsubst rtl/%,$(MEMORY_CHECK_BUILD)/$*/rtl/%,$(TB_SOURCES)) \
+	  > $(MEMORY_CHECK_BUILD)/$*/build.log 2>&1 \
+	  || { tail -n 30 $(MEMORY_CHECK_BUILD)/$*/build.log; echo "FAIL memory check case $*: build"; exit 1; }
+
+define memory_check_run
+log=$(MEMORY_CHECK_BUILD)/$(1)/workload.log; \
+timeout 600 $(MEMORY_CHECK_BUILD)/$(1)/obj/align_tb +test=workload +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
+first=$$(grep -m 1 -E "%Error|BENCH FAIL" $$log); \
+if [ -z "$(2)" ]; then \
+  echo "FAIL memory check case $(1): no expected assertion"; failed=1; \
+elif [ $$status -ne 0 ] && echo "$$first" | grep -q "Assertion failed in [^ ]*\.$(2): "; then \
+  echo "PASS memory check case $(1): $$(echo "$$first" | sed 's/^ *//')"; \
+else \
+  echo "FAIL memory check case $(1): $(2) expected, got '$${first:-no failure}' (status $$status, $$log)"; failed=1; \
+fi
+endef
+
+check-memory-checks-cases: $(foreach case,$(MEMORY_CHECK_NAMES),$(MEMORY_CHECK_BUILD)/$(case)/obj/align_tb)
+	@[ -n "$(MEMORY_CHECK_NAMES)" ] || { echo "FAIL memory check cases: no patch in $(MEMORY_CHECK_CASES)"; exit 1; }
+	@failed=0; \
+	$(foreach case,$(MEMORY_CHECK_NAMES),$(call memory_check_run,$(case),$(memory_check_$(case)));) \
+	exit $$failed

@@ -96,6 +96,7 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 	$(MAKE) check-handoff-cases
 	$(MAKE) check-models-cases
 	$(MAKE) check-port-nets-cases
+	$(MAKE) check-memory-checks-cases
 
 # both revisions from a clean checkout to GDS, then the whole sign-off and the project's
 # own checks: the base's partitions, their views, the base's top, the ECO on the base's

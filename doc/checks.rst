@@ -293,3 +293,77 @@ set_output_delay [get_ports {west_ready}] ... -max 530.0 against 520.0``. With t
 minimum latency of ``clk`` left out and ``west_ready`` misspelt, it gave two warnings,
 two missing port delays, the missing latency and ``west_ready`` as an unconstrained
 endpoint.
+
+Memory clock and read timing
+----------------------------
+
+Each memory wrapper (``sram_256x128``, ``sram_256x32``) clocks its macro through a clock
+gate (``u_gate``) enabled by the wrapper's ``enable``. The wrapper's assertion
+``memory_clock_edge`` requires an edge of the gated clock in exactly the cycles in which
+``enable`` or ``scan_en`` is high. A macro therefore has no edge in an idle cycle and its
+read data holds, where the testbench's memory models would drive it unknown, so a reader
+that samples read data one cycle late can still pass the testbench. Every reader asserts
+that it samples read data only when the ``enable`` of its own wrapper instance was high
+and ``write`` low one cycle earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module
+     - Read data sampled while
+     - Memory read in the cycle before
+   * - ``table_entry_read_timing``
+     - ``frontend_table``
+     - ``read_valid`` (enable of the ``entry`` clock gate)
+     - the bank selected by ``read_bank``
+   * - ``table_merge_read_timing``
+     - ``frontend_table``
+     - ``load_state == LOAD_MERGE`` (enable of the ``write_data`` clock gate)
+     - the bank selected by ``read_bank``
+   * - ``forward_store_read_timing``
+     - ``lane_forward_store``
+     - ``read_done_q`` (load enable of ``read_values``)
+     - the forward store
+   * - ``event_store_read_timing``
+     - ``lane_event_store``
+     - ``data_read`` (``pair`` passes ``read_data`` to ``event_value``)
+     - the event store
+
+The sequencer drives ``data_read`` from the stage after the one that drives ``read``, so
+the event store reads and uses a pair in consecutive cycles. The readers' assertions are
+off while ``reset`` is high or unknown and do not look at ``scan_en``, which the
+testbench holds low. They run in every simulation of the RTL, in Verilator and in the
+four-state simulator alike, and a failing one fails the run.
+
+``make check-memory-checks-cases``, part of ``make check``, applies each patch in
+``tests/cases/memory_checks`` with no fuzz to a copy of the RTL in
+``build/memory_checks/<case>/``, builds the testbench as ``make bench`` does and runs the
+workload. A case passes only when the run fails and its first failure is the assertion
+expected for it. A patch that does not apply, a build error, a passing run and any other
+first failure fail the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Expected failure
+   * - ``gate_enable_high``
+     - the clock gate of ``sram_256x128`` enabled in every cycle
+     - ``memory_clock_edge``
+   * - ``late_read``
+     - one more load state between the table's row read and its merge, so the write-back
+       register samples the row a cycle late
+     - ``table_merge_read_timing``
+
+Without the readers' assertions the ``late_read`` RTL passed all 12 runs of the bench,
+because the row holds in the extra cycle. A forward store whose ``read_done_q`` comes one
+register later fails the bench on its results even without them (13 errors in the
+workload, 10 of 12 runs failed). With them, ``forward_store_read_timing`` fired after
+three result errors, because the backward pass reads in every cycle and only its last
+read leaves an idle cycle for the late sample.
+An ``entry`` clock gate enabled one cycle late failed ``table_entry_read_timing``, and a
+sequencer with ``DATA_STAGE`` of 2 failed ``event_store_read_timing``. With a patch that
+changes only the spacing of ``gate_enable_high``'s line, the target failed with ``no
+failure``.

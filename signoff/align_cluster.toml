@@ -80,3 +80,8 @@ reason = "read data is held in the core while the acknowledge is high and taken 
 scheme = "qualified"
 from = ["u_ring_node.write_data", "u_ring_node.header"]
 reason = "address, write flag and data are held in the ring node while the request is high and used by the core after its synchronized request"
+
+# power on the sustained workload, with every memory clocked only when enabled
+[[goal]]
+figure = "power_mw"
+max = 106

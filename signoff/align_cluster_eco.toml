@@ -90,3 +90,8 @@ reason = "address, write flag and data are held in the ring node while the reque
 start = "build/align_cluster/route/6_final.v"
 keep = ["ports", "netlist", "clock_tree"]
 reason = "the ECO revision changes only the lane master; the top keeps the base's layout and reads the ECO lane's views"
+
+# power on the sustained workload, with every memory clocked only when enabled
+[[goal]]
+figure = "power_mw"
+max = 106

@@ -67,3 +67,8 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+
+# power on the sustained workload, with every memory clocked only when enabled
+[[goal]]
+figure = "power_mw"
+max = 16.5

@@ -77,3 +77,8 @@ reason = "the rounding change is made on the base's routed database, which keeps
 figure = "eco_cells_placed"
 value = "cells_added + cells_moved"
 max = 400
+
+# power on the sustained workload, with every memory clocked only when enabled
+[[goal]]
+figure = "power_mw"
+max = 16.5

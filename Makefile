@@ -98,6 +98,33 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 	$(MAKE) check-port-nets-cases
 	$(MAKE) check-memory-checks-cases
 
+# memory clock gates of each partition at SS and FF, from sign-off's netlists and parasitics
+MEMORY_GATE_LEVELS := align_lane:align_lane align_frontend:align_frontend
+MEMORY_GATE_LEVELS_ECO := align_lane_eco:align_lane
+
+define memory_gates
+	@mkdir -p $(BUILD)/checks/memory_gates
+	@failed=0; \
+	for entry in $(1); do \
+	  level=$${entry%%:*}; design=$${entry##*:}; \
+	  for corner in ss ff; do \
+	    log=$(BUILD)/checks/memory_gates/$${level}_$$corner.log; \
+	    GATES_LEVEL=$$level GATES_DESIGN=$$design GATES_CORNER=$$corner GATES_SIGNOFF_DIR=$(BUILD)/signoff \
+	      FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -threads 4 -exit checks/memory_gates.tcl > $$log 2>&1 \
+	      || failed=1; \
+	    grep -E "^(PASS|FAIL)" $$log || { tail -n 20 $$log; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: check-memory-gates check-memory-gates-eco
+check-memory-gates:
+	$(call memory_gates,$(MEMORY_GATE_LEVELS))
+
+check-memory-gates-eco:
+	$(call memory_gates,$(MEMORY_GATE_LEVELS_ECO))
+
 # both revisions from a clean checkout to GDS, then the whole sign-off and the project's
 # own checks: the base's partitions, their views, the base's top, the ECO on the base's
 # routed lane, then sign-off level by level, the ECO lane before the ECO top;
@@ -115,9 +142,11 @@ signoff:
 	done; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) check-flat-timing || status=1; \
+	$(MAKE) check-memory-gates || status=1; \
 	$(MAKE) equiv-align_lane_eco || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	$(MAKE) check-latency-eco || status=1; \
 	$(MAKE) check-flat-timing-eco || status=1; \
+	$(MAKE) check-memory-gates-eco || status=1; \
 	$(MAKE) handoff && $(MAKE) -k check-handoff || status=1; \
 	exit $$status

@@ -367,3 +367,18 @@ An ``entry`` clock gate enabled one cycle late failed ``table_entry_read_timing`
 sequencer with ``DATA_STAGE`` of 2 failed ``event_store_read_timing``. With a patch that
 changes only the spacing of ``gate_enable_high``'s line, the target failed with ``no
 failure``.
+
+Memory clock gates
+------------------
+
+``make check-memory-gates`` (and ``check-memory-gates-eco`` for the ECO lane), run by
+``make signoff`` after sign-off, reads each partition's routed netlist and parasitics as
+sign-off extracted them in OpenSTA, one corner a session at SS and at FF
+(``checks/memory_gates.tcl``). For every memory it requires a clock gate on the macro's
+clock pin, enabled from the same net as the macro's ``ce_in`` (repair buffers aside),
+and a clock-gating setup and hold check at the gate's enable that is met. It lists, for
+each memory, the gate's setup and hold slack, the macro's clock arrival and the mean
+clock arrival of the registers that launch into the macro and of those that capture
+from it, in ``build/checks/memory_gates/<level>_<corner>.log``. On release 1.2's
+sign-off outputs, whose memories are clocked without gates, it failed on all 10
+memories of both partitions at both corners.

@@ -125,6 +125,20 @@ check-memory-gates:
 check-memory-gates-eco:
 	$(call memory_gates,$(MEMORY_GATE_LEVELS_ECO))
 
+# a memory of each partition with its clock gate beside the clock pin, drawn from the
+# routed DEF: the lane's forward store and the front end's bank 1
+PICTURE_PYTHON ?= $(PYTHON_EXE)
+GATE_PICTURE_LEFS := $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+gate_picture_align_lane := u_forward_store.u_memory.u_macro u_forward_store.u_memory.u_gate.u_icg 82 78 96 92
+gate_picture_align_frontend := u_table.g_bank[1].u_bank.u_macro u_table.g_bank[1].u_bank.u_gate.u_icg 38 79 52 93
+
+.PHONY: gate-pictures
+gate-pictures: runs/align_lane_memory_gate.png runs/align_frontend_memory_gate.png
+
+runs/%_memory_gate.png: $(BUILD)/%/route/6_final.def flow/gate_picture.py
+	$(PICTURE_PYTHON) flow/gate_picture.py $< $(gate_picture_$*) $@ $(GATE_PICTURE_LEFS)
+
 # both revisions from a clean checkout to GDS, then the whole sign-off and the project's
 # own checks: the base's partitions, their views, the base's top, the ECO on the base's
 # routed lane, then sign-off level by level, the ECO lane before the ECO top;

@@ -359,10 +359,13 @@ Spare cells
 -----------
 
 Each PE has eleven spare gates (NAND2, NOR2 and INV twice each, AOI21, OAI21, XOR2,
-XNOR2 and BUF) and one tie-low cell, placed at the centre of the logic that feeds the
-PE's first correction register (``u_recurrence.near_correction_q``). Their inputs are
-tied low and their outputs are open, and they are marked dont_touch. There are no
-spare flip-flops.
+XNOR2 and BUF) and one tie-low cell, placed at the mean place of the cells that drive
+the PE's two loop corrections (``u_recurrence.near_correction`` and
+``far_correction``), where the rounding ECO puts its gates. Their inputs are tied low
+and their outputs are open, and they are marked dont_touch. There are no spare
+flip-flops. An earlier anchor, the centre of the whole fan-in of the first correction
+register, put the spares up to 35 um from the correction logic once the gated memory
+clocks changed the netlist, and the ECO lane then missed setup by 78.5 ps at layout.
 
 Checks
 ------

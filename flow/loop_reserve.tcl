@@ -7,6 +7,13 @@ proc loop_reserve {} {
       || [info exists ::env(VIEWS_DIR)]} {
     return
   }
-  set pins [get_pins -of_objects [get_cells $::env(LOOP_RESERVE_REGISTERS)] -filter "is_clock"]
-  set_clock_uncertainty -setup $::env(LOOP_RESERVE_UNCERTAINTY) $pins
+  # one uncertainty for every group, or one a group
+  set values $::env(LOOP_RESERVE_UNCERTAINTY)
+  foreach registers $::env(LOOP_RESERVE_REGISTERS) {
+    set pins [get_pins -of_objects [get_cells $registers] -filter "is_clock"]
+    set_clock_uncertainty -setup [lindex $values 0] $pins
+    if {[llength $values] > 1} {
+      set values [lrange $values 1 end]
+    }
+  }
 }

@@ -2,8 +2,10 @@
 """Power tables for a run record, from two sign-off output folders (before, after).
 
 Reads each level's report.json, power/instances.tsv and activity/activity.tcl and
-prints reStructuredText: power by level and class, and each memory's enable duty,
-clock edges a cycle and Liberty power. Fails on a missing file or figure.
+prints reStructuredText: power by level and class, each memory's enable duty, clock
+edges a cycle and Liberty power, and, after the change, each partition's power by
+module with its flip-flops on the ungated clock (traced in layout/final.v through
+clock buffers to a clock gate or the clock port). Fails on a missing file or figure.
 """
 import argparse
 import json
@@ -48,6 +50,50 @@ def read_level(folder, level):
         memory["duty"] = activity[f"{instance}.ce_in"][1]
         memory["edges"] = activity[f"{instance}.clk"][0] / 2 / CLOCK_HZ
     return figures, memories
+
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def read_netlist(path):
+    """Cells and their pin nets from a flat structural netlist."""
+    if not Path(path).is_file():
+        fail(f"no {path}")
+    cells = {}
+    body = Path(path).read_text()
+    for match in INSTANCE.finditer(body):
+        cell, name, pins = match.groups()
+        if cell in ("module", "input", "output", "wire", "inout"):
+            continue
+        cells[name.lstrip("\\").strip()] = (cell, {pin: net.strip() for pin, net in PIN.findall(pins)})
+    return cells
+
+
+def clock_sources(cells):
+    """For each flip-flop, whether a clock gate stands between it and the clock port."""
+    drivers = {}
+    for name, (cell, pins) in cells.items():
+        for pin in ("Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    gated = {}
+    for name, (cell, pins) in cells.items():
+        if not cell.startswith(("SDF", "DFF")):
+            continue
+        net = pins.get("CLK")
+        found = False
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                break
+            kind, driver_pins = cells[driver]
+            if kind.startswith("ICG"):
+                found = True
+                break
+            net = driver_pins.get("A")
+        gated[name] = found
+    return gated
 
 
 def figure(figures, name, level):
@@ -114,6 +160,40 @@ def main():
                          f"{after[instance]['internal'] + after[instance]['switching']:.3f}"])
     print(table(["Level", "Memory", "Enable duty", "Clock edges a cycle, before", "after",
                  "Liberty power before (mW)", "after (mW)"], rows))
+    print()
+
+    # each partition by module, after the change
+    rows = []
+    for level in ["align_lane", "align_frontend"]:
+        base = Path(args.after) / level
+        cells = read_netlist(base / "layout/final.v")
+        gated = clock_sources(cells)
+        modules = {}
+        for line in (base / "power/instances.tsv").read_text().splitlines()[1:]:
+            instance, cell, internal, switching, leakage, total = line.split("\t")
+            if cell.startswith("fakeram"):
+                continue
+            module = instance.split(".")[0] if "." in instance else "(top level)"
+            if cell.startswith(("BUF", "INV")) and instance.startswith("clkbuf"):
+                module = "(clock tree)"
+            entry = modules.setdefault(module, {"flops": 0, "ungated": 0, "flop_mw": 0.0,
+                                                "ungated_mw": 0.0, "other_mw": 0.0})
+            power = float(total) * 1e3
+            if cell.startswith(("SDF", "DFF")):
+                entry["flops"] += 1
+                entry["flop_mw"] += power
+                if not gated.get(instance.replace("\\", ""), False):
+                    entry["ungated"] += 1
+                    entry["ungated_mw"] += power
+            else:
+                entry["other_mw"] += power
+        for module, entry in sorted(modules.items(), key=lambda item: -(item[1]["flop_mw"] + item[1]["other_mw"])):
+            if entry["flop_mw"] + entry["other_mw"] < 0.1:
+                continue
+            rows.append([level, module, str(entry["flops"]), str(entry["ungated"]), f"{entry['flop_mw']:.2f}",
+                         f"{entry['ungated_mw']:.2f}", f"{entry['other_mw']:.2f}"])
+    print(table(["Level", "Module", "Flip-flops", "On the ungated clock", "Flip-flop power (mW)",
+                 "Of those ungated (mW)", "Other cells (mW)"], rows))
 
 
 if __name__ == "__main__":

@@ -295,14 +295,18 @@ supply pins are the block's M9 straps, 1.6 um wide and running the full height o
 block at a 25 um pitch for each rail. ``VDD`` has 16 straps from x = 8.96 um and ``VSS``
 17 from x = 6.36 um.
 
-The static IR drop at sign-off (release run) was 1.71% on ``VDD`` and 1.49% on ``VSS``,
+The static IR drop at sign-off (release run) was 1.15% on ``VDD`` and 1.01% on ``VSS``,
 against the 2.25% that the top keeps of the 3% for each rail (0.75% is each partition's
 own). That run had no source points configured, so it held every M9 strap at the supply
 along its whole length (48 pin shapes on ``VDD`` and 51 on ``VSS``). The block therefore
 assumes no bump pitch. The chip's bumps and upper grid must hold each M9 strap close to
 the supply along its length. Feeding the straps from bumps at a coarser pitch adds drop
-that has not been computed. The power on the sign-off workload was 132.9 mW for the
-whole block, of which each lane takes 19.1 mW and the front end 54.6 mW (release run).
+that has not been computed. The power on the sign-off workload was 102.4 mW for the
+whole block, of which each lane takes 16.0 mW and the front end 36.9 mW (release run),
+and 102.5 mW in the ECO revision. Of the total, 56 mW is the specification's fixed
+figure for the 16 memories (4 mW for each 256x128 and 2 mW for each 256x32). Each
+memory's clock is gated by its enable, so a memory draws its clock power only in the
+cycles in which it is accessed, and the figure follows the workload's access rates.
 
 Register ring
 -------------
@@ -341,6 +345,12 @@ and also holds every clock gate open. The chains are stitched by placement, and 
 scan flip-flop has an inverting output, so a chain inverts its data when its length is
 odd. The top's second chain ends on ``ring_clk`` flip-flops, so ``scan_out[21]`` is
 timed on ``ring_clk``.
+
+The memories are not on the chains. Their clock gates are open while ``scan_en`` is 1,
+so the memories are clocked in every shift cycle with enables, addresses and write data
+that come from shifting flip-flops, and their contents are undefined after a shift. A
+scan test must not rely on memory contents, and the function needs the configuration
+and table loads again after any scan test.
 
 Open items
 ----------

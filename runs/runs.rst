@@ -469,6 +469,138 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - 697.2 um2
      - no PEs
      - ``release.rst``
+   * - L9
+     - lane
+     - sign-off, memory gates, spares at the fan-in centre
+     - +34.4
+     - 0
+     - +13.9
+     - 43 edges over adjusted capacity, none over real tracks
+     - 0
+     - 4,657.8 um2
+     - +83.3 (layout, no reserve)
+     - ``memory_gating.rst``
+   * - E9
+     - ECO lane
+     - routing, ECO on L9
+     - -78.5
+     - -2,397.1
+     - +14.6
+     - as L9
+     - 0
+     - 4,677.0 um2
+     - -78.5 (layout)
+     - ``loop_reserve.rst``
+   * - F7
+     - front end
+     - global route, memory gates, one repair round
+     - -112.9
+     - -376.5
+     - +12.4
+     - 2,293 tracks over adjusted capacity, 1 edge over real tracks
+     - not run
+     - 5,120.2 um2
+     - no PEs
+     - ``memory_gating.rst``
+   * - F8
+     - front end
+     - sign-off, repair repeated on global routes
+     - +74.0
+     - 0
+     - +12.6
+     - as F7
+     - 0
+     - 5,156.1 um2
+     - no PEs
+     - ``memory_gating.rst``
+   * - L10
+     - lane
+     - sign-off, spares at the corrections' drivers
+     - +34.0
+     - 0
+     - +14.1
+     - 27 edges over adjusted capacity, none over real tracks
+     - 0
+     - 4,633.3 um2
+     - +93.1 (layout, no reserve)
+     - ``loop_reserve.rst``
+   * - E10
+     - ECO lane
+     - sign-off timing, ECO on L10
+     - +8.4
+     - 0
+     - +14.1
+     - as L10
+     - 0
+     - not recorded
+     - -4.2 (layout)
+     - ``loop_reserve.rst``
+   * - T11
+     - top
+     - sign-off, first recording run
+     - +94.7
+     - 0
+     - +12.1
+     - none
+     - 0
+     - 678.4 um2
+     - no PEs
+     - ``memory_gating.rst``
+   * - E11
+     - ECO top
+     - sign-off, first recording run, failed
+     - -4.2 (minimum period of the ECO lane's model)
+     - -16.9
+     - +12.1
+     - T11's layout
+     - 0
+     - 678.4 um2
+     - no PEs
+     - ``loop_reserve.rst``
+   * - L11
+     - lane
+     - sign-off, reserve sized by the measured cost
+     - +41.1
+     - 0
+     - +14.0
+     - 34 edges over adjusted capacity, none over real tracks
+     - 0
+     - 4,635.4 um2
+     - +163.0 (layout, no reserve)
+     - ``loop_reserve.rst``
+   * - E12
+     - ECO lane
+     - sign-off, ECO on L11, recording run
+     - +41.0
+     - 0
+     - +14.0
+     - as L11
+     - 0
+     - 4,654.7 um2
+     - +47.2 (layout)
+     - ``loop_reserve.rst``
+   * - T12
+     - top
+     - sign-off, recording run
+     - +100.6
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 699.4 um2
+     - no PEs
+     - ``memory_gating.rst``
+   * - E13
+     - ECO top
+     - sign-off, recording run
+     - +100.6
+     - 0
+     - +11.6
+     - T12's layout
+     - 0
+     - 699.4 um2
+     - no PEs
+     - ``memory_gating.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

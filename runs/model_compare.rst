@@ -164,3 +164,12 @@ one (setup at ``scan_in[3]``, +0.36 ps). The errors of the two modes differ by a
 models differ only in their library names and the clock's minimum period.
 
 Not run: the comparison with drivers other than ``BUFx4``.
+
+Release 1.3 models
+------------------
+
+With the memory clocks gated and every level laid out again, the release 1.3 run
+compared 1,272 arcs a mode in each revision, and every one lies within its bound with no
+listed miss: setup +0.41 to -3.08 ps, hold +0.06 to -0.88 ps, clock to output +0.26 to
+-1.13 ps (``build/handoff/base/work/models/compare.tsv``; the ECO revision's table gives
+the same figures).

@@ -1,6 +1,58 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 was made by ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit
+4c05c43, with an empty build folder, on this machine (15 cores, with the continuous
+integration script of 4c05c43 and then of 51b5b1d running beside it for 12 and 13
+minutes during the own checks). It built both
+revisions to GDS in 9 minutes (04:54:13 to 05:03:21), signed off the five levels with
+the release bars in 37 minutes, ran the own checks of both revisions with the memory
+gate check, flat timing of both tops, the ECO lane's equivalence with the patched RTL
+and the ECO revision's latency, and built and checked the hand-off folders with the
+model comparison of both modes. The whole run took 105 minutes and make ended with
+status 0::
+
+    SIGNOFF PASS align_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS port nets align_cluster: 216 ports within 20 um and 4 fF
+    flat ss setup_wns 41.1 hold_wns 28.8
+    flat ff setup_wns 333.7 hold_wns 11.6
+    PASS memory gates align_lane ss
+    PASS memory gates align_lane ff
+    PASS memory gates align_frontend ss
+    PASS memory gates align_frontend ff
+    PASS port nets align_cluster_eco: 216 ports within 20 um and 4 fF
+    PASS latency align_cluster_eco: at most 9 cycles over 6201 results (limit 9)
+    flat ss setup_wns 41.0 hold_wns 28.8      (ECO top)
+    flat ff setup_wns 333.4 hold_wns 11.6      (ECO top)
+    PASS memory gates align_lane_eco ss
+    PASS memory gates align_lane_eco ff
+    PASS model compare base: 2544 arcs of func and shift mode within +2 ps and -5% of their window, 0 listed misses within their listed error
+    PASS model compare eco: 2544 arcs of func and shift mode within +2 ps and -5% of their window, 0 listed misses within their listed error
+
+The record check passed at every level against the figures of the recording run
+(``runs/signoff.csv``, runs L11, F8, T12, E12 and E13), and the DEF of every level equals
+the recording run's byte for byte. What changed is the memories' clocks, each gated by
+its enable, with every level laid out again on release 1.2's floorplan, pins, grid and
+outline (``memory_gating.rst``), and the loop reserve for the ECO
+(``loop_reserve.rst``). Power on the workload fell from 132.7 to 102.4 mW for the
+cluster (102.5 mW in the ECO revision), within the goals that the sign-off
+configurations now hold.
+
+The test command of commit 4c05c43 fails: the context of the gate case's patch
+(``tests/cases/memory_checks/gate_enable_high.patch``) still held the wrapper's comment
+from before a later edit, so the patch did not apply and ``make check`` stopped at
+``check-memory-checks-cases`` (continuous integration script on a clean clone, 12
+minutes). Commit 51b5b1d corrects the patch's context. ``make signoff`` reads no file of
+that folder, so the release's build and figures are those of 51b5b1d as well, and
+``.ci/run`` on a clean clone of 51b5b1d passed in 12 minutes 55 seconds.
+
 Release 1.2
 -----------
 

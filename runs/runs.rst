@@ -601,6 +601,61 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - 699.4 um2
      - no PEs
      - ``memory_gating.rst``
+   * - L12
+     - lane
+     - release 1.3 sign-off
+     - +41.1
+     - 0
+     - +14.0
+     - as L11 (same DEF)
+     - 0
+     - 4,635.4 um2
+     - +163.0 (layout, no reserve)
+     - ``release.rst``
+   * - F9
+     - front end
+     - release 1.3 sign-off
+     - +74.0
+     - 0
+     - +12.6
+     - as F8 (same DEF)
+     - 0
+     - 5,156.1 um2
+     - no PEs
+     - ``release.rst``
+   * - T13
+     - top
+     - release 1.3 sign-off
+     - +100.6
+     - 0
+     - +11.6
+     - as T12 (same DEF)
+     - 0
+     - 699.4 um2
+     - no PEs
+     - ``release.rst``
+   * - E14
+     - ECO lane
+     - release 1.3 sign-off
+     - +41.0
+     - 0
+     - +14.0
+     - as L11
+     - 0
+     - 4,654.7 um2
+     - +47.2 (layout)
+     - ``release.rst``
+   * - E15
+     - ECO top
+     - release 1.3 sign-off
+     - +100.6
+     - 0
+     - +11.6
+     - T12's layout
+     - 0
+     - 699.4 um2
+     - no PEs
+     - ``release.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

@@ -29,7 +29,9 @@ Clocks and modes
 Every clock has a setup uncertainty of 35 ps and a hold uncertainty of 8 ps. Cells and
 nets are derated by 5% early and late. The memories (``fakeram_256x128``,
 ``fakeram7_256x32``) have a typical view only and are derated by 10% on their cell
-delays. Once ``::clock_tree_built`` is set, the file makes every clock propagated and
+delays. The memories' clock gates need no constraint of their own: the timer checks
+each gate's enable against the gate's clock as a clock-gating setup and hold check from
+the cell's Liberty, and times the macro from the gated clock. Once ``::clock_tree_built`` is set, the file makes every clock propagated and
 can be sourced again in the same session, which the layout flow does after the clock
 tree is built.
 

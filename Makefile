@@ -17,8 +17,39 @@ rtl_align_cluster := $(RTL_CLUSTER)
 
 # eco revision: a copy of the rtl with eco/round_nearest.patch applied
 ECO_RTL := $(BUILD)/eco/rtl
-RTL_CLUSTER_ECO := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_CLUSTER))
 ECO_LEVELS := align_lane_eco align_cluster_eco
+
+# 900 MHz speed grade (specification, Speed grade): built by a second make in a folder
+# of its own, under the 850 MHz levels' names, as `make GRADE=900 BUILD=$(GRADE_BUILD)`.
+# Its RTL is the ECO revision's (round to nearest), copied and patched as that
+# revision's is, in its own folder; its constraints take the core clock from
+# CORE_PERIOD_PS, and its floorplans are copies of the 850 MHz part's plans.
+GRADE ?=
+GRADE_LEVELS := align_lane_900 align_frontend_900 align_cluster_900
+GRADE_BUILD := $(BUILD)/grade900
+grade_make = $(MAKE) --no-print-directory GRADE=900 BUILD=$(GRADE_BUILD) FLOORPLAN_FROM=$(BUILD)
+ifeq ($(GRADE),900)
+export CORE_PERIOD_PS := 1111
+ECO_RTL := $(BUILD)/rtl
+RTL_LANE := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_LANE))
+RTL_FRONTEND := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FRONTEND))
+RTL_CLUSTER := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_CLUSTER))
+GRADE_SOURCES := $(ECO_RTL)/frontend/frontend_table_select.sv
+RTL_FRONTEND += $(GRADE_SOURCES)
+RTL_CLUSTER += $(GRADE_SOURCES)
+rtl_align_lane := $(RTL_LANE)
+rtl_align_frontend := $(RTL_FRONTEND)
+rtl_align_cluster := $(RTL_CLUSTER)
+# the table's two read selects stand in the band between the memory rows, the only
+# place where wires cross between the front end's two pin channels (speed grade record)
+floorplan_regions_align_frontend := --region west_select 'u_table.u_west_select.*' 19.26 86.67 44.35 114.21 \
+  --region east_select 'u_table.u_east_select.*' 81.79 86.67 106.88 114.21
+# no setup is kept for an ECO, whose change the grade's RTL holds; the loop
+# corrections keep the names that the spare cells are placed by
+export LOOP_RESERVE_REGISTERS :=
+export KEEP_NETS := *.u_recurrence.near_correction[*] *.u_recurrence.far_correction[*]
+endif
+RTL_CLUSTER_ECO := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_CLUSTER))
 
 # content stamps
 # A stamp is rewritten only when the contents of its inputs change, so a stage
@@ -75,7 +106,19 @@ $(ECO_RTL)/%.sv: rtl/%.sv
 $(ECO_RTL)/lane/loop_correction.sv: rtl/lane/loop_correction.sv eco/round_nearest.patch
 	@mkdir -p $(dir $@)
 	cp $< $@
-	patch --batch --no-backup-if-mismatch -s -F 0 -p1 -d $(BUILD)/eco < eco/round_nearest.patch
+	patch --batch --no-backup-if-mismatch -s -F 0 -p1 -d $(ECO_RTL)/.. < eco/round_nearest.patch
+
+# the grade's own changes, on the same copy, also without fuzz
+ifeq ($(GRADE),900)
+$(ECO_RTL)/frontend/frontend_table.sv: rtl/frontend/frontend_table.sv grade900/table_select.patch
+	@mkdir -p $(dir $@)
+	cp $< $@
+	patch --batch --no-backup-if-mismatch -s -F 0 -p1 -d $(ECO_RTL)/.. < grade900/table_select.patch
+
+$(ECO_RTL)/frontend/frontend_table_select.sv: grade900/rtl/frontend/frontend_table_select.sv
+	@mkdir -p $(dir $@)
+	cp $< $@
+endif
 
 bench-check-eco: eco-rtl
 	for level in $(ECO_LEVELS); do \

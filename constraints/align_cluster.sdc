@@ -6,8 +6,17 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
+# the core clock's period in ps: 1176 for the 850 MHz part, or the speed grade's, given as
+# CORE_PERIOD_PS by sign-off's mode variables or by the flow's environment (specification, Speed grade)
+set core_clock 1176
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_clock $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_clock $::env(CORE_PERIOD_PS)
+}
+
 # clk and ring_clk
-set core_period [expr {$mode eq "shift" ? 10000 : 1176}]
+set core_period [expr {$mode eq "shift" ? 10000 : $core_clock}]
 set ring_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -75,21 +84,21 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[21]}]
 
 # asynchronous resets
 # rst_n feeds only the first stage of its synchronizer, so it is bounded to one core period and has no hold check
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_clock -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer on rst_n resolves an edge at any time
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n feeds only the first stage of its synchronizer, so it is bounded like rst_n
-set_max_delay 1176 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_clock -ignore_clock_latency -from [get_ports ring_rst_n]
 # the synchronizer on ring_rst_n resolves an edge at any time
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # clock crossings
 # ring_clk and clk come from unrelated sources. Every word crosses in the ring handshake, held stable while two
 # synchronizer stages pass its request, so each direction is bounded to one core period and has no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_clock -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # the request synchronizer waits two core cycles before the held word is taken
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the acknowledge and the read word return to the ring domain in the same way
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_clock -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the acknowledge synchronizer waits two ring cycles before the read word is taken
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

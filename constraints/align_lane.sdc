@@ -6,8 +6,17 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
+# the core clock's period in ps: 1176 for the 850 MHz part, or the speed grade's, given as
+# CORE_PERIOD_PS by sign-off's mode variables or by the flow's environment (specification, Speed grade)
+set core_clock 1176
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_clock $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_clock $::env(CORE_PERIOD_PS)
+}
+
 # clk
-set period [expr {$mode eq "shift" ? 10000 : 1176}]
+set period [expr {$mode eq "shift" ? 10000 : $core_clock}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

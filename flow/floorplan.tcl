@@ -69,8 +69,9 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
 
 # pins: fixed ones first, then each group on its edge
 foreach place $pin_places {
-  lassign $place port layer x y
-  place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+  lassign $place port layer x y size
+  set options [expr {$size eq "" ? {} : [list -pin_size $size]}]
+  place_pin -pin_name $port -layer $layer -location [list $x $y] {*}$options -force_to_die_boundary
 }
 set sides {west left east right north top south bottom}
 foreach group $pin_groups {
@@ -78,7 +79,9 @@ foreach group $pin_groups {
   set ports [get_ports $patterns]
   set_io_pin_constraint -pin_names $ports -region [dict get $sides $edge]:$start-$end
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 1.0
+if {[llength $pin_groups]} {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 1.0
+}
 
 source flow/scan_swap.tcl
 

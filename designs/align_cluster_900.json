@@ -1,0 +1,86 @@
+{
+  "top": "align_cluster",
+  "files": [
+    "build/grade900/rtl/common/align_pkg.sv",
+    "build/grade900/rtl/common/clock_gate.sv",
+    "build/grade900/rtl/common/sram_256x128.sv",
+    "build/grade900/rtl/common/sram_256x32.sv",
+    "build/grade900/rtl/common/sync_cell.sv",
+    "build/grade900/rtl/frontend/*.sv",
+    "build/grade900/rtl/lane/*.sv",
+    "build/grade900/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "align_tb",
+    "files": [
+      "tb/align_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/eco"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +eco",
+      "+test=short +seed=1 +eco",
+      "+test=tables +seed=2 +eco",
+      "+test=dr01 +seed=3 +eco",
+      "+test=dr06 +seed=4 +eco",
+      "+test=config +seed=5 +eco",
+      "+test=core_reset +eco",
+      "+test=ring_reset +seed=6 +eco",
+      "+test=reset_sweep +seed=7 +eco",
+      "+test=ring +seed=8 +eco",
+      "+test=logadd +seed=9 +eco",
+      "+test=saturation +seed=10 +eco"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/align_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "align_lane",
+    "align_frontend"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/align_cluster.mk",
+    "sdc": [
+      "constraints/align_cluster.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_window_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

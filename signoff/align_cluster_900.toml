@@ -1,0 +1,90 @@
+include = "signoff/align_cluster_900.limits.toml"
+design = "designs/align_cluster_900.json"
+
+[files]
+synth = "build/grade900/align_cluster/synth/synth.v"
+def = "build/grade900/align_cluster/route/6_final.def"
+gds = "build/grade900/align_cluster/route/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "align_lane"
+lef = "build/grade900/align_lane/views/align_lane.lef"
+gds = "build/grade900/align_lane/route/6_final.gds"
+lib = { slow = "build/grade900/align_lane/views/align_lane_ss.lib", typical = "build/grade900/align_lane/views/align_lane_tt.lib", fast = "build/grade900/align_lane/views/align_lane_ff.lib" }
+report = "build/grade900/signoff/align_lane/report.json"
+
+[[macro]]
+name = "align_frontend"
+lef = "build/grade900/align_frontend/views/align_frontend.lef"
+gds = "build/grade900/align_frontend/route/6_final.gds"
+lib = { slow = "build/grade900/align_frontend/views/align_frontend_ss.lib", typical = "build/grade900/align_frontend/views/align_frontend_tt.lib", fast = "build/grade900/align_frontend/views/align_frontend_ff.lib" }
+report = "build/grade900/signoff/align_frontend/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/align_cluster.sdc"]
+vars = { SIGNOFF_MODE = "func", CORE_PERIOD_PS = 1111 }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/align_cluster.sdc"]
+vars = { SIGNOFF_MODE = "shift", CORE_PERIOD_PS = 1111 }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the placement flow"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# asynchronous inputs and the ring handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flip-flops in the domain it resets"
+
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge", "u_ring_node.request"]
+reason = "four-phase handshake of the register ring: request into the core, acknowledge back, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+to = ["u_ring_node.reply_data"]
+reason = "read data is held in the core while the acknowledge is high and taken by the ring node after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_data", "u_ring_node.header"]
+reason = "address, write flag and data are held in the ring node while the request is high and used by the core after its synchronized request"
+
+# power on the sustained workload: release 1.3's clock-driven power scaled by 900/850, with
+# about 2.5% for the closure's larger cells (design review, DR-12)
+[[goal]]
+figure = "power_mw"
+max = 108

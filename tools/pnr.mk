@@ -1,4 +1,7 @@
 # layout sessions
+# FLOORPLAN_FROM=BUILD takes each level's floorplan (outline, macros, fences, keep-outs)
+# from that build folder's plan and every signal pin from its placed layout: the speed
+# grade keeps the 850 MHz part's
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -35,14 +38,17 @@ pnr_levels_align_cluster := align_cluster
 define pnr_level
 $(call pnr_dir,$(1))/floorplan.sha: $(BUILD)/$(1)/synth/synth.v constraints/$(1).sdc flow/floorplan.py \
   flow/settings.py flow/floorplan.tcl flow/scan_swap.tcl flow/fences.tcl $(foreach level,$(pnr_levels_$(1)),flow/$(level).mk) \
-  $(pnr_blocks_$(1)) $(call pnr_settings,$(1)) FORCE
+  $(pnr_blocks_$(1)) $(call pnr_settings,$(1)) $(if $(FLOORPLAN_FROM),$(addprefix $(FLOORPLAN_FROM)/$(1)/pnr/,floorplan_plan.tcl 3_place.def) flow/plan_copy.py) FORCE
 	$$(content_stamp)
 
 $(call pnr_dir,$(1))/1_floorplan.odb: $(call pnr_dir,$(1))/floorplan.sha
 	@mkdir -p $(call pnr_dir,$(1))/reports
+	$(if $(FLOORPLAN_FROM),$(PYTHON) flow/plan_copy.py $(FLOORPLAN_FROM)/$(1)/pnr/floorplan_plan.tcl \
+	  $(FLOORPLAN_FROM)/$(1)/pnr/3_place.def $(call pnr_dir,$(1))/floorplan_plan.tcl $(floorplan_regions_$(1)) && \
+	  cp $(FLOORPLAN_FROM)/$(1)/pnr/reports/1_floorplan.json $(call pnr_dir,$(1))/reports/1_floorplan.json,\
 	$(PYTHON) flow/floorplan.py $(1) $(BUILD)/$(1)/synth/synth.v $(call pnr_dir,$(1))/floorplan_plan.tcl \
 	  --figures $(call pnr_dir,$(1))/reports/1_floorplan.json \
-	  $(foreach block,$(filter %.lef,$(pnr_blocks_$(1))),--block-lef $(block)) > /dev/null
+	  $(foreach block,$(filter %.lef,$(pnr_blocks_$(1))),--block-lef $(block)) > /dev/null)
 	$(call pnr_session,$(1),flow/floorplan.tcl,$(call pnr_dir,$(1))/1_floorplan.log)
 
 $(call pnr_dir,$(1))/pdn.sha: $(call pnr_dir,$(1))/1_floorplan.odb flow/pdn.tcl flow/pdn_bridge.tcl \

@@ -31,6 +31,13 @@ settings_align_lane := SYNTH_RESERVE='$(foreach register,$(LOOP_REGISTERS),60 $(
   SYNTH_TO='$(LOOP_REGISTERS)' SYNTH_KEEP_NETS='$(CORRECTION_NETS)'
 settings_align_frontend :=
 settings_align_cluster :=
+# the speed grade synthesizes the rounding and keeps no slack for an ECO; the loop
+# corrections keep their names, by which the spare cells are placed
+ifeq ($(GRADE),900)
+settings_align_frontend := SYNTH_KEEP=frontend_table_select SYNTH_WRITE_OPTIONS='-flat -paths'
+settings_align_lane := SYNTH_TO='$(LOOP_REGISTERS)' \
+  SYNTH_KEEP_NETS='*.u_recurrence.near_correction[*] *.u_recurrence.far_correction[*]'
+endif
 
 # one synthesis run: folder, top, sources, constraints, black boxes, further settings
 define synth_run

@@ -46,7 +46,13 @@ if {[info exists ::env(SYNTH_OPTIONS)]} {
   set options $::env(SYNTH_OPTIONS)
 }
 synthesize -stages $out/stages {*}$options
-write_netlist $out/synth.v
+
+# kept modules can be written flat, their cells named by their path
+set write_options {}
+if {[info exists ::env(SYNTH_WRITE_OPTIONS)]} {
+  set write_options $::env(SYNTH_WRITE_OPTIONS)
+}
+write_netlist {*}$write_options $out/synth.v
 
 # reports
 report_results > $out/results.txt

@@ -139,6 +139,53 @@ check-port-nets-cases:
 	done
 	@echo "PASS port net cases: the good case passes and $(words $(wildcard $(PORT_NET_CASES)/bad/*)) bad ones fail"
 
+# hand-made cases of a check, run in the same way: the good case must pass, and each bad
+# one, the good case with its own files laid over it and those in remove.txt taken away,
+# must fail with the line in its expect.txt. Arguments: the case folder, the label, and
+# a function that gives the check's command on a case folder
+define check_cases
+@[ -n "$(wildcard $(1)/bad/*/expect.txt)" ] || { echo "FAIL $(2) cases: no bad case"; exit 1; }
+@rm -rf $(BUILD)/$(notdir $(1))_cases && mkdir -p $(BUILD)/$(notdir $(1))_cases
+@folder=$(BUILD)/$(notdir $(1))_cases/good; cp -r $(1)/good $$folder || exit 1; \
+  $(call $(3),$$folder,good) > $$folder.log || { cat $$folder.log; echo "FAIL $(2) cases: the good case fails"; exit 1; }; \
+  echo "  good: $$(tail -n 1 $$folder.log)"
+@for case in $(notdir $(wildcard $(1)/bad/*)); do \
+  folder=$(BUILD)/$(notdir $(1))_cases/$$case; \
+  cp -r $(1)/good $$folder && cp -r $(1)/bad/$$case/. $$folder/ || exit 1; \
+  if [ -f $$folder/remove.txt ]; then (cd $$folder && rm -f $$(cat remove.txt)); fi; \
+  if $(call $(3),$$folder,$$case) > $$folder.log; then cat $$folder.log; echo "FAIL $(2) case $$case: passed"; exit 1; fi; \
+  grep -qF -f $$folder/expect.txt $$folder.log \
+    || { cat $$folder.log; echo "FAIL $(2) case $$case: failed without '$$(cat $$folder/expect.txt)'"; exit 1; }; \
+  echo "  $$case: $$(grep -hF -f $$folder/expect.txt $$folder.log | head -n 1 | sed 's/^ *//')"; \
+done
+@echo "PASS $(2) cases: the good case passes and $(words $(wildcard $(1)/bad/*)) bad ones fail"
+endef
+
+# the routed DEF and GDS of the 850 MHz levels against release 1.3's
+LAYOUT_SUMS := checks/layouts_850.sha256
+layout_sums_case = $(PYTHON) -B checks/layout_sums.py --root $(1) $(1)/sums.sha256
+
+.PHONY: check-layout-sums check-layout-sums-cases
+check-layout-sums:
+	@$(PYTHON) -B checks/layout_sums.py $(LAYOUT_SUMS)
+
+check-layout-sums-cases:
+	$(call check_cases,tests/cases/layout_sums,layout sums,layout_sums_case)
+
+# the 900 MHz top's abstract against the 850 MHz top's, which it must replace unchanged:
+# outline and every pin's name, direction, use, layer and shapes
+lef_compare = $(PYTHON) -B checks/lef_compare.py $(1) $(2) --macro $(3) --name $(4)
+DROP_IN_REFERENCE = $(BUILD)/handoff/base/align_cluster.lef
+DROP_IN_CANDIDATE = $(GRADE_BUILD)/handoff/base/align_cluster.lef
+lef_compare_case = $(call lef_compare,$(1)/reference.lef,$(1)/candidate.lef,tile,$(2))
+
+.PHONY: check-drop-in check-lef-compare-cases
+check-drop-in:
+	@$(call lef_compare,$(DROP_IN_REFERENCE),$(DROP_IN_CANDIDATE),align_cluster,align_cluster_900)
+
+check-lef-compare-cases:
+	$(call check_cases,tests/cases/lef_compare,lef compare,lef_compare_case)
+
 # unknown control outputs of the top after both resets, in four states
 XPROP_SOURCES = $(RTL_CLUSTER) $(sort $(wildcard tb/models/*.sv)) tests/xprop_tb.sv
 XPROP_CASE ?= short

@@ -83,14 +83,16 @@ $(foreach level,$(LEVELS),$(eval $(call slvt_level,$(level))))
 
 check-slvt: $(foreach level,$(LEVELS),check-slvt-$(level))
 
-# starting utilization of the partitions, channels and outline of the top
+# starting utilization of the partitions, channels and outline of the top; a speed grade
+# records its own in the outline that the 850 MHz part's RTL fixed
+UTILIZATION_RANGE ?=
 ASAP7_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
 define utilization_level
 .PHONY: check-utilization-$(1)
 check-utilization-$(1):
-	@$(PYTHON) -B checks/utilization.py $(1) $(def_$(1)) $(BUILD)/$(1)/synth/synth.v $(call check_name,$(1)) \
+	@$(PYTHON) -B checks/utilization.py $(1) $(def_$(1)) $(BUILD)/$(1)/synth/synth.v $(call check_name,$(1)) $(UTILIZATION_RANGE) \
 	  --plan $(BUILD)/$(1)/pnr/floorplan_plan.tcl $(addprefix --lef ,$(ASAP7_LEF))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call utilization_level,$(level))))
@@ -176,7 +178,7 @@ check-layout-sums-cases:
 # outline and every pin's name, direction, use, layer and shapes
 lef_compare = $(PYTHON) -B checks/lef_compare.py $(1) $(2) --macro $(3) --name $(4)
 DROP_IN_REFERENCE = $(BUILD)/handoff/base/align_cluster.lef
-DROP_IN_CANDIDATE = $(GRADE_BUILD)/handoff/base/align_cluster.lef
+DROP_IN_CANDIDATE = $(GRADE_BUILD)/handoff/900/align_cluster.lef
 lef_compare_case = $(call lef_compare,$(1)/reference.lef,$(1)/candidate.lef,tile,$(2))
 
 .PHONY: check-drop-in check-lef-compare-cases

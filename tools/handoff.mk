@@ -2,7 +2,7 @@
 # corner a session, netlists for LVS one level a session, the SDC generated in
 # tclsh and read back in OpenSTA
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := $(if $(filter 900,$(GRADE)),900,base eco)
 REVISION ?= $(HANDOFF_REVISIONS)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -14,6 +14,9 @@ handoff_top_base := $(BUILD)/align_cluster
 handoff_lane_base := $(BUILD)/align_lane
 handoff_top_eco := $(BUILD)/align_cluster_eco
 handoff_lane_eco := $(BUILD)/align_lane_eco
+# the speed grade's build holds its levels under the 850 MHz names
+handoff_top_900 := $(BUILD)/align_cluster
+handoff_lane_900 := $(BUILD)/align_lane
 handoff_frontend := $(BUILD)/align_frontend
 handoff_level = $(if $(filter align_cluster,$(2)),$(handoff_top_$(1)),$(if $(filter align_lane,$(2)),$(handoff_lane_$(1)),$(handoff_frontend)))
 

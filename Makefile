@@ -44,6 +44,8 @@ rtl_align_cluster := $(RTL_CLUSTER)
 # place where wires cross between the front end's two pin channels (speed grade record)
 floorplan_regions_align_frontend := --region west_select 'u_table.u_west_select.*' 19.26 86.67 44.35 114.21 \
   --region east_select 'u_table.u_east_select.*' 81.79 86.67 106.88 114.21
+# the utilization is recorded, as the outline stays the 850 MHz part's
+UTILIZATION_RANGE := --lowest 0 --highest 100
 # no setup is kept for an ECO, whose change the grade's RTL holds; the loop
 # corrections keep the names that the spare cells are placed by
 export LOOP_RESERVE_REGISTERS :=
@@ -125,6 +127,16 @@ bench-check-eco: eco-rtl
 	  signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
 
+# the speed grade's RTL on the bench of each of its levels; coverage and mutants run in
+# its sign-off
+GRADE_FUNCTION ?= lock,design,bench
+.PHONY: bench-check-grade
+bench-check-grade:
+	$(grade_make) eco-rtl
+	for level in $(GRADE_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(GRADE_FUNCTION) --out $(GRADE_BUILD)/signoff/$$level.function || exit 1; \
+	done
+
 # constraints and taps before routing: the lane on its global placement, the others on their netlists
 early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 	signoff run signoff/align_lane.toml --early $(BUILD)/align_lane/pnr/3_1_global.def --out $(BUILD)/signoff/align_lane.early
@@ -132,7 +144,7 @@ early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)
 	signoff run signoff/align_cluster.toml --early $(BUILD)/align_cluster/synth/synth.v --out $(BUILD)/signoff/align_cluster.early
 
 # the test command: what continuous integration runs on every landing
-check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check ci-lane-place
+check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check bench-check-grade ci-lane-place
 	$(MAKE) equiv-align_lane-place placed_align_lane=$(BUILD)/align_lane/pnr/3_1_global.v
 	$(MAKE) early
 	$(MAKE) equiv-align_lane_eco
@@ -140,6 +152,8 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 	$(MAKE) check-models-cases
 	$(MAKE) check-port-nets-cases
 	$(MAKE) check-memory-checks-cases
+	$(MAKE) check-layout-sums-cases
+	$(MAKE) check-lef-compare-cases
 
 # memory clock gates of each partition at SS and FF, from sign-off's netlists and parasitics
 MEMORY_GATE_LEVELS := align_lane:align_lane align_frontend:align_frontend
@@ -193,10 +207,12 @@ signoff:
 	$(MAKE) views-align_lane views-align_frontend
 	$(MAKE) route-align_cluster
 	$(MAKE) eco
+	$(MAKE) grade
 	status=0; \
 	for level in $(LEVELS) $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
+	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) check-flat-timing || status=1; \
 	$(MAKE) check-memory-gates || status=1; \
@@ -205,5 +221,34 @@ signoff:
 	$(MAKE) check-latency-eco || status=1; \
 	$(MAKE) check-flat-timing-eco || status=1; \
 	$(MAKE) check-memory-gates-eco || status=1; \
+	$(MAKE) handoff && $(MAKE) -k check-handoff || status=1; \
+	$(MAKE) check-layout-sums || status=1; \
+	$(grade_make) -k checks-grade || status=1; \
+	$(MAKE) check-drop-in || status=1; \
+	exit $$status
+
+# the speed grade to GDS: partitions, their views, the top
+.PHONY: grade grade-signoff checks-grade
+grade:
+	$(grade_make) route-align_lane route-align_frontend
+	$(grade_make) views-align_lane views-align_frontend
+	$(grade_make) route-align_cluster
+
+# sign-off of the grade's levels, each in the grade's build under its 850 MHz name
+grade-signoff:
+	@status=0; \
+	for level in $(GRADE_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(GRADE_BUILD)/signoff/$${level%_900} || status=1; \
+	done; \
+	exit $$status
+
+# the own checks of the grade, in its build: layout checks, flat timing, memory gates
+# and hand-off with its models; latency over the ECO bench's runs with the rounding case
+checks-grade:
+	@status=0; \
+	$(MAKE) -k checks CHECK_REVISION=900 CHECK_STAGE=final LATENCY_BENCH=designs/align_cluster_900.json \
+	  LATENCY_EXTRA_RUNS="'+test=rounding +eco'" || status=1; \
+	$(MAKE) check-flat-timing || status=1; \
+	$(MAKE) check-memory-gates || status=1; \
 	$(MAKE) handoff && $(MAKE) -k check-handoff || status=1; \
 	exit $$status

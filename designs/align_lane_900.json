@@ -11,7 +11,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
+      "period_ns": 1.176,
       "target_ns": 1.111
     }
   ],

@@ -331,3 +331,34 @@ lanes (2 x 94.5 um) with an 11.88 um channel and two 2.16 um margins, rounded to
 2.16 um block grid. Its width is twice the height. The top's own logic (2,768 cells,
 412 um2 synthesized) sits in the channels (7,164 um2 in all) and the east strip
 (45.4 x 200.88 um, 9,120 um2).
+
+Speed grade at 900 MHz
+----------------------
+
+A second part runs the core clock at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) and stands
+in the same slot of the chip's column. It differs from the 850 MHz part in two ways only:
+
+- the core clock's period is 1.111 ns in place of 1.176 ns;
+- both loop corrections (c1 and c2, in both passes and every PE) round to nearest, as
+  g'(d) above, which is the ECO revision's function. The reducer's correction truncates,
+  as in both 850 MHz revisions.
+
+Everything else is as above: the ring and the scan shift at 100 MHz, the uncertainties,
+derates and port budgets, the outline, pins, partitions, channels and power grid. Its
+levels are ``align_lane_900``, ``align_frontend_900`` and ``align_cluster_900``, each
+with its own limits (the 850 MHz levels' limits with the 1.111 ns clock), sign-off
+configuration and power goals (17.0 mW a lane, 38.0 mW for the front end and 108 mW for
+the cluster).
+
+The grade's RTL is the ECO revision's, with the rounding synthesized rather than made by
+ECO, and one change of its own: the front end's table selects its read word in two
+halves, one for the four memories whose pins face each pin channel (banks 0, 1, 4 and 5
+west, banks 2, 3, 6 and 7 east), which are then ORed. The word read is the same in
+every cycle. Both are kept as patches (``eco/round_nearest.patch`` and
+``grade900/table_select.patch``) with the new module in ``grade900/rtl/``, applied to a
+copy, so the 850 MHz part's RTL and layouts stay as released in 1.3. The testbench
+keeps its own clock periods, so the grade's east trace is compared cycle for cycle with
+the ECO revision's (``tests/cases/eco``).
+
+The grade computes what the ECO revision computes, not what the base revision computes.
+It can stand in for the ECO revision only.

@@ -77,6 +77,7 @@ all: synth
 -include tools/handoff.mk
 -include tools/model_compare.mk
 -include tools/eco.mk
+-include tools/endpoints.mk
 
 # reference model
 .PHONY: model-test cases
@@ -137,6 +138,12 @@ bench-check-grade:
 	  signoff run signoff/$$level.toml --only $(GRADE_FUNCTION) --out $(GRADE_BUILD)/signoff/$$level.function || exit 1; \
 	done
 
+# the grade's RTL on the ECO bench's runs and its rounding case, and its east trace
+# against the ECO revision's recording, cycle for cycle
+.PHONY: bench-grade
+bench-grade:
+	$(grade_make) bench-eco bench-eco-trace-check
+
 # constraints and taps before routing: the lane on its global placement, the others on their netlists
 early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 	signoff run signoff/align_lane.toml --early $(BUILD)/align_lane/pnr/3_1_global.def --out $(BUILD)/signoff/align_lane.early
@@ -144,7 +151,7 @@ early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)
 	signoff run signoff/align_cluster.toml --early $(BUILD)/align_cluster/synth/synth.v --out $(BUILD)/signoff/align_cluster.early
 
 # the test command: what continuous integration runs on every landing
-check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check bench-check-grade ci-lane-place
+check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check bench-check-grade bench-grade ci-lane-place
 	$(MAKE) equiv-align_lane-place placed_align_lane=$(BUILD)/align_lane/pnr/3_1_global.v
 	$(MAKE) early
 	$(MAKE) equiv-align_lane_eco
@@ -251,4 +258,5 @@ checks-grade:
 	$(MAKE) check-flat-timing || status=1; \
 	$(MAKE) check-memory-gates || status=1; \
 	$(MAKE) handoff && $(MAKE) -k check-handoff || status=1; \
+	$(MAKE) bench-eco bench-eco-trace-check || status=1; \
 	exit $$status

@@ -155,3 +155,64 @@ are named by their ``+test`` argument, and model tests by their name in
      - After routing, leaves above 73 ps at SS take the SLVT buffer of the same
        footprint, which changes no wire.
      - runs F3 and F4 (``runs/closure_slew.rst``)
+
+Speed grade
+-----------
+
+The plan for the 900 MHz speed grade was reviewed in the same way. Its review numbered
+these findings 12 to 16, and they continue the table here as DR-21 to DR-25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-21
+     - Power goals set by scaling whole totals by 900/850 would let the grade draw more
+       than the scaled figures, because 56 mW of the cluster's 102.4 mW is the fixed
+       memory figure, which no clock moves.
+     - medium
+     - Only the clock-driven classes scale (16.6 mW a lane, 37.1 mW for the front end,
+       105.0 mW for the cluster), with about 2.5% for the closure's cells: goals of
+       17.0, 38.0 and 108 mW on ``power_mw``.
+     - the grade's sign-off runs with these goals (``runs/speed_grade_900.rst``)
+   * - DR-22
+     - A rounding parameter in ``rtl/lane/loop_correction.sv``, or any edit to a file
+       that the 850 MHz designs read, changes their synthesis or stops the rounding
+       patch, so the 850 MHz part would no longer be release 1.3's.
+     - high
+     - The 850 MHz RTL and the patch stay unchanged. The grade's RTL is a patched copy
+       with its own files in ``grade900/``, and shared flow and constraint files take
+       the clock as a setting only while the 850 MHz layouts keep their checksums.
+     - ``make check-layout-sums`` in ``make signoff`` (DEF and GDS of the five 850 MHz
+       levels against release 1.3's)
+   * - DR-23
+     - Once the grade's limits are locked, sign-off's lock item fails on every older
+       release's commit, which lacks those files, so the release table's rebuild no
+       longer signs off.
+     - medium
+     - The release table's rebuild copies the grade's three limits files into the old
+       checkout, whose configurations do not include them.
+     - ``signoff lock`` on release 1.3's commit with the files copied in (README,
+       Releases)
+   * - DR-24
+     - Integration notes that said the grade differs only in timing and power would let
+       the chip team put it in place of the base revision, which truncates the
+       correction, while the grade rounds.
+     - high
+     - The notes state that the grade computes the ECO revision's function and stands
+       in for that revision only.
+     - the grade's bench on the ECO cases, whose east trace is compared cycle for cycle
+       (sign-off bench item of ``align_cluster_900``)
+   * - DR-25
+     - At 1.111 ns the only layout with rounding on the loop (the ECO lane of release
+       1.3) would lose 65 ps from +47.2 and +49.2 ps, and a plan that forbids changes to
+       the loop's RTL leaves no lever if synthesized rounding costs as much as the ECO's.
+     - high
+     - Work may move between the loop's three stages where a path report calls for it,
+       with three contexts, the three-cycle recurrence and cycle-exact outputs kept.
+     - each stage's slack at placement and after routing (``runs/speed_grade_900.rst``)

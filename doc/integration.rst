@@ -8,6 +8,41 @@ Inside it the top holds one front end and four lanes as hardened partitions. Por
 their behaviour are given in the interface specification. This document gives what the
 chip top must provide around the block, what it may assume, and the views it receives.
 
+Parts
+-----
+
+Three parts share the outline, the pins, the supply pins and the ports' behaviour, and
+differ in clock and function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Levels
+     - Core clock at SS
+     - Loop corrections
+     - May stand in for
+   * - base revision
+     - ``align_lane``, ``align_frontend``, ``align_cluster``
+     - 850 MHz (1.176 ns)
+     - truncate
+     - the base revision only
+   * - ECO revision
+     - ``align_lane_eco``, ``align_frontend``, ``align_cluster_eco``
+     - 850 MHz (1.176 ns)
+     - round to nearest
+     - the ECO revision only
+   * - 900 MHz grade
+     - ``align_lane_900``, ``align_frontend_900``, ``align_cluster_900``
+     - 900 MHz (1.111 ns)
+     - round to nearest
+     - the ECO revision only
+
+The grade computes what the ECO revision computes, result for result and cycle for
+cycle, so it is not a faster copy of the base revision, whose corrections truncate. It
+differs from the ECO revision in timing, power and the views below. The ring and scan
+clocks, the port budgets, the resets and the supplies are the same in all three.
+
 Hand-off views
 --------------
 
@@ -17,7 +52,9 @@ A revision is built from the routed top (``build/<level>/route/6_final.odb`` of
 ``align_cluster``, or of ``align_cluster_eco`` for the ECO revision) and from the
 partitions' views that the top was routed with, and the partitions' own files from their
 routed netlists, databases and views. The ECO revision takes its lane from
-``build/align_lane_eco/`` and the base's front end. When a database or view is missing,
+``build/align_lane_eco/`` and the base's front end. The grade is built in
+``build/grade900/`` under the 850 MHz levels' names, and ``make signoff`` writes its
+views into ``build/grade900/handoff/900/``. When a database or view is missing,
 or a partition's view differs from the one listed in the top's clock tree stamp
 (``route/cts.sha``), the target fails and names the files.
 

@@ -83,8 +83,13 @@ scheme = "qualified"
 from = ["u_ring_node.write_data", "u_ring_node.header"]
 reason = "address, write flag and data are held in the ring node while the request is high and used by the core after its synchronized request"
 
+# the workload runs the core clock at the grade's period, so that its power is the
+# grade's; the other runs keep the bench's own 1.176 ns
+[power]
+workload = "test=workload,eco +period_ns=1.111"
+
 # power on the sustained workload: release 1.3's clock-driven power scaled by 900/850, with
-# about 2.5% for the closure's larger cells (design review, DR-12)
+# about 2.5% for the closure's larger cells (design review, DR-21)
 [[goal]]
 figure = "power_mw"
 max = 108

@@ -74,8 +74,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 
+# the workload runs the core clock at the grade's period, so that its power is the
+# grade's; the other runs keep the bench's own 1.176 ns
+[power]
+workload = "test=workload,eco +period_ns=1.111"
+
 # power on the sustained workload: release 1.3's clock-driven power scaled by 900/850, with
-# about 2.5% for the closure's larger cells (design review, DR-12)
+# about 2.5% for the closure's larger cells (design review, DR-21)
 [[goal]]
 figure = "power_mw"
 max = 38.0

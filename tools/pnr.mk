@@ -44,7 +44,7 @@ $(call pnr_dir,$(1))/floorplan.sha: $(BUILD)/$(1)/synth/synth.v constraints/$(1)
 $(call pnr_dir,$(1))/1_floorplan.odb: $(call pnr_dir,$(1))/floorplan.sha
 	@mkdir -p $(call pnr_dir,$(1))/reports
 	$(if $(FLOORPLAN_FROM),$(PYTHON) flow/plan_copy.py $(FLOORPLAN_FROM)/$(1)/pnr/floorplan_plan.tcl \
-	  $(FLOORPLAN_FROM)/$(1)/pnr/3_place.def $(call pnr_dir,$(1))/floorplan_plan.tcl $(floorplan_regions_$(1)) && \
+	  $(FLOORPLAN_FROM)/$(1)/pnr/3_place.def $(call pnr_dir,$(1))/floorplan_plan.tcl $(plan_options_$(1)) && \
 	  cp $(FLOORPLAN_FROM)/$(1)/pnr/reports/1_floorplan.json $(call pnr_dir,$(1))/reports/1_floorplan.json,\
 	$(PYTHON) flow/floorplan.py $(1) $(BUILD)/$(1)/synth/synth.v $(call pnr_dir,$(1))/floorplan_plan.tcl \
 	  --figures $(call pnr_dir,$(1))/reports/1_floorplan.json \
@@ -58,8 +58,8 @@ $(call pnr_dir,$(1))/pdn.sha: $(call pnr_dir,$(1))/1_floorplan.odb flow/pdn.tcl 
 $(call pnr_dir,$(1))/2_pdn.odb: $(call pnr_dir,$(1))/pdn.sha
 	$(call pnr_session,$(1),flow/pdn.tcl,$(call pnr_dir,$(1))/2_pdn.log)
 
-$(call pnr_dir,$(1))/global.sha: $(call pnr_dir,$(1))/2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl \
-  $(call pnr_settings,$(1)) FORCE
+$(call pnr_dir,$(1))/global.sha: $(call pnr_dir,$(1))/2_pdn.odb $(call pnr_dir,$(1))/floorplan_plan.tcl \
+  flow/global_place.tcl flow/scan_stitch.tcl $(call pnr_settings,$(1)) FORCE
 	$$(content_stamp)
 
 $(call pnr_dir,$(1))/3_1_global.odb: $(call pnr_dir,$(1))/global.sha

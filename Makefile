@@ -40,10 +40,11 @@ RTL_CLUSTER += $(GRADE_SOURCES)
 rtl_align_lane := $(RTL_LANE)
 rtl_align_frontend := $(RTL_FRONTEND)
 rtl_align_cluster := $(RTL_CLUSTER)
-# the table's two read selects stand in the band between the memory rows, the only
-# place where wires cross between the front end's two pin channels (speed grade record)
-floorplan_regions_align_frontend := --region west_select 'u_table.u_west_select.*' 19.26 86.67 44.35 114.21 \
-  --region east_select 'u_table.u_east_select.*' 81.79 86.67 106.88 114.21
+# The band between the front end's memory rows is the only place where wires cross
+# between its two pin channels: the table's two read selects stand there, and the
+# scan chains sweep the four quadrants around it (speed grade record)
+plan_options_align_frontend := --region west_select 'u_table.u_west_select.*' 19.26 86.67 44.35 114.21 \
+  --region east_select 'u_table.u_east_select.*' 81.79 86.67 106.88 114.21 --scan-quadrants 63.072 100.44
 # the utilization is recorded, as the outline stays the 850 MHz part's
 UTILIZATION_RANGE := --lowest 0 --highest 100
 # no setup is kept for an ECO, whose change the grade's RTL holds; the loop

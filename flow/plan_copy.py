@@ -47,6 +47,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--region", nargs=6, action="append", default=[],
                         metavar=("NAME", "PATTERN", "X0", "Y0", "X1", "Y1"), help="a fence added to the plan's")
+    parser.add_argument("--scan-quadrants", nargs=2, metavar=("X", "Y"),
+                        help="centre of a cross of memories that the scan sweep goes round")
     args = parser.parse_args()
 
     pins = signal_pins(Path(args.reference_def).read_text())
@@ -63,6 +65,8 @@ def main():
         added = [f"  {{{name} {{{pattern}}} {{{' '.join(f'{float(v):.4f}' for v in box)}}}}}"
                  for name, pattern, *box in args.region]
         plan = replace_block(plan, "regions", regions.group(1).splitlines() + added)
+    if args.scan_quadrants:
+        plan += f"set scan_quadrants {{{' '.join(f'{float(v):.4f}' for v in args.scan_quadrants)}}}\n"
     Path(args.output).write_text(plan)
     print(f"plan_copy: {len(pins)} pins from {args.reference_def}")
 

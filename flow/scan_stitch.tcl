@@ -4,6 +4,18 @@ set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set band [expr {round(2.7 * $dbu)}]
 
+# A plan may split the core into quadrants around a cross of memories (x, y), which
+# wires can pass only through the middle band and along the channels. The sweep then
+# goes up the south-west quadrant, down the south-east, down the north-east and up
+# the north-west, so that no link runs round a memory.
+set quadrants {}
+if {[file exists $results/floorplan_plan.tcl]} {
+  source $results/floorplan_plan.tcl
+  if {[info exists scan_quadrants]} {
+    set quadrants [lmap value $scan_quadrants {expr {round($value * $dbu)}}]
+  }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
@@ -13,11 +25,19 @@ foreach inst [$block getInsts] {
   set domain [lsort [lmap clock $clocks {get_full_name $clock}]]
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
+  set part 0
+  if {[llength $quadrants]} {
+    lassign $quadrants split_x split_y
+    set part [lindex {0 3 1 2} [expr {2 * ($x >= $split_x) + ($y >= $split_y)}]]
+    if {$part == 1 || $part == 2} {
+      set row [expr {-$row}]
+    }
+  }
   set key [expr {$row % 2 ? -$x : $x}]
-  lappend flops [list $domain $row $key [$inst getName]]
+  lappend flops [list $domain $part $row $key [$inst getName]]
 }
-set order [lmap flop [lsort -index 0 [lsort -index 1 -integer \
-  [lsort -index 2 -integer $flops]]] {lindex $flop 3}]
+set order [lmap flop [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer \
+  [lsort -index 3 -integer $flops]]]] {lindex $flop 4}]
 
 # a synchronizer's first stage goes right ahead of its second, so that it
 # never ends a chain and feeds no flop but the next stage

@@ -110,6 +110,29 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        entry 500's log posterior one lower it matched the recorded trace outside the
        values and failed against the expected one. The base trace in place of the ECO
        trace failed at entry 75 (``b974ffe3`` where ``b974ffe2`` is expected)
+   * - ``check-layout-sums``
+     - routed DEF and GDS of the five 850 MHz levels, and ``checks/layouts_850.sha256``
+       (their SHA-256 sums from release 1.3's release run)
+     - every file present and equal to its listed sum
+     - Four hand-made cases in ``tests/cases/layout_sums`` fail with their expected line
+       (an altered sum, a missing file, an unparsed line, a list without a file; ``make
+       check-layout-sums-cases``)
+   * - ``check-drop-in``
+     - the 850 MHz top's abstract (``build/handoff/base/align_cluster.lef``) and the
+       grade's (``build/grade900/handoff/900/align_cluster.lef``)
+     - the same outline, class and site, and every pin with the same direction, use,
+       layers and shapes, supply pins included
+     - Five hand-made cases in ``tests/cases/lef_compare`` fail with their expected line (a
+       moved pin, a pin on another layer, a missing pin, a changed size, an unparsed
+       shape; ``make check-lef-compare-cases``). Against a stale abstract of an older
+       850 MHz layout it failed with 191 differences on the west, east, ring and scan pins
+   * - ``checks-grade``
+     - the speed grade's levels in ``build/grade900``, under their 850 MHz names
+     - the checks above with the grade's labels (``align_lane_900`` and so on), its flat
+       timing, memory gates and hand-off with its models, its bench on the ECO cases and
+       its east trace against ``tests/cases/eco/east_trace.txt``; the utilization is
+       recorded without a bound, because the 850 MHz part's RTL fixed the outline
+     - as the checks above
    * - ``check-handoff``
      - every view in ``build/handoff/<revision>/`` (``REVISION`` as for ``make handoff``)
      - every view present and not empty, pins and ports alike in the netlist, abstract,

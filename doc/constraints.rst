@@ -26,6 +26,12 @@ Clocks and modes
      - 10000
      - 1
 
+The speed grade runs ``clk`` at 1111 ps in ``func`` mode. The files take the core
+period from the variable ``CORE_PERIOD_PS`` (Tcl global or environment, 1176 when it is
+unset): the grade's sign-off configurations set it among their mode variables, and the
+grade's build exports it to synthesis and layout. The reset and crossing bounds below,
+which are one core period, follow it. Nothing else changes with the grade.
+
 Every clock has a setup uncertainty of 35 ps and a hold uncertainty of 8 ps. Cells and
 nets are derated by 5% early and late. The memories (``fakeram_256x128``,
 ``fakeram7_256x32``) have a typical view only and are derated by 10% on their cell

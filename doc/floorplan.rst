@@ -367,6 +367,30 @@ flip-flops. An earlier anchor, the centre of the whole fan-in of the first corre
 register, put the spares up to 35 um from the correction logic once the gated memory
 clocks changed the netlist, and the ECO lane then missed setup by 78.5 ps at layout.
 
+Speed grade
+-----------
+
+The 900 MHz grade keeps every outline, memory place, keep-out, fence and power grid of
+the 850 MHz part. Its plans are copies of the 850 MHz plans (``FLOORPLAN_FROM``), and
+``flow/plan_copy.py`` also takes every signal pin's layer, place and size from the
+850 MHz part's placed layout, because the pin placer weighs each pin by the cells it
+connects to and moved most pins in the grade's netlists. The grade's top abstract must
+equal the 850 MHz top's in outline and pins (``make check-drop-in``).
+
+In the front end the grade adds two fences and a scan sweep. The back-to-back middle
+memories close M2 to M4 from the south edge to the band and from the band to the north
+edge, so a wire between the west pin channel (banks 0, 1, 4 and 5) and the east one
+(banks 2, 3, 6 and 7) crosses only in the band (y 86.67 to 114.21 um). Placement prices
+wires as straight lines and does not see this.
+
+* The table's two read selects, one for each channel's four memories, are fenced in the
+  band's part of their channel (x 19.26 to 44.35 um and 81.79 to 106.88 um), so the word
+  that crosses between the channels does so in the band.
+* The scan sweep goes round the cross of memories by quadrants about (63.072, 100.44)
+  um, the middle of the pocket: up the south-west, down the south-east and the
+  north-east, up the north-west, so that a chain passes between quadrants only in the
+  band or along a channel (Scan).
+
 Checks
 ------
 

@@ -13,6 +13,20 @@ align_cluster,setup_slack_ns,0.100647
 align_cluster,synth_cells,2768
 align_cluster,timed_endpoints,4446
 align_cluster,wire_length_um,78763
+align_cluster_900,bench_window_cycles,490
+align_cluster_900,cell_area_um2,706.722
+align_cluster_900,core_area_um2,81573.4
+align_cluster_900,die_area_um2,84214.1
+align_cluster_900,excepted_endpoints,540
+align_cluster_900,exceptions,9
+align_cluster_900,hold_slack_ns,0.015259
+align_cluster_900,max_delays_ns,1.111
+align_cluster_900,period_ns,1.111
+align_cluster_900,power_mw,104.928
+align_cluster_900,setup_slack_ns,0.179768
+align_cluster_900,synth_cells,2770
+align_cluster_900,timed_endpoints,4446
+align_cluster_900,wire_length_um,80419.7
 align_cluster_eco,bench_window_cycles,490
 align_cluster_eco,cell_area_um2,699.403
 align_cluster_eco,core_area_um2,81573.4
@@ -40,6 +54,19 @@ align_frontend,setup_slack_ns,0.073955
 align_frontend,synth_cells,23299
 align_frontend,timed_endpoints,41984
 align_frontend,wire_length_um,347856
+align_frontend_900,bench_window_cycles,490
+align_frontend_900,cell_area_um2,5083.68
+align_frontend_900,core_area_um2,24987.8
+align_frontend_900,die_area_um2,25339.8
+align_frontend_900,excepted_endpoints,0
+align_frontend_900,exceptions,1
+align_frontend_900,hold_slack_ns,0.014317
+align_frontend_900,period_ns,1.111
+align_frontend_900,power_mw,36.9842
+align_frontend_900,setup_slack_ns,0.082367
+align_frontend_900,synth_cells,23424
+align_frontend_900,timed_endpoints,41984
+align_frontend_900,wire_length_um,292298
 align_lane,bench_window_cycles,490
 align_lane,cell_area_um2,4635.42
 align_lane,core_area_um2,9746.32
@@ -53,6 +80,19 @@ align_lane,setup_slack_ns,0.041123
 align_lane,synth_cells,26569
 align_lane,timed_endpoints,22992
 align_lane,wire_length_um,175183
+align_lane_900,bench_window_cycles,490
+align_lane_900,cell_area_um2,4652.94
+align_lane_900,core_area_um2,9746.32
+align_lane_900,die_area_um2,9961.06
+align_lane_900,excepted_endpoints,0
+align_lane_900,exceptions,1
+align_lane_900,hold_slack_ns,0.014267
+align_lane_900,period_ns,1.111
+align_lane_900,power_mw,16.5679
+align_lane_900,setup_slack_ns,0.037373
+align_lane_900,synth_cells,27222
+align_lane_900,timed_endpoints,22992
+align_lane_900,wire_length_um,182127
 align_lane_eco,bench_window_cycles,490
 align_lane_eco,cell_area_um2,4654.72
 align_lane_eco,core_area_um2,9746.32

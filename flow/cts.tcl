@@ -140,6 +140,38 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_ARGS)
 
+# At the top a clock's root buffer stands beside its pin, as every input's first cell
+# does (floorplan document, Top, Port nets). The tree builder places it toward the
+# sinks, 20.85 um from the clk pin in one layout.
+if {[info exists ::env(PORT_BUFFER_INPUT_REACH)]} {
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found px py
+      set reach [expr {(abs($px - [$box xCenter]) + abs($py - [$box yCenter])) / double([$block getDbUnitsPerMicron])}]
+      if {$reach <= $::env(PORT_BUFFER_INPUT_REACH)} {
+        continue
+      }
+      set root [$iterm getInst]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+      $root setLocation $x $y
+      $root setPlacementStatus PLACED
+      puts [format "clock root %s moved beside %s, %.1f um away" [$root getName] [$bterm getName] $reach]
+      incr moved
+    }
+  }
+  if {$moved} {
+    detailed_placement
+  }
+}
+
 # memory gates: each joins the tree MEMORY_GATE_LEVELS above a register leaf, on
 # the nearest such net, so that the gate's delay into its memory's pin takes the
 # place of those levels' buffers and the memory is clocked with the registers

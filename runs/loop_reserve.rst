@@ -110,3 +110,13 @@ layouts, so the two differ in more than the reserve). The ECO lane's sign-off se
 +41.0 ps, against +8.4 ps with the old reserve and +19.9 ps in release 1.2, and its
 worst path at SS is an emission path of PE 6 (``log_term_q`` to ``emission``), the same
 as the base's, no longer a loop path.
+
+Speed grade
+-----------
+
+The 900 MHz grade synthesizes the rounding, so it keeps no reserve. At 1.111 ns its
+routed loop stages keep +32.1 ps (into ``sum_q`` and ``difference_q``), +27.4 ps (into
+``near_correction_q``) and +31.0 ps (into ``result`` and ``stored``) at layout, against
++39.1, +78.5 and +62.2 ps for the truncating lane laid out in the same way: rounding in
+RTL takes 51.1 and 31.2 ps of the second and third stages' slack, against 126 and 106 ps
+by ECO (``speed_grade_900.rst``).

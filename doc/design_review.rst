@@ -206,8 +206,8 @@ these findings 12 to 16, and they continue the table here as DR-21 to DR-25.
      - high
      - The notes state that the grade computes the ECO revision's function and stands
        in for that revision only.
-     - the grade's bench on the ECO cases, whose east trace is compared cycle for cycle
-       (sign-off bench item of ``align_cluster_900``)
+     - ``make bench-grade`` (the grade's east trace against the ECO revision's, cycle
+       for cycle) and the sign-off bench item of ``align_cluster_900`` on the ECO cases
    * - DR-25
      - At 1.111 ns the only layout with rounding on the loop (the ECO lane of release
        1.3) would lose 65 ps from +47.2 and +49.2 ps, and a plan that forbids changes to

@@ -398,8 +398,12 @@ Open items
    * - Item
      - State
    * - Sign-off
-     - Both revisions pass the whole sign-off at every level in the release run
-       (README, Release), and ``signoff/pending`` holds no row.
+     - Both revisions and the 900 MHz grade pass the whole sign-off at every level in
+       the release run (README, Release), and ``signoff/pending`` holds no row.
+   * - Front end's minimum period
+     - The front end's timing model states its clock period as its minimum period, so
+       the top's ``min_period`` check at ``u_frontend/clk`` passes with no margin in
+       every part. The front end's own sign-off slack bounds its clock.
    * - IR drop from bumps
      - Only the drop with every M9 strap held at the supply is known. The drop with the
        chip's bump pattern has not been computed.

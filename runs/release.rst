@@ -1,6 +1,49 @@
 Release runs
 ============
 
+Release 1.4 candidate
+---------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a clean clone of commit d03719e, with an
+empty build folder, on this machine (15 cores, with the continuous integration script
+of d03719e running beside it for 17 minutes at the start). It built both 850 MHz
+revisions and the 900 MHz grade to GDS in 15 minutes (10:50:45 to 11:05:43), signed off
+the five 850 MHz levels in 42 minutes and the grade's three in about 30, and ran the own
+checks, flat timing, memory gates and hand-off of both revisions and of the grade. The
+whole run took 181 minutes::
+
+    SIGNOFF PASS align_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS layout sums: 10 files equal to checks/layouts_850.sha256
+    PASS slvt align_lane_900: 13.8% SLVT (limit 25%)
+    PASS slvt align_frontend_900: 3.7% SLVT (limit 25%)
+    PASS slvt align_cluster_900: 2.4% SLVT (limit 25%)
+    PASS latency align_cluster_900: at most 9 cycles over 6201 results (limit 9)
+    port nets align_cluster_900: clock and reset inputs (2): longest 20.85 um (clk), largest 2.17 fF (clk)
+    FAIL port nets align_cluster_900: 1 of 216 ports beyond the bounds or unread
+    flat ss setup_wns 37.4 hold_wns 32.3      (grade)
+    flat ff setup_wns 377.0 hold_wns 14.3      (grade)
+    PASS memory gates align_lane ss      (grade; ff and the front end's alike)
+    PASS model compare 900: 2544 arcs of func and shift mode within +2 ps and -5% of their window, 0 listed misses within their listed error
+    traces match: 1008 entries      (grade against the ECO revision's recording)
+    PASS lef compare align_cluster_900: outline 410.4 x 205.2 and 218 pins equal
+    make: *** [Makefile:219: signoff] Error 1
+
+Every sign-off level passed with the release bars, and the record check passed at the
+grade's levels against the recording runs G9 to G11, whose DEFs the release run
+reproduced byte for byte. The 850 MHz levels' own checks and hand-off passed as in
+release 1.3, and their DEF and GDS equal release 1.3's. One own check failed, so make
+ended with status 1: the grade top's ``clk`` reached the tree's root buffer over 20.85
+um of wire, against the 20 um bound of the port nets. Commit 4eb6535 moves the root
+beside its pin (``speed_grade_900.rst``, run G12), and the grade top was signed off and
+recorded again (G13). The release run of that commit has not been made.
+
 Release 1.3
 -----------
 

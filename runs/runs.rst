@@ -656,6 +656,182 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - 699.4 um2
      - no PEs
      - ``release.rst``
+   * - G1
+     - grade lane
+     - routing, pins placed anew (97 of 113 moved)
+     - +27.2
+     - 0
+     - +14.2
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - ``speed_grade_900.rst``
+   * - G2
+     - grade front end
+     - global route, pins placed anew; stopped at the slack floor
+     - -368.9
+     - not kept
+     - +12.5
+     - not kept
+     - not reached
+     - not kept
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - G3
+     - grade front end
+     - global route, 850 MHz pins; stopped at the slack floor after -242.7, -29.2, -25.3, -165.6
+     - -165.6
+     - -618.5
+     - +13.1
+     - 1,502 tracks after the first route
+     - not reached
+     - 5,194.0 um2
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - G4
+     - grade front end
+     - routing, table selects by channel in the band
+     - +80.0
+     - 0
+     - +12.2
+     - not kept
+     - 0
+     - not kept
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - G4S
+     - grade front end
+     - sign-off of G4
+     - +82.4
+     - 0
+     - +14.3
+     - as G4
+     - 0
+     - not kept
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - G5
+     - grade front end
+     - routing, scan sweep by quadrants
+     - +75.0
+     - 0
+     - +14.6
+     - 23 tracks after the first route (2,677 in release 1.3)
+     - 0
+     - 5,083.7 um2
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - G6
+     - grade lane
+     - routing, 850 MHz pins
+     - +26.1
+     - 0
+     - +14.7
+     - not kept
+     - 0
+     - 4,652.9 um2
+     - +27.4
+     - ``speed_grade_900.rst``
+   * - G7
+     - grade top
+     - routing on G4's front end
+     - +45.6
+     - 0
+     - +12.7
+     - not kept
+     - 0
+     - not kept
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - G8
+     - grade top
+     - routing on G5's front end
+     - +137.1
+     - 0
+     - +15.3
+     - not kept
+     - 0
+     - 706.7 um2
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - X1
+     - truncating lane at 1.111 ns
+     - routing, the base's correction in the grade's RTL (rounding cost)
+     - +34.3
+     - 0
+     - +14.6
+     - not kept
+     - 0
+     - 4,699.7 um2
+     - +39.1
+     - ``speed_grade_900.rst``
+   * - G9
+     - grade lane
+     - sign-off of G6, recorded
+     - +37.4
+     - 0
+     - +14.3
+     - as G6
+     - 0
+     - 4,652.9 um2
+     - +27.4 (layout)
+     - ``speed_grade_900.rst``
+   * - G10
+     - grade front end
+     - sign-off of G5, recorded
+     - +82.4
+     - 0
+     - +14.3
+     - as G5
+     - 0
+     - 5,083.7 um2
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - G11
+     - grade top
+     - sign-off of G8, recorded (superseded by G13)
+     - +179.8
+     - 0
+     - +15.3
+     - as G8
+     - 0
+     - 706.7 um2
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - G12
+     - grade top
+     - routing, clock root beside its pin
+     - +137.9
+     - 0
+     - +15.1
+     - not kept
+     - 0
+     - not kept
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - G13
+     - grade top
+     - sign-off of G12, recorded
+     - +180.0
+     - 0
+     - +15.0
+     - as G12
+     - 0
+     - 708.1 um2
+     - no PEs
+     - ``speed_grade_900.rst``
+   * - R14
+     - all eight levels
+     - release run of d03719e: SIGNOFF PASS at every level, own port-net check failed on the grade top's clk (20.85 um)
+     - see ``release.rst``
+     - 0
+     - see ``release.rst``
+     - as the layouts
+     - 0
+     - as the layouts
+     - as the layouts
+     - ``speed_grade_900.rst``, ``release.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

@@ -14,19 +14,19 @@ align_cluster,synth_cells,2768
 align_cluster,timed_endpoints,4446
 align_cluster,wire_length_um,78763
 align_cluster_900,bench_window_cycles,490
-align_cluster_900,cell_area_um2,706.722
+align_cluster_900,cell_area_um2,708.092
 align_cluster_900,core_area_um2,81573.4
 align_cluster_900,die_area_um2,84214.1
 align_cluster_900,excepted_endpoints,540
 align_cluster_900,exceptions,9
-align_cluster_900,hold_slack_ns,0.015259
+align_cluster_900,hold_slack_ns,0.015002
 align_cluster_900,max_delays_ns,1.111
 align_cluster_900,period_ns,1.111
-align_cluster_900,power_mw,104.928
-align_cluster_900,setup_slack_ns,0.179768
+align_cluster_900,power_mw,104.929
+align_cluster_900,setup_slack_ns,0.179965
 align_cluster_900,synth_cells,2770
 align_cluster_900,timed_endpoints,4446
-align_cluster_900,wire_length_um,80419.7
+align_cluster_900,wire_length_um,80409.3
 align_cluster_eco,bench_window_cycles,490
 align_cluster_eco,cell_area_um2,699.403
 align_cluster_eco,core_area_um2,81573.4

@@ -10,43 +10,58 @@ store and an event store each, and a top with the result collector and a registe
 
 ![Top level after routing](runs/align_cluster_route.png)
 
-There are two revisions. The base truncates the interpolated log-add correction, and
-the ECO revision rounds it to nearest in both loop corrections of every PE
-(`eco/round_nearest.patch`). The ECO revision is made by a script on the base's routed
-lane (`flow/eco_round.tcl`), and its top keeps the base's layout.
+There are two revisions of the 850 MHz part. The base truncates the interpolated log-add
+correction, and the ECO revision rounds it to nearest in both loop corrections of every
+PE (`eco/round_nearest.patch`). The ECO revision is made by a script on the base's
+routed lane (`flow/eco_round.tcl`), and its top keeps the base's layout.
+
+A 900 MHz speed grade (levels `align_lane_900`, `align_frontend_900` and
+`align_cluster_900`) runs the core clock at 1.111 ns and computes the ECO revision's
+function, with the rounding synthesized from RTL. It drops into the same slot: its top
+has the 850 MHz top's outline and every pin in place, and its partitions keep their
+outlines, pins, memories and power grids. It can stand in for the ECO revision only
+(specification, Speed grade; `doc/integration.rst`, Parts). It is built in
+`build/grade900` under the 850 MHz levels' names, and the 850 MHz part's RTL and layouts
+stay release 1.3's byte for byte (`make check-layout-sums`).
 
 Every memory's clock is gated by its enable, so a memory draws clock power only in the
-cycles in which it is accessed. Both revisions pass the whole sign-off at every level
-with the release bars, in one `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout (Release 1.3). `signoff/pending` holds no row.
+cycles in which it is accessed. Release 1.3 (the 850 MHz part) is the current release.
+The release run of the speed grade's candidate, commit d03719e, gave SIGNOFF PASS with
+the release bars at all eight levels, but one own check failed: the grade top's `clk`
+port net was 20.85 um long against 20 um. Commit 4eb6535 fixes it (the clock's root
+buffer beside its pin); its grade top is signed off and recorded again, and its release
+run has not been made yet (Release). `signoff/pending` holds no row.
 
 ## Targets and results
 
-Figures are from the release 1.3 run (`runs/release.rst`) and the sign-off runs named
-in the last column, recorded in `runs/`, and from the project's own checks on the same
-layouts. Release 1.3 gates every memory's clock and was laid out again at every level
-(`runs/memory_gating.rst`), with release 1.2's floorplan, pins, power grid and outline.
+Figures of the 850 MHz part are from the release 1.3 run (`runs/release.rst`), whose
+layouts the release run of d03719e reproduced byte for byte, and the grade's from that
+run and its recording runs G9, G10 and G13 (`runs/speed_grade_900.rst`), with the
+project's own checks on the same layouts. The grade's limits are the 850 MHz limits with the core
+clock at 1.111 ns.
 
-| Target | Specification | Base | ECO revision | Runs |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +100.6 / +11.6 ps | lane +41.0 / +14.0 ps, top +100.6 / +11.6 ps | release run |
-| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +333.7, hold +11.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +333.4, hold +11.6 ps | release run, `make check-flat-timing`, `make check-flat-timing-eco` |
-| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | setup -3.1 to +0.4 ps, clock to output -1.1 to +0.3 ps, hold -0.9 to +0.1 ps, no listed miss | same | release run, `make check-handoff` |
-| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 16.9 um (ring outputs), largest 2.8 fF; west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | release run, `make checks` |
-| Loop reserve for the ECO (DR-09) | rounding delay plus 15 ps | +207.1 ps into the first correction's registers, +163.0 ps into the second's (layout, SS, no reserve) | +47.2 ps after the change (layout), +41.0 ps for the whole ECO lane at sign-off | `runs/loop_reserve.rst` |
-| ECO size | at most 400 cells added or moved a lane | | 147 added, 0 moved (35 spares used, 40 resized) | release run |
-| Window throughput | at most 500 cycles | 490 cycles | 490 cycles | bench workload |
-| Posterior latency | at most 9 cycles | at most 9 over 6,121 results | at most 9 over 6,201 results | release run, `make check-latency`, `make check-latency-eco` |
-| Lane size | about 27,000 cells | 26,569 cells at 7 PEs (synthesis), 2 memory gates included | 26,866 (the patched RTL resynthesized) | release run |
-| Front-end size | about 18,000 cells | 23,299 cells (specification, PE count), 8 memory gates included | base's | release run |
-| Top size | about 8,000 cells | 2,768 cells (4,953 placed); 132,311 with all levels | 133,499 with all levels | release run |
-| SRAMs | 16 | 16 (8 in the front end, 2 in each lane), each clocked through a gate on its enable | 16 | RTL, `make check-memory-gates` |
-| SLVT share | at most 25% of cells | lane 11.0%, front end 4.1%, top 2.7% | lane 11.1% | release run, `make checks`, `make checks-eco` |
-| Starting utilization | 52% | lane 51.9%, front end 52.0% | base's | `make checks` |
-| Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um, west strip 4.32 um | base's | `make checks` |
-| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.15% (VDD) | lane 0.13%, top 1.15% | release run |
-| Power on the workload | goals of the project's sign-off configurations: front end 38.0 mW, lane 16.5 mW, cluster 106 mW | 102.4 mW for the cluster (lanes 16.0 mW each, front end 36.9 mW), against 132.7 mW in release 1.2 | 102.5 mW for the cluster (ECO lanes 16.0 mW each) | release run, `runs/memory_gating.rst` |
-| Sign-off | SIGNOFF PASS at every level | lane, front end and top PASS with the release bars | lane and top PASS with the release bars | release run |
+| Target | Specification | Base | ECO revision | 900 MHz grade | Runs |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +100.6 / +11.6 ps | lane +41.0 / +14.0 ps, top +100.6 / +11.6 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +180.0 / +15.0 ps (hold at SS +46.7 ps) | release runs, G9, G10, G13 |
+| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +333.7, hold +11.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +333.4, hold +11.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +377.0, hold +14.3 ps | release runs, `make check-flat-timing` (each build) |
+| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | setup -3.1 to +0.4 ps, clock to output -1.1 to +0.3 ps, hold -0.9 to +0.1 ps, no listed miss | same | 2,544 arcs within their bounds, most optimistic +0.5 ps, most pessimistic -3.2 ps, no listed miss | release runs, `make check-handoff` |
+| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 16.9 um (ring outputs), largest 2.8 fF; west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 18.7 um (east outputs), largest 2.55 fF; `clk` 4.90 um (20.85 um in the release run of d03719e, before 4eb6535) | release runs, `make checks`, run G12 |
+| Drop-in | the grade's top abstract equal to the 850 MHz top's in outline and pins | | | outline 410.4 x 205.2 um and 218 pins equal | `make check-drop-in` |
+| Loop reserve for the ECO (DR-09) | rounding delay plus 15 ps | +207.1 ps into the first correction's registers, +163.0 ps into the second's (layout, SS, no reserve) | +47.2 ps after the change (layout), +41.0 ps for the whole ECO lane at sign-off | no reserve: rounding synthesized; loop stages +32.1, +27.4, +31.0 ps (layout), rounding costs 51.1 and 31.2 ps of the second and third stages' slack | `runs/loop_reserve.rst`, `runs/speed_grade_900.rst` |
+| ECO size | at most 400 cells added or moved a lane | | 147 added, 0 moved (35 spares used, 40 resized) | no ECO; spares placed as in the base | release run |
+| Window throughput | at most 500 cycles | 490 cycles | 490 cycles | 490 cycles | bench workload |
+| Posterior latency | at most 9 cycles | at most 9 over 6,121 results | at most 9 over 6,201 results | at most 9 over 6,201 results | release runs, `make check-latency`, `make check-latency-eco`, the grade's checks |
+| Lane size | about 27,000 cells | 26,569 cells at 7 PEs (synthesis), 2 memory gates included | 26,866 (the patched RTL resynthesized) | 27,222 | release runs |
+| Front-end size | about 18,000 cells | 23,299 cells (specification, PE count), 8 memory gates included | base's | 23,424 | release runs |
+| Top size | about 8,000 cells | 2,768 cells (4,953 placed); 132,311 with all levels | 133,499 with all levels | 2,770 cells; 135,050 with all levels | release runs |
+| SRAMs | 16 | 16 (8 in the front end, 2 in each lane), each clocked through a gate on its enable | 16 | 16 | RTL, `make check-memory-gates` |
+| SLVT share | at most 25% of cells | lane 11.0%, front end 4.1%, top 2.7% | lane 11.1% | lane 13.8%, front end 3.7%, top 2.4% | release runs, `make checks`, `make checks-eco`, the grade's checks |
+| Starting utilization | 52% (850 MHz part; the grade keeps its outline) | lane 51.9%, front end 52.0% | base's | lane 52.5%, front end 52.2% (recorded) | `make checks` |
+| Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um, west strip 4.32 um | base's | base's | `make checks` |
+| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.15% (VDD) | lane 0.13%, top 1.15% | lane 0.11%, front end 0.28%, top 1.16% (VDD) | release runs |
+| Power on the workload | goals of the sign-off configurations: front end 38.0 mW, lane 16.5 mW, cluster 106 mW; grade 38.0, 17.0 and 108 mW (DR-21) | 102.4 mW for the cluster (lanes 16.0 mW each, front end 36.9 mW) | 102.5 mW for the cluster (ECO lanes 16.0 mW each) | 104.9 mW for the cluster (lanes 16.6 mW each, front end 37.0 mW) | release runs, `runs/memory_gating.rst`, `runs/speed_grade_900.rst` |
+| Highest clock at SS | | | | about 920 to 930 MHz, set by the lane (model 1,084.9 ps) | `runs/speed_grade_900.rst` |
+| Sign-off | SIGNOFF PASS at every level | lane, front end and top PASS with the release bars | lane and top PASS with the release bars | lane, front end and top PASS with the release bars (release run of d03719e); top PASS again on 4eb6535's layout (G13) | release runs |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided something.
 The SRAM models have typical views only, so paths that touch them and their power and
@@ -62,30 +77,40 @@ against the base's, `signoff run --only lock,design,bench,coverage,mutants` at e
 level, the lane from synthesis through global placement with its constraint, macro and
 supply checks and the floorplan and scan check, an equivalence proof of that netlist
 against the RTL, `signoff run --early` at every level, the lane routed with the rounding
-ECO on it, proved equal to the patched RTL, and the hand-off, model and port-net checks
-on their hand-made bad cases. Continuous integration runs `.ci/run`, which installs what
-it needs and calls it (13 minutes on a clean clone of commit 51b5b1d, on this machine
-with 15 cores).
+ECO on it, proved equal to the patched RTL, the speed grade's bench on the ECO cases with
+its east trace against the ECO revision's (`make bench-grade`) and its levels'
+`signoff run --only lock,design,bench`, and the hand-off, model, port-net, layout
+checksum and abstract comparison checks on their hand-made bad cases. Continuous
+integration runs `.ci/run`, which installs what it needs and calls it (17 minutes on a
+clean clone of commit d03719e with an empty home folder, on this machine with 15 cores,
+beside the release 1.4 run).
 
 ## Building and signing off
 
-    make signoff                          # both revisions, GDS, sign-off and own checks
+    make signoff                          # both revisions and the grade, GDS, sign-off and own checks
     make signoff SIGNOFF_ARGS=--record    # the same, and records the figures in runs/signoff.csv
     make signoff SIGNOFF_ARGS=--release   # a release: the same with the release bars
     make handoff                          # hand-off views of both revisions
     make check-handoff
+    make grade                            # the 900 MHz grade to GDS, in build/grade900
 
 A release run holds each level to the release bars and compares its figures with those
 recorded in `runs/signoff.csv`. Sign-off refuses both arguments in one run, so figures
 are recorded in a run of their own before the release run.
 
 `make signoff` builds, in this order: the base's lane and front end to GDS, their
-views, the base's top, the ECO lane from the base's routed lane and the ECO top. It
-then runs the whole sign-off at `align_lane`, `align_frontend`, `align_cluster`,
-`align_lane_eco` and `align_cluster_eco`, the own checks (`doc/checks.rst`) on both
-revisions, flat timing of both tops, the ECO lane's equivalence with the patched RTL and
-the hand-off views with their checks. From a clean checkout with an empty build folder
-it took 105 minutes on this machine with 15 cores for release 1.3, 9 of them to GDS and
+views, the base's top, the ECO lane from the base's routed lane and the ECO top, and
+then the grade's lane, front end and top in `build/grade900`. It runs the whole
+sign-off at `align_lane`, `align_frontend`, `align_cluster`, `align_lane_eco` and
+`align_cluster_eco`, then at `align_lane_900`, `align_frontend_900` and
+`align_cluster_900` (their runs in `build/grade900/signoff/<level>`), the own checks
+(`doc/checks.rst`) on both revisions, flat timing of both tops, the ECO lane's
+equivalence with the patched RTL and the hand-off views with their checks, then the
+850 MHz layouts' checksums against release 1.3's, the grade's own checks, flat timing,
+memory gates, hand-off and bench, and the grade's top abstract against the 850 MHz
+top's. From a clean checkout with an empty build folder it took 181 minutes on this
+machine with 15 cores for the grade's candidate d03719e (15 of them to GDS, about 75 for the
+eight sign-offs), 105 minutes for release 1.3, 9 of them to GDS and
 37 for the five sign-offs, with the continuous integration script running beside it
 for 25 minutes, 92 minutes for release 1.2, 84 for release 1.1 and 63 for release 1.0,
 before the model comparison was added. Another clean run of release 1.0's flow took 90 minutes on a
@@ -116,42 +141,41 @@ places and the supply wiring.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views, the ECO script, hand-off |
 | `checks/` | the project's own checks: scan shift, four-state reset, SLVT, utilization, channels, port nets, latency, flat timing, memory clock gates, ECO frozen items, hand-off views, models against flat timing, GDS comparison, and the power tables of run records |
 | `tools/` | make includes and scripts for the tools, and their versions |
-| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
+| `signoff/` | sign-off configurations of both revisions and the grade, locked limits and open items |
 | `runs/` | run table, run records and layout pictures |
 | `eco/` | the round-to-nearest change, applied to a copy for the ECO revision |
+| `grade900/` | the speed grade's own change and module, applied with the rounding to a copy in `build/grade900/rtl` |
 
 ## Release
 
 | Release | Commit | Change | Rebuild |
 |---|---|---|---|
-| 1.3 | 4c05c43 | every memory's clock gated by its enable; cluster power 132.7 to 102.4 mW | `git checkout 4c05c43`, then `make signoff SIGNOFF_ARGS=--release` |
-| 1.2 | ca73963 | west strip of rows for the west and scan ports' buffers | `git checkout ca73963`, then `make signoff SIGNOFF_ARGS=--release` |
-| 1.1 | e8d05e8 | hand-off with every level's netlists and parasitics, models compared with flat timing | `git checkout e8d05e8`, then `make signoff SIGNOFF_ARGS=--release` |
-| 1.0 | 1cda700 | first release, both revisions | `git checkout 1cda700`, then `make signoff SIGNOFF_ARGS=--release` |
+| 1.3 | 4c05c43 | every memory's clock gated by its enable; cluster power 132.7 to 102.4 mW | `git checkout 4c05c43`, `git checkout ad75303 -- signoff/align_lane_900.limits.toml signoff/align_frontend_900.limits.toml signoff/align_cluster_900.limits.toml`, then `make signoff SIGNOFF_ARGS=--release` |
+| 1.2 | ca73963 | west strip of rows for the west and scan ports' buffers | `git checkout ca73963`, the same three files from ad75303, then `make signoff SIGNOFF_ARGS=--release` |
+| 1.1 | e8d05e8 | hand-off with every level's netlists and parasitics, models compared with flat timing | `git checkout e8d05e8`, the same three files from ad75303, then `make signoff SIGNOFF_ARGS=--release` |
+| 1.0 | 1cda700 | first release, both revisions | `git checkout 1cda700`, the same three files from ad75303, then `make signoff SIGNOFF_ARGS=--release` |
 
-Each release builds from its own commit alone, with an empty build folder.
+Each release builds from its own commit with an empty build folder. Sign-off's lock item
+compares every locked limits file with the project, and the grade's three files are now
+locked (commit ad75303 copied them in), so a release before the grade needs them copied
+into its checkout; its configurations do not include them, so they change nothing else
+(DR-23). On release 1.3's commit, `signoff lock` gave `fail files: 3 of 102 locked files
+are missing or changed` and `LOCK FAIL` without them, and `pass files: 0 of 102 locked
+files are missing or changed` and `LOCK PASS` with them copied in.
 
-Release 1.3 is commit 4c05c43. `make signoff SIGNOFF_ARGS=--release` ran on a clean
-clone of it with an empty build folder and gave SIGNOFF PASS with the release bars at
-`align_lane`, `align_frontend`, `align_cluster`, `align_lane_eco` and
-`align_cluster_eco`, every own check passed on both revisions, the hand-off of both
-revisions passed `make check-handoff` with the models of both modes, and make ended with
-status 0 (`runs/release.rst`). Its figures had been recorded from the same layouts in a
-run of their own (`make signoff SIGNOFF_ARGS=--record`, runs L11, F8, T12, E12 and E13).
-Every memory's clock now runs through a gate on the memory's enable, and power on the
-workload fell from 132.7 to 102.4 mW for the cluster, from 54.6 to 36.9 mW in the front
-end and from 19.1 to 16.0 mW in each lane (16.0 mW in each ECO lane), within the goals
-of 38.0, 16.5 and 106 mW that the sign-off configurations now hold
-(`runs/memory_gating.rst`). Every level was laid out again with release 1.2's
-floorplan, pins, power grid and outline. The layout's loop reserve for the ECO now
-covers the rounding's measured cost, and the ECO lane closes at +41.0 ps against +19.9 ps
-in release 1.2 (`runs/loop_reserve.rst`). The top's setup at SS fell from +145.7 to
-+100.6 ps and its hold at FF from +16.6 to +11.6 ps, and the static IR drop from 1.71%
-to 1.15%. Commit 51b5b1d after it corrects the context of a test case of the test command
-(`tests/cases/memory_checks`), which `make signoff` does not read, and the other commits
-after 4c05c43 add run records and documents only.
+Release 1.4, with the 900 MHz grade, is not made yet. `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of its candidate d03719e with an empty build
+folder gave SIGNOFF PASS with the release bars at all eight levels, with the locked
+bench and cases unchanged, the five 850 MHz levels' DEF and GDS equal to release 1.3's,
+the grade's abstract equal to the 850 MHz top's, and power within the grade's goals. One
+own check failed, so make ended with status 1: the grade top's `clk` port net was 20.85
+um long against the 20 um bound (`runs/release.rst`). Commit 4eb6535 moves a clock's
+root buffer beside its pin at the top; the grade top was laid out again, signed off and
+recorded (run G13, SIGNOFF PASS, `clk` 4.90 um), and the 850 MHz layouts keep their
+checksums. The release run of 4eb6535 or a later commit, and then `make handoff` with
+`make check-handoff`, are the next steps.
 
-Releases 1.2, 1.1 and 1.0 are described in `runs/release.rst`.
+Releases 1.3, 1.2, 1.1 and 1.0 are described in `runs/release.rst`.
 
 ## Status
 
@@ -167,3 +191,13 @@ items):
   GDS's metal and vias to the cells' pins against the routed database at every level
   (opens, shorts, port labels, cells and wells) and extracts no device, so it covers the
   wiring of the GDS but not the netlists for LVS or the transistors inside the cells.
+* The speed grade's benches keep the bench's own 1.176 ns clock, as the ECO revision's
+  do, so that the grade's east trace is compared with the ECO revision's cycle for
+  cycle; only the power workload runs at 1.111 ns. Run at 1.111 ns, the bench's
+  `reset_sweep` fails in its last part (results from lane 1 that it does not expect,
+  after the core reset sweep), with the grade's RTL and with the ECO revision's RTL
+  alike, so it does not come from the grade's change. Its cause was not traced further.
+* The front end's timing model states its clock period as its minimum period (1,111.0
+  ps in the grade, 1,176.0 ps in release 1.3), so the top's `min_period` check at
+  `u_frontend/clk` passes with no margin by construction. The front end's own sign-off
+  slack (+82.4 ps in the grade) is what bounds its clock.

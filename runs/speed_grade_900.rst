@@ -204,7 +204,9 @@ root. After the tree is built, the root of a clock port whose first cell stands 
 that reach now moves beside the pin (``flow/cts.tcl``, top only), and the tree's
 repairs follow. The grade's ``clk`` net is 4.90 um and 0.45 fF (run G12, setup +137.9 ps
 at SS and hold +15.1 ps at FF at layout, recorded as G13), and the 850 MHz top, whose
-root stays, keeps its checksum. Flat timing of the
+root stays, keeps its checksum. On G12 the grade's own checks, hand-off and models
+(most optimistic arc +0.3 ps, most pessimistic -3.1 ps) and the drop-in check pass.
+Flat timing of the
 grade's top on the sign-off runs' netlists and parasitics (``make check-flat-timing`` in
 the grade's build) gives setup +37.4 ps and hold +32.3 ps at SS, setup +377.0 ps and hold
 +14.3 ps at FF; the worst setup path is the lane's loop.

@@ -22,7 +22,65 @@ grade's sign-off runs the power workload alone at 1.111 ns (its ``[power]`` tabl
 sign-off requires of the workload. Run at 1.111 ns, the last part of ``reset_sweep``
 fails (results from lane 1 that the bench does not expect, after the core reset sweep)
 with the grade's RTL and with the ECO revision's alike, so it does not come from the
-grade's change; its cause was not traced further.
+grade's change.
+
+The cause is in the bench's timing, not in the design. Each trial of that sweep first
+waits for a ``ring_clk`` falling edge in a chosen half of the ``clk`` period, and then
+cuts a long window in lane 1 by a core reset. With a 10 ns ring period and a 1.176 ns
+clock (8.503 clock periods a ring period) the edges alternate between the halves, so the
+wait is one or two ring cycles. At 1.111 ns the ratio is 9.0009: an edge moves by less
+than a thousandth of a clock period from one ring cycle to the next, and the wait for
+the other half lasts hundreds of ring cycles. The long window ends in that time and its
+results, which the trial expects the reset to discard, come out. A copy of the bench
+with a print in the sweep showed it: the first trial (offset 20, first half) ran as at
+1.176 ns, and the second (offset 20, second half) began its wait at clock cycle 31,635,
+after which lane 1's results came out from cycle 31,925 on, with no reset yet. Runs of
+``+test=reset_sweep +seed=7 +eco`` with the simulation binaries of the development
+build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock period
+     - Ring periods in clock periods
+     - ECO revision's RTL
+     - Grade's RTL
+   * - 1.100 ns
+     - 9.091
+     - pass
+     - not run
+   * - 1.105 ns
+     - 9.050
+     - pass
+     - not run
+   * - 1.108 ns
+     - 9.025
+     - pass
+     - pass
+   * - 1.111 ns
+     - 9.001
+     - 21 errors
+     - 21 errors
+   * - 1.115 ns
+     - 8.969
+     - pass
+     - pass
+   * - 1.120 ns
+     - 8.929
+     - pass
+     - not run
+   * - 1.176 ns
+     - 8.503
+     - pass
+     - pass (``make bench-grade``)
+   * - 1.25 ns
+     - 8.000
+     - 21 errors
+     - not run
+
+At 1.108 ns the grade's RTL passes all twelve runs of the ECO revision's list
+(``designs/align_cluster_eco.json``), ``reset_sweep`` included. The locked bench is left
+as it is, and its runs keep 1.176 ns.
 
 Floorplan and pins
 ------------------

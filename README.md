@@ -196,9 +196,15 @@ items):
 * The speed grade's benches keep the bench's own 1.176 ns clock, as the ECO revision's
   do, so that the grade's east trace is compared with the ECO revision's cycle for
   cycle; only the power workload runs at 1.111 ns. Run at 1.111 ns, the bench's
-  `reset_sweep` fails in its last part (results from lane 1 that it does not expect,
-  after the core reset sweep), with the grade's RTL and with the ECO revision's RTL
-  alike, so it does not come from the grade's change. Its cause was not traced further.
+  `reset_sweep` fails in its last part (results from lane 1 that it does not expect),
+  with the grade's RTL and with the ECO revision's RTL alike. The cause is in the bench,
+  not the design: 10 ns of `ring_clk` is 9.0009 periods of 1.111 ns, so the sweep's wait
+  for a `ring_clk` edge in the second half of a `clk` period lasts hundreds of ring
+  cycles, and the long window that was to be cut by the core reset ends first and
+  sends its results. With a ratio further from a whole number the same run passes
+  (1.100, 1.105, 1.108, 1.115 and 1.120 ns pass; 1.25 ns, a ratio of 8, fails alike),
+  and the grade's RTL passes all twelve runs of the ECO revision's list at 1.108 ns
+  (`runs/speed_grade_900.rst`, Function). The locked bench is left as it is.
 * The front end's timing model states its clock period as its minimum period (1,111.0
   ps in the grade, 1,176.0 ps in release 1.3), so the top's `min_period` check at
   `u_frontend/clk` passes with no margin by construction. The front end's own sign-off

@@ -145,6 +145,21 @@ bench-check-grade:
 bench-grade:
 	$(grade_make) bench-eco bench-eco-trace-check
 
+# IR drop of each top fed from bumps at a 50 um pitch for each rail (Aligner cluster
+# architecture, power grid), as one point a bump and as a 16 um pad on the strap, in two
+# placements of the bump grid; not part of make signoff, whose ir item feeds every M9 strap
+IR_BUMP_LEVELS := align_cluster align_cluster_900
+ir_bumps_case = $(PYTHON) -B checks/ir_bumps.py tile --config $(1)/config.toml --def $(1)/layout.def --out $(1)/out --read-only
+
+.PHONY: ir-bumps check-ir-bumps-cases
+ir-bumps:
+	@status=0; for level in $(IR_BUMP_LEVELS); do \
+	  $(PYTHON) -B checks/ir_bumps.py $$level --out $(BUILD)/ir_bumps || status=1; \
+	done; exit $$status
+
+check-ir-bumps-cases:
+	$(call check_cases,tests/cases/ir_bumps,ir bumps,ir_bumps_case)
+
 # constraints and taps before routing: the lane on its global placement, the others on their netlists
 early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 	signoff run signoff/align_lane.toml --early $(BUILD)/align_lane/pnr/3_1_global.def --out $(BUILD)/signoff/align_lane.early
@@ -162,6 +177,7 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 	$(MAKE) check-memory-checks-cases
 	$(MAKE) check-layout-sums-cases
 	$(MAKE) check-lef-compare-cases
+	$(MAKE) check-ir-bumps-cases
 
 # memory clock gates of each partition at SS and FF, from sign-off's netlists and parasitics
 MEMORY_GATE_LEVELS := align_lane:align_lane align_frontend:align_frontend

@@ -126,6 +126,17 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        moved pin, a pin on another layer, a missing pin, a changed size, an unparsed
        shape; ``make check-lef-compare-cases``). Against a stale abstract of an older
        850 MHz layout it failed with 191 differences on the west, east, ring and scan pins
+   * - ``ir-bumps``
+     - each top's configuration with source points added, and its routed DEF's M9 straps
+     - sign-off's ``ir`` item with the top's supply fed from bumps at a 50 um pitch for
+       each rail instead of along every M9 strap, as one point a bump and as a 16 um pad
+       (points every 2 um along the strap), each in two placements of the bump grid; every
+       drop within the top's 2.25%. Not part of ``make signoff``: it fails today on the
+       one-point bumps (README, Status)
+     - Six hand-made cases in ``tests/cases/ir_bumps`` fail with their expected line (a net
+       without M9 straps, a layout without a die area, a drop over 2.25%, a report without
+       the VSS drop, a report without the ``ir`` check, a missing report; ``make
+       check-ir-bumps-cases``)
    * - ``checks-grade``
      - the speed grade's levels in ``build/grade900``, under their 850 MHz names
      - the checks above with the grade's labels (``align_lane_900`` and so on), its flat

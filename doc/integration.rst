@@ -335,10 +335,12 @@ block at a 25 um pitch for each rail. ``VDD`` has 16 straps from x = 8.96 um and
 The static IR drop at sign-off (release run) was 1.15% on ``VDD`` and 1.01% on ``VSS``,
 against the 2.25% that the top keeps of the 3% for each rail (0.75% is each partition's
 own). That run had no source points configured, so it held every M9 strap at the supply
-along its whole length (48 pin shapes on ``VDD`` and 51 on ``VSS``). The block therefore
-assumes no bump pitch. The chip's bumps and upper grid must hold each M9 strap close to
-the supply along its length. Feeding the straps from bumps at a coarser pitch adds drop
-that has not been computed. The power on the sign-off workload was 102.4 mW for the
+along its whole length (48 pin shapes on ``VDD`` and 51 on ``VSS``). Fed from bumps at
+a 50 um pitch for each rail, on every second strap of the rail, the top's drop stays
+within its 2.25% only if each bump lands on its strap over at least 16 um: it is then
+1.64% to 1.94%, and with one 1.6 um contact a bump it is 2.79% to 3.24%, both for two
+placements of the bump grid (``runs/ir_bumps.rst``, run IR1). The chip's bumps must
+therefore land on the M9 straps over at least 16 um of their length. The power on the sign-off workload was 102.4 mW for the
 whole block, of which each lane takes 16.0 mW and the front end 36.9 mW (release run),
 and 102.5 mW in the ECO revision. Of the total, 56 mW is the specification's fixed
 figure for the 16 memories (4 mW for each 256x128 and 2 mW for each 256x32). Each
@@ -405,8 +407,10 @@ Open items
        the top's ``min_period`` check at ``u_frontend/clk`` passes with no margin in
        every part. The front end's own sign-off slack bounds its clock.
    * - IR drop from bumps
-     - Only the drop with every M9 strap held at the supply is known. The drop with the
-       chip's bump pattern has not been computed.
+     - With bumps at a 50 um pitch for each rail, the top meets its 2.25% only if each
+       bump lands on its strap over at least 16 um (1.94% at most). With one 1.6 um
+       contact a bump it reaches 3.24%, at the front end's supply node. The grid was
+       kept as release 1.3's, so this was not fixed (``runs/ir_bumps.rst``).
    * - Models against flat timing
      - Every arc of both modes lies within its bound at SS, TT and FF, with no listed
        miss. The comparison uses ``BUFx4`` drivers and 5 fF loads only.

@@ -185,9 +185,16 @@ RTL freeze is declared in the specification (RTL freeze and outline). `signoff/p
 holds no row. Open items that no limit covers are listed in `doc/integration.rst` (Open
 items):
 
-* The IR drop with the chip's bump pattern has not been computed. Sign-off's `ir` item
-  gives the static drop with ideal supplies at every M9 pin shape (top 1.15%, lane
-  0.13%, front end 0.17%).
+* IR drop from the chip's bumps is not within the top's share under the plan's model.
+  Sign-off's `ir` item feeds every M9 pin shape (top 1.15%, lane 0.13%, front end
+  0.17%). Fed from bumps at a 50 um pitch for each rail (`make ir-bumps`, run IR1 in
+  `runs/ir_bumps.rst`), the 850 MHz and grade tops reach 2.79% to 3.24% with one 1.6 um
+  source point a bump, as the architecture states the bumps, against their 2.25%. With
+  each bump landing on its strap over 16 um they reach 1.64% to 1.94% and pass. The worst
+  node is in every case the front end's supply node. The grid is release 1.3's and was
+  not changed, so the integration notes require bumps that land over 16 um of strap; a
+  top that meets the share with one-point bumps needs wider M8 and M9 straps over the
+  front end.
 * The netlists for LVS (`*_pg.v` in the hand-off) have not been compared with the GDS by
   an LVS tool, because the kit gives no LVS deck. Sign-off's own `lvs` item traces the
   GDS's metal and vias to the cells' pins against the routed database at every level

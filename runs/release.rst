@@ -1,8 +1,112 @@
 Release runs
 ============
 
-Release 1.4 candidate
----------------------
+Release 1.4
+-----------
+
+Release 1.4 was made by ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+commit 7c838c5, with an empty build folder, on this machine (15 cores), as run R15. It
+built both 850 MHz revisions and the 900 MHz grade to GDS in 13 minutes (14:31:25 to
+14:44:45), signed off the five 850 MHz levels in 41 minutes and the grade's three in 21
+(to 15:46:02), and ran the own checks, flat timing, memory gates and hand-off of both
+revisions and of the grade. ``make ir-bumps`` (run IR1, ``ir_bumps.rst``) ran beside it
+for 4 minutes during the own checks. The whole run took 2 h 44 min and ended with make
+status 0::
+
+    SIGNOFF PASS align_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS layout sums: 10 files equal to checks/layouts_850.sha256
+    PASS slvt align_lane_900: 13.8% SLVT (limit 25%)
+    PASS slvt align_frontend_900: 3.7% SLVT (limit 25%)
+    PASS slvt align_cluster_900: 2.4% SLVT (limit 25%)
+    PASS utilization align_lane_900: 52.5% of the free core (7680.6 um2), limits 0% to 100%
+    PASS utilization align_frontend_900: 52.2% of the free core (7505.3 um2), limits 0% to 100%
+    PASS latency align_cluster_900: at most 9 cycles over 6201 results (limit 9)
+    port nets align_cluster_900: clock and reset inputs (2): longest 4.90 um (clk), largest 0.45 fF (clk)
+    PASS port nets align_cluster_900: 216 ports within 20 um and 4 fF
+    flat ss setup_wns 37.4 hold_wns 32.3      (grade)
+    flat ff setup_wns 376.4 hold_wns 14.3      (grade)
+    PASS memory gates align_lane ss      (grade; ff and the front end's alike)
+    PASS handoff views build/grade900/handoff/900
+    PASS model compare 900: 2544 arcs of func and shift mode within +2 ps and -5% of their window, 0 listed misses within their listed error
+    traces match: 1008 entries      (grade against the ECO revision's recording)
+    PASS lef compare align_cluster_900: outline 410.4 x 205.2 and 218 pins equal
+
+The record check passed at every level against ``signoff.csv``, without a new
+recording. The grade's DEF and GDS equal those of the development build that was
+recorded (G9, G10 and G13), and the 850 MHz levels' equal release 1.3's. Sign-off
+figures at SS setup and FF hold, with power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS
+     - Hold FF
+     - Hold SS
+     - IR drop
+     - Power
+   * - ``align_lane``
+     - +41.1 ps
+     - +14.0 ps
+     - +28.8 ps
+     - 0.13%
+     - 15.99 mW
+   * - ``align_frontend``
+     - +74.0 ps
+     - +12.6 ps
+     - +31.9 ps
+     - 0.17%
+     - 36.86 mW
+   * - ``align_cluster``
+     - +100.6 ps
+     - +11.6 ps
+     - +41.6 ps
+     - 1.15%
+     - 102.42 mW
+   * - ``align_lane_eco``
+     - +41.0 ps
+     - +14.0 ps
+     - +28.8 ps
+     - 0.13%
+     - 16.00 mW
+   * - ``align_cluster_eco``
+     - +100.6 ps
+     - +11.6 ps
+     - +41.6 ps
+     - 1.15%
+     - 102.48 mW
+   * - ``align_lane_900``
+     - +37.4 ps
+     - +14.3 ps
+     - +32.3 ps
+     - 0.11%
+     - 16.57 mW
+   * - ``align_frontend_900``
+     - +82.4 ps
+     - +14.3 ps
+     - +34.9 ps
+     - 0.28%
+     - 36.98 mW
+   * - ``align_cluster_900``
+     - +180.0 ps
+     - +15.0 ps
+     - +46.7 ps
+     - 1.16%
+     - 104.93 mW
+
+Not checked in this run: the IR drop with the chip's bumps, which sign-off's ``ir`` item
+does not model (run IR1 on these layouts, ``ir_bumps.rst``), and LVS of the netlists for
+LVS against the GDS (README, Status).
+
+Release 1.4 candidate (R14)
+---------------------------
 
 ``make signoff SIGNOFF_ARGS=--release`` ran on a clean clone of commit d03719e, with an
 empty build folder, on this machine (15 cores, with the continuous integration script

@@ -832,6 +832,28 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - as the layouts
      - as the layouts
      - ``speed_grade_900.rst``, ``release.rst``
+   * - R15
+     - all eight levels
+     - release run of 7c838c5 (release 1.4): SIGNOFF PASS at every level, every own check passed
+     - see ``release.rst``
+     - 0
+     - see ``release.rst``
+     - as the layouts
+     - 0
+     - as the layouts
+     - as the layouts
+     - ``release.rst``
+   * - IR1
+     - both tops
+     - sign-off's ``ir`` item alone on R15's layouts, fed from bumps at 50 um (``make ir-bumps``): one point a bump 2.79 to 3.24%, missed; 16 um pad 1.64 to 1.94%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no PEs
+     - ``ir_bumps.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

@@ -7,8 +7,9 @@ synthesized, plus one change of its own in the front end's table. It was synthes
 and laid out at the new clock in ``build/grade900`` with the 850 MHz part's
 floorplans, pins, power grids and outline. The lane and the top closed at their first
 layout, and the front end after two fixes at their cause; the top's clock root was
-moved beside its pin after the release run. Runs G1 to G13 and X1 are listed in
-``runs.rst``.
+moved beside its pin after the first release run. The release run of 7c838c5 (R15)
+signed off all three levels with the release bars, and its layouts equal G6, G5 and G12.
+Runs G1 to G13, X1, R14 and R15 are listed in ``runs.rst``.
 
 Function
 --------
@@ -264,10 +265,11 @@ repairs follow. The grade's ``clk`` net is 4.90 um and 0.45 fF (run G12, setup +
 at SS and hold +15.1 ps at FF at layout, recorded as G13), and the 850 MHz top, whose
 root stays, keeps its checksum. On G12 the grade's own checks, hand-off and models
 (most optimistic arc +0.3 ps, most pessimistic -3.1 ps) and the drop-in check pass.
-Flat timing of the
-grade's top on the sign-off runs' netlists and parasitics (``make check-flat-timing`` in
-the grade's build) gives setup +37.4 ps and hold +32.3 ps at SS, setup +377.0 ps and hold
-+14.3 ps at FF; the worst setup path is the lane's loop.
+The release run R15 rebuilt the same layouts and passed every one of these checks.
+Flat timing of the grade's top on the sign-off runs' netlists and parasitics (``make
+check-flat-timing`` in the grade's build, R15) gives setup +37.4 ps and hold +32.3 ps at
+SS, setup +376.4 ps and hold +14.3 ps at FF (+377.0 ps setup on G8's top in R14); the
+worst setup path is the lane's loop.
 
 Sign-off
 --------
@@ -343,8 +345,7 @@ lane and top):
      - 78,763 um
      - 80,409 um
 
-The SLVT shares are those of ``make checks`` in the release runs (release 1.4's run of
-d03719e for the grade, on the same lane and front end and on G8's top). The cell area of the lane
+The SLVT shares are those of ``make checks`` in the release runs (R15 for the grade). The cell area of the lane
 is the same within 2 um2: synthesis at the new clock took 356 more cells and 2.7 more
 points of SLVT, and no loop reserve.
 

@@ -25,27 +25,25 @@ outlines, pins, memories and power grids. It can stand in for the ECO revision o
 stay release 1.3's byte for byte (`make check-layout-sums`).
 
 Every memory's clock is gated by its enable, so a memory draws clock power only in the
-cycles in which it is accessed. Release 1.3 (the 850 MHz part) is the current release.
-The release run of the speed grade's candidate, commit d03719e, gave SIGNOFF PASS with
-the release bars at all eight levels, but one own check failed: the grade top's `clk`
-port net was 20.85 um long against 20 um. Commit 4eb6535 fixes it (the clock's root
-buffer beside its pin); its grade top is signed off and recorded again, and its release
-run has not been made yet (Release). `signoff/pending` holds no row.
+cycles in which it is accessed. Release 1.4 (commit 7c838c5) is the current release: the
+850 MHz part as release 1.3 made it, and the 900 MHz grade. Its release run (R15) gave
+SIGNOFF PASS with the release bars at all eight levels, and every own check passed
+(Release). `signoff/pending` holds no row.
 
 ## Targets and results
 
-Figures of the 850 MHz part are from the release 1.3 run (`runs/release.rst`), whose
-layouts the release run of d03719e reproduced byte for byte, and the grade's from that
-run and its recording runs G9, G10 and G13 (`runs/speed_grade_900.rst`), with the
-project's own checks on the same layouts. The grade's limits are the 850 MHz limits with the core
+Figures are from the release 1.4 run R15 (`runs/release.rst`), whose 850 MHz layouts
+equal release 1.3's byte for byte, so the 850 MHz figures are release 1.3's too. The
+grade's layouts in R15 equal those of its recording runs G9, G10 and G13
+(`runs/speed_grade_900.rst`), and the project's own checks ran on the same layouts. The grade's limits are the 850 MHz limits with the core
 clock at 1.111 ns.
 
 | Target | Specification | Base | ECO revision | 900 MHz grade | Runs |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +100.6 / +11.6 ps | lane +41.0 / +14.0 ps, top +100.6 / +11.6 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +180.0 / +15.0 ps (hold at SS +46.7 ps) | release runs, G9, G10, G13 |
-| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +333.7, hold +11.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +333.4, hold +11.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +377.0, hold +14.3 ps | release runs, `make check-flat-timing` (each build) |
-| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | setup -3.1 to +0.4 ps, clock to output -1.1 to +0.3 ps, hold -0.9 to +0.1 ps, no listed miss | same | 2,544 arcs within their bounds, most optimistic +0.5 ps, most pessimistic -3.2 ps, no listed miss (release run of d03719e); +0.3 and -3.1 ps on 4eb6535's top | release runs, `make check-handoff` |
-| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 16.9 um (ring outputs), largest 2.8 fF; west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 18.7 um (east outputs), largest 2.55 fF; `clk` 4.90 um (20.85 um in the release run of d03719e, before 4eb6535) | release runs, `make checks`, run G12 |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +100.6 / +11.6 ps | lane +41.0 / +14.0 ps, top +100.6 / +11.6 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +180.0 / +15.0 ps (hold at SS +46.7 ps) | R15, G9, G10, G13 |
+| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +333.7, hold +11.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +333.4, hold +11.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +376.4, hold +14.3 ps | R15, `make check-flat-timing` (each build) |
+| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | setup -3.1 to +0.4 ps, clock to output -1.1 to +0.3 ps, hold -0.9 to +0.1 ps, no listed miss | same | 2,544 arcs within their bounds, most optimistic +0.3 ps, most pessimistic -3.1 ps, no listed miss | R15, `make check-handoff` |
+| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 16.9 um (ring outputs), largest 2.8 fF; west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 18.7 um (east outputs), largest 2.55 fF; `clk` 4.90 um (20.85 um in R14, before 4eb6535) | R15, `make checks` |
 | Drop-in | the grade's top abstract equal to the 850 MHz top's in outline and pins | | | outline 410.4 x 205.2 um and 218 pins equal | `make check-drop-in` |
 | Loop reserve for the ECO (DR-09) | rounding delay plus 15 ps | +207.1 ps into the first correction's registers, +163.0 ps into the second's (layout, SS, no reserve) | +47.2 ps after the change (layout), +41.0 ps for the whole ECO lane at sign-off | no reserve: rounding synthesized; loop stages +32.1, +27.4, +31.0 ps (layout), rounding costs 51.1 and 31.2 ps of the second and third stages' slack | `runs/loop_reserve.rst`, `runs/speed_grade_900.rst` |
 | ECO size | at most 400 cells added or moved a lane | | 147 added, 0 moved (35 spares used, 40 resized) | no ECO; spares placed as in the base | release run |
@@ -58,10 +56,11 @@ clock at 1.111 ns.
 | SLVT share | at most 25% of cells | lane 11.0%, front end 4.1%, top 2.7% | lane 11.1% | lane 13.8%, front end 3.7%, top 2.4% | release runs, `make checks`, `make checks-eco`, the grade's checks |
 | Starting utilization | 52% (850 MHz part; the grade keeps its outline) | lane 51.9%, front end 52.0% | base's | lane 52.5%, front end 52.2% (recorded) | `make checks` |
 | Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um, west strip 4.32 um | base's | base's | `make checks` |
-| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.15% (VDD) | lane 0.13%, top 1.15% | lane 0.11%, front end 0.28%, top 1.16% (VDD) | release runs |
+| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.15% (VDD) | lane 0.13%, top 1.15% | lane 0.11%, front end 0.28%, top 1.16% (VDD) | R15 |
+| Top's IR drop fed from bumps at a 50 um pitch a rail | at most 2.25% (architecture, power grid) | one point a bump: 2.79 to 3.22%, missed; 16 um pad on the strap: 1.64 to 1.93% | base's grid | one point a bump: 2.81 to 3.24%, missed; 16 um pad: 1.64 to 1.94% | IR1, `runs/ir_bumps.rst` |
 | Power on the workload | goals of the sign-off configurations: front end 38.0 mW, lane 16.5 mW, cluster 106 mW; grade 38.0, 17.0 and 108 mW (DR-21) | 102.4 mW for the cluster (lanes 16.0 mW each, front end 36.9 mW) | 102.5 mW for the cluster (ECO lanes 16.0 mW each) | 104.9 mW for the cluster (lanes 16.6 mW each, front end 37.0 mW) | release runs, `runs/memory_gating.rst`, `runs/speed_grade_900.rst` |
 | Highest clock at SS | | | | about 920 to 930 MHz, set by the lane (model 1,084.9 ps) | `runs/speed_grade_900.rst` |
-| Sign-off | SIGNOFF PASS at every level | lane, front end and top PASS with the release bars | lane and top PASS with the release bars | lane, front end and top PASS with the release bars (release run of d03719e); top PASS again on 4eb6535's layout (G13) | release runs |
+| Sign-off | SIGNOFF PASS at every level | lane, front end and top PASS with the release bars | lane and top PASS with the release bars | lane, front end and top PASS with the release bars | R15 |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided something.
 The SRAM models have typical views only, so paths that touch them and their power and
@@ -108,9 +107,9 @@ sign-off at `align_lane`, `align_frontend`, `align_cluster`, `align_lane_eco` an
 equivalence with the patched RTL and the hand-off views with their checks, then the
 850 MHz layouts' checksums against release 1.3's, the grade's own checks, flat timing,
 memory gates, hand-off and bench, and the grade's top abstract against the 850 MHz
-top's. From a clean checkout with an empty build folder it took 181 minutes on this
-machine with 15 cores for the grade's candidate d03719e (15 of them to GDS, about 75 for the
-eight sign-offs), 105 minutes for release 1.3, 9 of them to GDS and
+top's. From a clean checkout with an empty build folder it took 164 minutes on this
+machine with 15 cores for release 1.4 (13 of them to GDS, 61 for the eight sign-offs),
+181 minutes for its candidate d03719e, 105 minutes for release 1.3, 9 of them to GDS and
 37 for the five sign-offs, with the continuous integration script running beside it
 for 25 minutes, 92 minutes for release 1.2, 84 for release 1.1 and 63 for release 1.0,
 before the model comparison was added. Another clean run of release 1.0's flow took 90 minutes on a
@@ -150,6 +149,7 @@ places and the supply wiring.
 
 | Release | Commit | Change | Rebuild |
 |---|---|---|---|
+| 1.4 | 7c838c5 | 900 MHz speed grade beside the unchanged 850 MHz part; eight levels signed off | `git checkout 7c838c5`, then `make signoff SIGNOFF_ARGS=--release` |
 | 1.3 | 4c05c43 | every memory's clock gated by its enable; cluster power 132.7 to 102.4 mW | `git checkout 4c05c43`, `git checkout ad75303 -- signoff/align_lane_900.limits.toml signoff/align_frontend_900.limits.toml signoff/align_cluster_900.limits.toml`, then `make signoff SIGNOFF_ARGS=--release` |
 | 1.2 | ca73963 | west strip of rows for the west and scan ports' buffers | `git checkout ca73963`, the same three files from ad75303, then `make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | e8d05e8 | hand-off with every level's netlists and parasitics, models compared with flat timing | `git checkout e8d05e8`, the same three files from ad75303, then `make signoff SIGNOFF_ARGS=--release` |
@@ -163,21 +163,21 @@ into its checkout; its configurations do not include them, so they change nothin
 are missing or changed` and `LOCK FAIL` without them, and `pass files: 0 of 102 locked
 files are missing or changed` and `LOCK PASS` with them copied in.
 
-Release 1.4, with the 900 MHz grade, is not made yet. `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of its candidate d03719e with an empty build
-folder gave SIGNOFF PASS with the release bars at all eight levels, with the locked
-bench and cases unchanged, the five 850 MHz levels' DEF and GDS equal to release 1.3's,
-the grade's abstract equal to the 850 MHz top's, and power within the grade's goals. One
-own check failed, so make ended with status 1: the grade top's `clk` port net was 20.85
-um long against the 20 um bound (`runs/release.rst`). Commit 4eb6535 moves a clock's
-root buffer beside its pin at the top; the grade top was laid out again, signed off and
-recorded (run G13, SIGNOFF PASS, `clk` 4.90 um), and the 850 MHz layouts keep their
-checksums. On its layouts the grade's own checks (`make checks-grade`: scan, four-state
-reset, SLVT, utilization, channels, latency, port nets, flat timing, memory gates,
-hand-off with the models of both modes) and `make check-drop-in` pass in the
-development build. The release run of 4eb6535 or a later commit is the next step.
+Release 1.4 was made by `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+7c838c5 with an empty build folder (run R15, 2 h 44 min on 15 cores). It gave SIGNOFF
+PASS with the release bars at align_lane, align_frontend, align_cluster,
+align_lane_eco, align_cluster_eco, align_lane_900, align_frontend_900 and
+align_cluster_900, with the locked bench and cases unchanged and the record check
+passed at every level. The five 850 MHz levels' DEF and GDS equal release 1.3's (`make
+check-layout-sums`, 10 files), the grade's abstract equals the 850 MHz top's (outline
+410.4 x 205.2 um, 218 pins), the grade's power is 16.57, 36.98 and 104.93 mW against
+its goals of 17.0, 38.0 and 108 mW, and every own check, flat timing, the memory gates,
+the hand-off of all three parts with `make check-handoff` and the models of both modes
+passed. An earlier release run of d03719e (R14) failed one own check, the grade top's
+`clk` port net (20.85 um), which 4eb6535 fixed. Commits after 7c838c5 add records and
+checks that `make signoff` does not run, and change no layout.
 
-Releases 1.3, 1.2, 1.1 and 1.0 are described in `runs/release.rst`.
+Releases 1.4, 1.3, 1.2, 1.1 and 1.0 are described in `runs/release.rst`.
 
 ## Status
 

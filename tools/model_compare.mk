@@ -100,3 +100,40 @@ check-models-cases:
 	  echo "  $$case: $$(grep -hF -f $$folder/expect.txt $$folder.log | head -n 1 | sed 's/^ *//')"; \
 	done
 	@echo "PASS model cases: the good case passes and $(words $(wildcard $(MODELS_CASES)/bad/*)) bad ones fail"
+
+# the same comparison in func mode with other port drivers and loads than the hand-off
+# SDC's BUFx4 and 5 fF, on a copy of that SDC with those two lines replaced; every
+# corner's sessions at once
+MODELS_ENVIRONMENTS := BUFx2_ASAP7_75t_R:20 BUFx12f_ASAP7_75t_R:1
+MODELS_ENVIRONMENT_THREADS := 2
+
+.PHONY: check-models-environments
+check-models-environments:
+	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+	  views=$(HANDOFF)/$$revision; \
+	  for environment in $(MODELS_ENVIRONMENTS); do \
+	    driver=$${environment%%:*}; load=$${environment##*:}; \
+	    folder=$$views/work/models_$${driver%%_*}_$${load}ff; rm -rf $$folder; mkdir -p $$folder; \
+	    sed -e "s/^set_driving_cell -lib_cell BUFx4_ASAP7_75t_R /set_driving_cell -lib_cell $$driver /" \
+	      -e "s/^set_load 5 /set_load $$load /" $$views/align_cluster_func.sdc > $$folder/func.sdc; \
+	    if ! grep -q "^set_driving_cell -lib_cell $$driver " $$folder/func.sdc || ! grep -q "^set_load $$load " $$folder/func.sdc; then \
+	      echo "FAIL model compare $$revision: driver or load line not found in $$views/align_cluster_func.sdc"; status=1; continue; \
+	    fi; \
+	    echo "model compare $$revision: func with $$driver drivers and $$load fF loads"; \
+	    pids=; for corner in $(MODELS_CORNERS); do for side in model flat; do \
+	      MODEL_SIDE=$$side MODEL_MODE=func MODEL_CORNER=$$corner MODEL_OUT=$$folder/$${corner}_$$side FLOW_HOME=$(FLOW_HOME) \
+	      MODEL_SDC=$$folder/func.sdc MODEL_LIB=$$views/align_cluster_$$corner.lib \
+	      MODEL_TOP_NETLIST=$$views/align_cluster.v MODEL_TOP_SPEF=$$views/align_cluster_$$corner.spef \
+	      MODEL_LANE_NETLIST=$$views/align_lane.v MODEL_LANE_SPEF=$$views/align_lane_$$corner.spef \
+	      MODEL_FRONTEND_NETLIST=$$views/align_frontend.v MODEL_FRONTEND_SPEF=$$views/align_frontend_$$corner.spef \
+	      $(STA) -no_init -no_splash -threads $(MODELS_ENVIRONMENT_THREADS) -exit checks/model_compare.tcl \
+	      > $$folder/$${corner}_$$side.log 2>&1 & pids="$$pids $$!"; \
+	    done; done; \
+	    failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	    if [ $$failed -ne 0 ]; then echo "FAIL model compare $$revision: a session failed in $$folder"; status=1; continue; fi; \
+	    $(PYTHON) -B checks/model_compare.py $$folder --modes func --corners $(MODELS_CORNERS) \
+	      --table $$folder/compare.tsv --label "$$revision $$driver $${load}fF" --misses $(MODELS_MISSES) \
+	      > $$folder/compare.txt 2>&1 || status=1; \
+	    cat $$folder/compare.txt; \
+	  done; \
+	done; exit $$status

@@ -314,6 +314,14 @@ tables in ``tests/cases/models`` (``make check-models-cases``) fail each of thes
 ``func`` mode, and an optimistic arc, a pessimistic arc and a missing table also in
 ``shift`` mode.
 
+``make check-models-environments`` runs the same comparison in ``func`` mode with other
+port drivers and loads than the hand-off SDC's ``BUFx4`` and 5 fF: ``BUFx2`` drivers with
+20 fF loads, and ``BUFx12f`` drivers with 1 fF loads. It writes a copy of the hand-off
+SDC with those two lines replaced into ``work/models_<driver>_<load>`` of each revision's
+hand-off folder, and fails when either line is missing from the SDC (seen on a copy of
+the base's SDC without its ``set_load``), when a session fails, or as the comparison
+does. It is not part of ``make signoff``.
+
 ``make handoff`` also reads each generated SDC in OpenSTA (``checks/handoff_sdc.tcl``)
 against the hand-off netlist, the SS libraries with the partitions' SS models and the top's parasitics, and reads the
 original SDC the same way with the clock tree built. ``checks/handoff.py sdc`` compares

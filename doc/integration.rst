@@ -413,7 +413,10 @@ Open items
        kept as release 1.3's, so this was not fixed (``runs/ir_bumps.rst``).
    * - Models against flat timing
      - Every arc of both modes lies within its bound at SS, TT and FF, with no listed
-       miss. The comparison uses ``BUFx4`` drivers and 5 fF loads only.
+       miss, with the hand-off SDC's ``BUFx4`` drivers and 5 fF loads. In ``func`` mode
+       it was also run with ``BUFx2`` drivers and 20 fF loads and with ``BUFx12f``
+       drivers and 1 fF loads, within the bounds too (``runs/model_compare.rst``, run
+       M1). Other drivers, loads and ``shift`` mode at them were not run.
    * - LVS of the physical netlists
      - The netlists for LVS are checked for supplies, physical cells and agreement with
        the logical netlists, but have not been compared with the GDS by an LVS tool, for

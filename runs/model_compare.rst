@@ -163,7 +163,8 @@ one (setup at ``scan_in[3]``, +0.36 ps). The errors of the two modes differ by a
 ``scan_en`` free and the model writer does not act on its case analysis, so the two
 models differ only in their library names and the clock's minimum period.
 
-Not run: the comparison with drivers other than ``BUFx4``.
+Not run then: the comparison with drivers other than ``BUFx4`` (see Other drivers and
+loads below).
 
 Release 1.3 models
 ------------------
@@ -173,3 +174,40 @@ compared 1,272 arcs a mode in each revision, and every one lies within its bound
 listed miss: setup +0.41 to -3.08 ps, hold +0.06 to -0.88 ps, clock to output +0.26 to
 -1.13 ps (``build/handoff/base/work/models/compare.tsv``; the ECO revision's table gives
 the same figures).
+
+Other drivers and loads
+-----------------------
+
+Run M1 (``make check-models-environments`` at commit 227c46c, on the views of the
+release 1.4 run R15) compared the ``func``-mode models of all three parts at SS, TT and
+FF with two other port environments, on copies of the hand-off SDC. Every arc lies within
+its bound, with no listed miss:
+
+.. list-table:: Extremes over the three corners, 1,272 arcs a part (model minus flat, ps)
+   :header-rows: 1
+
+   * - Part
+     - ``BUFx2``, 20 fF: most optimistic
+     - most pessimistic
+     - ``BUFx12f``, 1 fF: most optimistic
+     - most pessimistic
+   * - base
+     - +0.19
+     - -2.28
+     - +0.37
+     - -2.97
+   * - ECO revision
+     - +0.19
+     - -2.28
+     - +0.37
+     - -2.97
+   * - 900 MHz grade
+     - +0.21
+     - -2.25
+     - +0.32
+     - -2.97
+
+The most pessimistic arcs are setup at ``ring_in_data`` on ``ring_clk``, as with
+``BUFx4`` and 5 fF. Not run: ``shift`` mode at these environments, and other drivers
+and loads.
+

@@ -854,6 +854,17 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - not run
      - no PEs
      - ``ir_bumps.rst``
+   * - M1
+     - all three parts' tops
+     - models against flat timing in func mode at SS, TT and FF with BUFx2 / 20 fF and BUFx12f / 1 fF on R15's views (``make check-models-environments``): every arc within its bound
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no PEs
+     - ``model_compare.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

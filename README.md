@@ -42,7 +42,7 @@ clock at 1.111 ns.
 |---|---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +100.6 / +11.6 ps | lane +41.0 / +14.0 ps, top +100.6 / +11.6 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +180.0 / +15.0 ps (hold at SS +46.7 ps) | R15, G9, G10, G13 |
 | Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +333.7, hold +11.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +333.4, hold +11.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +376.4, hold +14.3 ps | R15, `make check-flat-timing` (each build) |
-| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | setup -3.1 to +0.4 ps, clock to output -1.1 to +0.3 ps, hold -0.9 to +0.1 ps, no listed miss | same | 2,544 arcs within their bounds, most optimistic +0.3 ps, most pessimistic -3.1 ps, no listed miss | R15, `make check-handoff` |
+| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | setup -3.1 to +0.4 ps, clock to output -1.1 to +0.3 ps, hold -0.9 to +0.1 ps, no listed miss | same | 2,544 arcs within their bounds, most optimistic +0.3 ps, most pessimistic -3.1 ps, no listed miss; `func` mode also within them with `BUFx2` drivers and 20 fF loads and with `BUFx12f` and 1 fF, all three parts (M1) | R15, M1, `make check-handoff` |
 | Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 16.9 um (ring outputs), largest 2.8 fF; west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 18.7 um (east outputs), largest 2.55 fF; `clk` 4.90 um (20.85 um in R14, before 4eb6535) | R15, `make checks` |
 | Drop-in | the grade's top abstract equal to the 850 MHz top's in outline and pins | | | outline 410.4 x 205.2 um and 218 pins equal | `make check-drop-in` |
 | Loop reserve for the ECO (DR-09) | rounding delay plus 15 ps | +207.1 ps into the first correction's registers, +163.0 ps into the second's (layout, SS, no reserve) | +47.2 ps after the change (layout), +41.0 ps for the whole ECO lane at sign-off | no reserve: rounding synthesized; loop stages +32.1, +27.4, +31.0 ps (layout), rounding costs 51.1 and 31.2 ps of the second and third stages' slack | `runs/loop_reserve.rst`, `runs/speed_grade_900.rst` |

@@ -146,16 +146,15 @@ bench-grade:
 	$(grade_make) bench-eco bench-eco-trace-check
 
 # IR drop of each top fed from bumps at a 50 um pitch for each rail (Aligner cluster
-# architecture, power grid), as one point a bump and as a 16 um pad on the strap, in two
-# placements of the bump grid; not part of make signoff, whose ir item feeds every M9 strap
+# architecture, power grid), one point a bump on its nearest strap, over every phase of the
+# bump grid against the block; not part of make signoff, whose ir item feeds every M9 strap
 IR_BUMP_LEVELS := align_cluster align_cluster_900
-ir_bumps_case = $(PYTHON) -B checks/ir_bumps.py tile --config $(1)/config.toml --def $(1)/layout.def --out $(1)/out --read-only
+IR_BUMP_JOBS ?= 7
+ir_bumps_case = (cd $(1) && $(PYTHON) -B $(CURDIR)/checks/ir_bumps.py tile --config config.toml --out out --read-only)
 
 .PHONY: ir-bumps check-ir-bumps-cases
 ir-bumps:
-	@status=0; for level in $(IR_BUMP_LEVELS); do \
-	  $(PYTHON) -B checks/ir_bumps.py $$level --out $(BUILD)/ir_bumps || status=1; \
-	done; exit $$status
+	@$(PYTHON) -B checks/ir_bumps.py $(IR_BUMP_LEVELS) --jobs $(IR_BUMP_JOBS) --out $(BUILD)/ir_bumps
 
 check-ir-bumps-cases:
 	$(call check_cases,tests/cases/ir_bumps,ir bumps,ir_bumps_case)

@@ -3,19 +3,19 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN tile ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 100000 60000 ) ;
+DIEAREA ( 0 0 ) ( 60000 60000 ) ;
+COMPONENTS 2 ;
+    - u_frontend align_frontend + FIXED ( 5000 5000 ) N ;
+    - u_core core + PLACED ( 30000 5000 ) N ;
+END COMPONENTS
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
-      + ROUTED M9 1600 + SHAPE STRIPE ( 5000 0 ) ( 5000 60000 )
-      NEW M9 1600 + SHAPE STRIPE ( 30000 0 ) ( 30000 60000 )
-      NEW M9 1600 + SHAPE STRIPE ( 55000 0 ) ( 55000 60000 )
-      NEW M9 1600 + SHAPE STRIPE ( 80000 0 ) ( 80000 60000 )
-      NEW M8 1600 + SHAPE STRIPE ( 0 10000 ) ( 100000 10000 ) ;
+      + ROUTED M9 3200 + SHAPE STRIPE ( 30000 0 ) ( * 60000 )
+      NEW M9 1600 + SHAPE STRIPE ( 0 52000 ) ( 60000 52000 )
+      NEW M8 1600 + SHAPE STRIPE ( 0 10000 ) ( 60000 10000 ) ;
     - VSS ( PIN VSS ) ( * VSS ) + USE GROUND
-      + ROUTED M9 1600 + SHAPE STRIPE ( 17500 0 ) ( 17500 60000 )
-      NEW M9 1600 + SHAPE STRIPE ( 42500 0 ) ( 42500 60000 )
-      NEW M9 1600 + SHAPE STRIPE ( 67500 0 ) ( 67500 60000 )
-      NEW M9 1600 + SHAPE STRIPE ( 92500 0 ) ( 92500 60000 )
-      NEW M8 1600 + SHAPE STRIPE ( 0 20000 ) ( 100000 20000 ) ;
+      + ROUTED M9 1600 + SHAPE STRIPE ( 15000 0 ) ( 15000 60000 )
+      NEW M9 1600 + SHAPE STRIPE ( 45000 0 ) ( 45000 60000 )
+      NEW M8 1600 + SHAPE STRIPE ( 0 20000 ) ( 60000 20000 ) ;
 END SPECIALNETS
 END DESIGN

@@ -74,6 +74,7 @@ all: synth
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/route.mk
+-include tools/grid.mk
 -include tools/checks.mk
 -include tools/handoff.mk
 -include tools/model_compare.mk
@@ -146,10 +147,10 @@ bench-grade:
 	$(grade_make) bench-eco bench-eco-trace-check
 
 # IR drop of each top fed from bumps at a 50 um pitch for each rail (Aligner cluster
-# architecture, power grid), one point a bump on its nearest strap, over every phase of the
-# bump grid against the block; not part of make signoff, whose ir item feeds every M9 strap
+# architecture, Top grid fed from bumps), one point a bump on its nearest strap, over every
+# phase of the bump grid against the block, sign-off's ir item once a phase
 IR_BUMP_LEVELS := align_cluster align_cluster_900
-IR_BUMP_JOBS ?= 7
+IR_BUMP_JOBS ?= 12
 ir_bumps_case = (cd $(1) && $(PYTHON) -B $(CURDIR)/checks/ir_bumps.py tile --config config.toml --out out --read-only)
 
 .PHONY: ir-bumps check-ir-bumps-cases
@@ -177,6 +178,7 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 	$(MAKE) check-layout-sums-cases
 	$(MAKE) check-lef-compare-cases
 	$(MAKE) check-ir-bumps-cases
+	$(MAKE) check-signal-pins-cases
 
 # memory clock gates of each partition at SS and FF, from sign-off's netlists and parasitics
 MEMORY_GATE_LEVELS := align_lane:align_lane align_frontend:align_frontend
@@ -248,6 +250,8 @@ signoff:
 	$(MAKE) check-layout-sums || status=1; \
 	$(grade_make) -k checks-grade || status=1; \
 	$(MAKE) check-drop-in || status=1; \
+	$(MAKE) check-signal-pins || status=1; \
+	$(MAKE) ir-bumps || status=1; \
 	exit $$status
 
 # the speed grade to GDS: partitions, their views, the top

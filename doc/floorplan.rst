@@ -276,14 +276,58 @@ Power grid
      - M7
      - 0.544 um straps at 10.8 um
    * - top
-     - M8, M9
-     - 1.6 um straps at 25 um, the M9 straps being the supply pins
+     - M8
+     - 1.6 um straps at 25 um as routed, and three 2.0 um straps of each net added in
+       each 25 um band by the grid revision
+   * - top
+     - M9
+     - straps at 25 um, 1.6 um wide as routed and 10 um wide after the grid revision,
+       which are the supply pins
 
 The memories' M4 supply rails are joined by vias to the M5 straps that cross them. At
 the top the M6 straps cross the partitions and join their M5 pins. The vias between M6
 and M7 are cut at a 0.078 um pitch and those between M8 and M9 at 0.114 um, because the
-default arrays break the cut spacing of the kit's rule deck. M8 and M9 are given
-resistances of 8.4 and 8.9 mOhm a square for the tools' drop analysis.
+default arrays break the cut spacing of the kit's rule deck. The platform gives M8 and
+M9 no resistance, so the layout scripts set 8.4 and 8.9 ohm per micron of a
+minimum-width (40 nm) wire, about 0.34 and 0.36 ohm a square, for their own timing and
+drop analysis. Sign-off's drop analysis takes the kit's 0.401 ohm a square on M7, M8
+and M9.
+
+Top grid above M7
+-----------------
+
+The chip feeds each cluster from bumps, one for each rail on a 50 um square grid, with
+the two rails' grids offset by 25 um in x and in y. A bump lands at one point on the
+nearest M9 strap of its rail, and the cluster's position against the bump grid differs
+from one cluster of the column to the next (Aligner cluster architecture, Top grid fed
+from bumps). The grid as routed spreads a bump's current poorly. Fed that way, the drop
+at the front end's supply node reached 5.7% at the worst phase, most of it on M9 and
+M8 around the bumps (runs/ir_bumps.rst).
+
+A scripted stage after routing revises the top's grid above M7 and writes the result as
+a layout of its own (``7_grid``), which sign-off, the views, the GDS merge and the
+hand-off read. The routed layout before it stays as released. The stage changes only
+supply wires and vias from V7 up, with the same shapes on every top.
+
+* Each M9 strap widens to 10 um away from the strap of the other rail beside it, so
+  each pair keeps its 1.0 um gap and a pair stands 4.0 um from the next. The outermost
+  straps stop 1.0 um inside the die. The kit sets no maximum width on M9.
+* M8 takes three added straps of each net in each 25 um band between the routed pairs,
+  2.0 um wide (the kit's maximum), alternating between the nets with gaps of 1.36 um,
+  and straps in the bands at the die's top and bottom edges as far as they fit 1.0 um
+  inside the die.
+* V8 arrays fill every crossing of an M8 strap with an M9 strap of its net, and V7
+  arrays every crossing where an M7 strap of the net runs across the whole height of an
+  added M8 strap. Both are cut at the routed arrays' size, spacing and enclosure.
+* Wires of 1 um or more keep 1.0 um from their neighbours, which the stage checks for
+  the M9 straps before it writes the layout.
+
+Cells, placement, the clock tree, signal wires, signal pins, the partitions and the
+grid from M1 to M7 stay as routed, so timing and power do not move. Sign-off holds this
+with a frozen table whose start is the routed layout (M1 to M6 and V1 to V6, with the
+netlist, placement, clock tree, base layers and outline) and a goal that admits only the
+two supply nets among the rerouted nets. The supply pins (the M9 straps) widen, and the
+outline and signal pins are compared with release 1.4's abstract.
 
 A partition's only horizontal supply paths are its rails, because its straps run
 upright on M5 and it has no layer above them. Any area without rows that reaches from

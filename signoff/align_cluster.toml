@@ -3,8 +3,8 @@ design = "designs/align_cluster.json"
 
 [files]
 synth = "build/align_cluster/synth/synth.v"
-def = "build/align_cluster/route/6_final.def"
-gds = "build/align_cluster/route/6_final.gds"
+def = "build/align_cluster/route/7_grid.def"
+gds = "build/align_cluster/route/7_grid.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -85,3 +85,17 @@ reason = "address, write flag and data are held in the ring node while the reque
 [[goal]]
 figure = "power_mw"
 max = 106
+
+# The grid revision above M7 (floorplan document, Top grid above M7) keeps every cell,
+# place, clock tree and wire up to M6 of the routed top. M7 is not held, because each
+# V7 array at a new crossing has its M7 shapes, so the goal below admits the supply nets
+# and no signal net. Signal pins are held by the abstract comparison with release 1.4.
+[frozen]
+start = "build/align_cluster/route/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "the top's supply grid is revised above M7 on its routed layout"
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2

@@ -3,8 +3,8 @@ design = "designs/align_cluster_900.json"
 
 [files]
 synth = "build/grade900/align_cluster/synth/synth.v"
-def = "build/grade900/align_cluster/route/6_final.def"
-gds = "build/grade900/align_cluster/route/6_final.gds"
+def = "build/grade900/align_cluster/route/7_grid.def"
+gds = "build/grade900/align_cluster/route/7_grid.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -93,3 +93,17 @@ workload = "test=workload,eco +period_ns=1.111"
 [[goal]]
 figure = "power_mw"
 max = 108
+
+# The grid revision above M7 (floorplan document, Top grid above M7) keeps every cell,
+# place, clock tree and wire up to M6 of the routed top. M7 is not held, because each
+# V7 array at a new crossing has its M7 shapes, so the goal below admits the supply nets
+# and no signal net. Signal pins are held by the abstract comparison with release 1.4.
+[frozen]
+start = "build/grade900/align_cluster/route/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "the top's supply grid is revised above M7 on its routed layout"
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2

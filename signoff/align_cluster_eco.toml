@@ -3,8 +3,8 @@ design = "designs/align_cluster_eco.json"
 
 [files]
 synth = "build/align_cluster_eco/synth/synth.v"
-def = "build/align_cluster_eco/route/6_final.def"
-gds = "build/align_cluster_eco/route/6_final.gds"
+def = "build/align_cluster_eco/route/7_grid.def"
+gds = "build/align_cluster_eco/route/7_grid.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -82,14 +82,22 @@ scheme = "qualified"
 from = ["u_ring_node.write_data", "u_ring_node.header"]
 reason = "address, write flag and data are held in the ring node while the request is high and used by the core after its synchronized request"
 
-# The top is not placed or routed again: only the lane's views and layout change, and its
-# DEF is the base's byte for byte. Sign-off refuses a DEF start that equals the final
-# layout, so the start is the base's routed netlist, and make check-eco-frozen holds the
-# DEF itself.
+# The top is not placed or routed again: only the lane's views and layout change, and
+# its routed DEF and its DEF with the revised grid are the base's byte for byte (make
+# check-eco-frozen). The start is the routed DEF before the grid revision above M7
+# (floorplan document, Top grid above M7), which keeps every cell, place, clock tree and
+# wire up to M6. M7 is not held, because each V7 array at a new crossing has its M7
+# shapes, so the goal on rerouted nets admits the supply nets and no signal net. Signal
+# pins are held by the abstract comparison with release 1.4.
 [frozen]
-start = "build/align_cluster/route/6_final.v"
-keep = ["ports", "netlist", "clock_tree"]
-reason = "the ECO revision changes only the lane master; the top keeps the base's layout and reads the ECO lane's views"
+start = "build/align_cluster_eco/route/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "the ECO revision changes only the lane master, and the top's supply grid is revised above M7 on the base's routed layout"
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2
 
 # power on the sustained workload, with every memory clocked only when enabled
 [[goal]]

@@ -163,13 +163,14 @@ done
 @echo "PASS $(2) cases: the good case passes and $(words $(wildcard $(1)/bad/*)) bad ones fail"
 endef
 
-# the routed DEF and GDS of the 850 MHz levels against release 1.3's
-LAYOUT_SUMS := checks/layouts_850.sha256
+# the routed DEF and GDS before the grid revision: the 850 MHz levels against release
+# 1.3's, the grade's against release 1.4's
+LAYOUT_SUMS := checks/layouts_850.sha256 checks/layouts_900.sha256
 layout_sums_case = $(PYTHON) -B checks/layout_sums.py --root $(1) $(1)/sums.sha256
 
 .PHONY: check-layout-sums check-layout-sums-cases
 check-layout-sums:
-	@$(PYTHON) -B checks/layout_sums.py $(LAYOUT_SUMS)
+	@status=0; for list in $(LAYOUT_SUMS); do $(PYTHON) -B checks/layout_sums.py $$list || status=1; done; exit $$status
 
 check-layout-sums-cases:
 	$(call check_cases,tests/cases/layout_sums,layout sums,layout_sums_case)
@@ -187,6 +188,23 @@ check-drop-in:
 
 check-lef-compare-cases:
 	$(call check_cases,tests/cases/lef_compare,lef compare,lef_compare_case)
+
+# outline and signal pins of each revision's top abstract against release 1.4's,
+# whose supply pins the grid revision widens
+SIGNAL_PINS_REFERENCE := checks/abstract_14_signal_pins.lef
+SIGNAL_PINS_ABSTRACTS := base:$(BUILD)/handoff/base/align_cluster.lef eco:$(BUILD)/handoff/eco/align_cluster.lef \
+  900:$(GRADE_BUILD)/handoff/900/align_cluster.lef
+signal_pins_case = $(call lef_compare,$(1)/reference.lef,$(1)/candidate.lef,tile,$(2)) --signal-pins
+
+.PHONY: check-signal-pins check-signal-pins-cases
+check-signal-pins:
+	@status=0; for entry in $(SIGNAL_PINS_ABSTRACTS); do \
+	  $(call lef_compare,$(SIGNAL_PINS_REFERENCE),$${entry#*:},align_cluster,align_cluster $${entry%%:*}) --signal-pins \
+	    || status=1; \
+	done; exit $$status
+
+check-signal-pins-cases:
+	$(call check_cases,tests/cases/signal_pins,signal pins,signal_pins_case)
 
 # unknown control outputs of the top after both resets, in four states
 XPROP_SOURCES = $(RTL_CLUSTER) $(sort $(wildcard tb/models/*.sv)) tests/xprop_tb.sv

@@ -53,7 +53,7 @@ $(ECO_TOP)/synth/synth.v: $(BUILD)/align_cluster/synth/synth.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(ECO_TOP)/route/6_final.def $(ECO_TOP)/route/6_final.odb: $(ECO_TOP)/route/%: $(BUILD)/align_cluster/route/%
+$(addprefix $(ECO_TOP)/route/,6_final.def 6_final.odb 7_grid.def 7_grid.odb): $(ECO_TOP)/route/%: $(BUILD)/align_cluster/route/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -75,10 +75,20 @@ $(ECO_TOP)/route/6_final.gds: $(ECO_TOP)/route/6_final.def $(ECO_LANE)/route/6_f
 	  -rd block_gds="$(BUILD)/align_frontend/route/6_final.gds $(ECO_LANE)/route/6_final.gds" \
 	  > $(ECO_TOP)/route/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/route/gds.log; exit 1; }
 
+$(ECO_TOP)/route/7_grid.gds: $(ECO_TOP)/route/7_grid.def $(ECO_LANE)/route/6_final.gds \
+  $(BUILD)/align_frontend/route/6_final.gds $(ECO_LANE)/views/align_lane.lef \
+  $(BUILD)/align_frontend/views/align_frontend.lef flow/gds.py
+	@echo "gds: align_cluster_eco with the revised grid"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd def=$(ECO_TOP)/route/7_grid.def -rd out=$@ \
+	  -rd blocks="$(BUILD)/align_frontend/views/align_frontend.lef $(ECO_LANE)/views/align_lane.lef" \
+	  -rd block_gds="$(BUILD)/align_frontend/route/6_final.gds $(ECO_LANE)/route/6_final.gds" \
+	  > $(ECO_TOP)/route/gds_grid.log 2>&1 || { tail -n 20 $(ECO_TOP)/route/gds_grid.log; exit 1; }
+
 .PHONY: eco eco-lane eco-top equiv-align_lane_eco
 eco-lane: $(ECO_LANE)/route/6_final.gds $(ECO_LANE)/route/align_lane_eco_route.png $(ECO_LANE)/synth/synth.v \
   $(foreach file,align_lane_ss.lib align_lane_tt.lib align_lane_ff.lib align_lane.lef align_lane.v,$(ECO_LANE)/views/$(file))
-eco-top: $(ECO_TOP)/route/6_final.gds $(ECO_TOP)/route/6_final.odb $(ECO_TOP)/route/cts.sha $(ECO_TOP)/synth/synth.v
+eco-top: $(ECO_TOP)/route/6_final.gds $(ECO_TOP)/route/6_final.odb $(ECO_TOP)/route/7_grid.gds $(ECO_TOP)/route/7_grid.odb $(ECO_TOP)/route/cts.sha $(ECO_TOP)/synth/synth.v
 eco: eco-rtl eco-lane eco-top
 
 # the ECO lane's routed netlist against the patched RTL
@@ -91,14 +101,16 @@ equiv-align_lane_eco: $(BUILD)/align_lane_eco/equiv/route/verdict.txt
 
 # macros and supply wiring as the base left them, which the frozen table cannot name
 .PHONY: check-eco-frozen checks-eco
-check-eco-frozen: $(ECO_LANE)/route/6_final.def $(ECO_TOP)/route/6_final.def
+check-eco-frozen: $(ECO_LANE)/route/6_final.def $(ECO_TOP)/route/6_final.def $(ECO_TOP)/route/7_grid.def
 	@$(PYTHON) checks/eco_frozen.py --name $(notdir $(ECO_LANE)) $(BUILD)/align_lane/route/6_final.def \
 	  $(ECO_LANE)/route/6_final.def
 	@$(PYTHON) checks/eco_frozen.py --name $(notdir $(ECO_TOP)) --macro-prefix align_ \
 	  $(BUILD)/align_cluster/route/6_final.def $(ECO_TOP)/route/6_final.def
-	@cmp $(BUILD)/align_cluster/route/6_final.def $(ECO_TOP)/route/6_final.def \
-	  && echo "PASS eco frozen $(notdir $(ECO_TOP)): DEF equal to the base's" \
-	  || { echo "FAIL eco frozen $(notdir $(ECO_TOP)): DEF differs from the base's"; exit 1; }
+	@status=0; for stage in 6_final 7_grid; do \
+	  cmp $(BUILD)/align_cluster/route/$$stage.def $(ECO_TOP)/route/$$stage.def \
+	    && echo "PASS eco frozen $(notdir $(ECO_TOP)): $$stage.def equal to the base's" \
+	    || { echo "FAIL eco frozen $(notdir $(ECO_TOP)): $$stage.def differs from the base's"; status=1; }; \
+	done; exit $$status
 
 # the layout checks on the ECO lane, and the top with it; the ECO top's port nets are
 # read with the base's extraction, whose DEF check-eco-frozen finds equal

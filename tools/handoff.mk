@@ -20,13 +20,13 @@ handoff_lane_900 := $(BUILD)/align_lane
 handoff_frontend := $(BUILD)/align_frontend
 handoff_level = $(if $(filter align_cluster,$(2)),$(handoff_top_$(1)),$(if $(filter align_lane,$(2)),$(handoff_lane_$(1)),$(handoff_frontend)))
 
-handoff_inputs = $(if $(handoff_top_$(1)),,$(error REVISION takes base or eco, not $(1)))$(handoff_top_$(1))/route/6_final.odb \
-  $(handoff_top_$(1))/route/6_final.gds $(handoff_top_$(1))/route/cts.sha \
+handoff_inputs = $(if $(handoff_top_$(1)),,$(error REVISION takes base or eco, not $(1)))$(handoff_top_$(1))/route/7_grid.odb \
+  $(handoff_top_$(1))/route/7_grid.gds $(handoff_top_$(1))/route/cts.sha \
   $(foreach corner,$(HANDOFF_CORNERS),$(handoff_lane_$(1))/views/align_lane_$(corner).lib \
     $(handoff_frontend)/views/align_frontend_$(corner).lib) \
   $(foreach level,$(PARTITIONS),$(addprefix $(call handoff_level,$(1),$(level))/,route/6_final.odb route/6_final.v \
     $(foreach corner,$(HANDOFF_CORNERS),views/$(level)_$(corner).spef)))
-handoff_scripts = flow/views.tcl flow/handoff_views.tcl $(call route_settings,align_cluster) tools/handoff.mk
+handoff_scripts = flow/handoff_views.tcl flow/handoff_netlists.tcl $(call route_settings,align_cluster) tools/handoff.mk
 # the func models keep the names they had before the shift models came
 handoff_model_name = align_cluster_$(if $(filter func,$(1)),,$(1)_)$(2)
 handoff_models := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_name,$(mode),$(corner))))
@@ -116,7 +116,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_model,$(mode),$(corner),$(call handoff_model_name,$(mode),$(corner))))))
 
 $(HANDOFF)/%/align_cluster.gds: $(HANDOFF)/%/work/inputs.sha
-	@cp $(handoff_top_$*)/route/6_final.gds $@
+	@cp $(handoff_top_$*)/route/7_grid.gds $@
 
 # the partitions' routed netlists and parasitics, as they were signed off
 define handoff_partition
@@ -131,9 +131,11 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call handoff_partition,$(level))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,$(level),$(corner)))))
 
-# netlists for LVS with supplies, taps, decaps and fill, one layout session a level
+# netlists for LVS with supplies, taps, decaps and fill, one layout session a level,
+# the top's from its layout with the revised grid
 handoff_netlist_session = $(call route_session,$(2),flow/handoff_netlists.tcl,$(HANDOFF)/$(1)/work/netlist_$(2).log,\
   CORNERS=ss NETLIST_DIR=$(HANDOFF)/$(1)/work RESULTS_DIR=$(call handoff_level,$(1),$(2))/route \
+  NETLIST_LAYOUT=$(if $(filter align_cluster,$(2)),7_grid,6_final) \
   BUILD_DIR=$(HANDOFF)/$(1)/work/blocks)
 
 define handoff_netlist
@@ -152,7 +154,7 @@ handoff_sta = FLOW_HOME=$(FLOW_HOME) HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_BLOCK
 define handoff_mode
 $$(HANDOFF)/%/align_cluster_$(1).sdc: constraints/align_cluster.sdc flow/handoff_sdc.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF)/%/work/latency_$(corner).txt)
-	@$$(TCLSH) flow/handoff_sdc.tcl $(1) constraints/align_cluster.sdc $$(handoff_top_$$*)/route/6_final.odb \
+	@$$(TCLSH) flow/handoff_sdc.tcl $(1) constraints/align_cluster.sdc $$(handoff_top_$$*)/route/7_grid.odb \
 	  $$(filter %.txt,$$^) > $$@.new && mv $$@.new $$@
 
 $$(HANDOFF)/%/work/sdc_$(1).txt: $$(HANDOFF)/%/align_cluster_$(1).sdc $$(HANDOFF)/%/align_cluster.v \

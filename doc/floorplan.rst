@@ -277,12 +277,12 @@ Power grid
      - 0.544 um straps at 10.8 um
    * - top
      - M8
-     - 1.6 um straps at 25 um as routed, and three 2.0 um straps of each net added in
-       each 25 um band by the grid revision
+     - straps at 25 um, 1.6 um wide as routed and 2.0 um after the grid revision, which
+       adds three 2.0 um straps of each net in each 25 um band
    * - top
      - M9
-     - straps at 25 um, 1.6 um wide as routed and 10 um wide after the grid revision,
-       which are the supply pins
+     - straps at 25 um, 1.6 um wide as routed and 2.0 um after the grid revision, which
+       are the supply pins
 
 The memories' M4 supply rails are joined by vias to the M5 straps that cross them. At
 the top the M6 straps cross the partitions and join their M5 pins. The vias between M6
@@ -309,18 +309,25 @@ a layout of its own (``7_grid``), which sign-off, the views, the GDS merge and t
 hand-off read. The routed layout before it stays as released. The stage changes only
 supply wires and vias from V7 up, with the same shapes on every top.
 
-* Each M9 strap widens to 10 um away from the strap of the other rail beside it, so
-  each pair keeps its 1.0 um gap and a pair stands 4.0 um from the next. The outermost
-  straps stop 1.0 um inside the die. The kit sets no maximum width on M9.
-* M8 takes three added straps of each net in each 25 um band between the routed pairs,
-  2.0 um wide (the kit's maximum), alternating between the nets with gaps of 1.36 um,
-  and straps in the bands at the die's top and bottom edges as far as they fit 1.0 um
-  inside the die.
+* Every M8 and M9 strap widens from 1.6 um to 2.0 um, away from the strap of the other
+  rail beside it, so each pair keeps its 1.0 um gap. The kit's LEF caps M8 at 2.0 um
+  and sets no maximum on M9, but its rule deck states 2.0 um for both (M8.W.5 and
+  M9.W.5), and a first layout with 10 um M9 straps failed M9.W.5 at sign-off.
+* M8 takes three added 2.0 um straps of each net in each 25 um band between the pairs,
+  alternating between the nets with gaps of 1.2 um, and as many as fit 1.0 um inside
+  the die in the bands at its top and bottom edges (49 in all).
 * V8 arrays fill every crossing of an M8 strap with an M9 strap of its net, and V7
   arrays every crossing where an M7 strap of the net runs across the whole height of an
-  added M8 strap. Both are cut at the routed arrays' size, spacing and enclosure.
-* Wires of 1 um or more keep 1.0 um from their neighbours, which the stage checks for
-  the M9 straps before it writes the layout.
+  M8 strap. Both are cut at the routed arrays' size, spacing and enclosure.
+* Wires of 1 um or more keep 1.0 um from their neighbours. The stage checks this for
+  every pair of widened straps before it writes the layout, and the added straps keep
+  it by construction.
+
+M9 gains no straps, so a bump still lands on one of the 33 straps and the phases of
+the bump grid stay as few as before. The added M8 straps bring a rail's M8 from 1.6 um
+to 8.0 um in each 25 um, and current from a bump reaches M8 within about 3 um along its
+strap instead of 12.5 um. Each added strap also crosses every M7 strap of its net, so
+current enters M7 four times as often along its length.
 
 Cells, placement, the clock tree, signal wires, signal pins, the partitions and the
 grid from M1 to M7 stay as routed, so timing and power do not move. Sign-off holds this

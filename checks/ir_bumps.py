@@ -352,6 +352,7 @@ def main():
     parser.add_argument("--plan-only", action="store_true", help="print the phases and write the configurations")
     parser.add_argument("--read-only", action="store_true", help="read the reports of an earlier run")
     parser.add_argument("--keep-runs", action="store_true", help="keep each run's whole folder, not only its report")
+    parser.add_argument("--resume", action="store_true", help="run only the phases without a readable report")
     args = parser.parse_args()
     if (args.config or args.def_file) and len(args.levels) > 1:
         parser.error("--config and --def take a single level")
@@ -420,8 +421,20 @@ def main():
         print(f"running {len(phases)} phases, {args.jobs} at a time")
         jobs = [(str(out / f"{phase['name']}.toml"), str(out / phase["name"]), str(out / f"{phase['name']}.log"),
                  args.timeout, args.keep_runs) for phase in phases]
+        # an interrupted sweep goes on from the phases whose report can be read
+        todo = list(range(len(phases)))
+        if args.resume:
+            for index, phase in enumerate(phases):
+                try:
+                    drops(out / phase["name"] / "report.json", phase)
+                    codes[index] = 0
+                except (OSError, ValueError, PlanError):
+                    continue
+            todo = [index for index in todo if codes[index] is None]
+            print(f"{len(phases) - len(todo)} phases read from an earlier run")
         with ProcessPoolExecutor(args.jobs) as pool:
-            codes = list(pool.map(run_phase, jobs))
+            for index, code in zip(todo, pool.map(run_phase, [jobs[index] for index in todo])):
+                codes[index] = code
 
     rows, status, over, unread = [], 0, 0, 0
     worst = {}

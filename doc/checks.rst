@@ -75,10 +75,10 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        at SS. A sign-off folder without a level's run stops it with that file named
    * - ``check-eco-frozen``
      - DEF of the base's routed lane and of the ECO lane, and of the base's top and the
-       ECO top
+       ECO top, routed and with the revised grid
      - every memory (at the top every partition) in the same place and orientation, and
-       every statement of the supply nets' wiring unchanged; the ECO top's DEF equal to the
-       base's byte for byte
+       every statement of the supply nets' wiring unchanged; the ECO top's routed DEF and
+       its DEF with the revised grid equal to the base's byte for byte
      - The ECO lane's DEF with its forward store flipped (``FN`` for ``N``) gave one moved
        macro. With every ``VIA45_1_2_58_58`` of the supply nets named ``VIA34_1_2_58_52``
        it gave 5,674 of 20,793 statements of ``VDD`` and 5,709 of 20,918 of ``VSS`` changed.
@@ -111,8 +111,10 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        values and failed against the expected one. The base trace in place of the ECO
        trace failed at entry 75 (``b974ffe3`` where ``b974ffe2`` is expected)
    * - ``check-layout-sums``
-     - routed DEF and GDS of the five 850 MHz levels, and ``checks/layouts_850.sha256``
-       (their SHA-256 sums from release 1.3's release run)
+     - routed DEF and GDS, before the grid revision, of the five 850 MHz levels and the
+       three levels of the grade, and ``checks/layouts_850.sha256`` and
+       ``checks/layouts_900.sha256`` (their SHA-256 sums from the release runs of
+       release 1.3 and release 1.4, R15)
      - every file present and equal to its listed sum
      - Four hand-made cases in ``tests/cases/layout_sums`` fail with their expected line
        (an altered sum, a missing file, an unparsed line, a list without a file; ``make
@@ -126,17 +128,33 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        moved pin, a pin on another layer, a missing pin, a changed size, an unparsed
        shape; ``make check-lef-compare-cases``). Against a stale abstract of an older
        850 MHz layout it failed with 191 differences on the west, east, ring and scan pins
+   * - ``check-signal-pins``
+     - the top's abstract of each revision and of the grade, and
+       ``checks/abstract_14_signal_pins.lef`` (outline and signal pins of release 1.4's
+       top abstract, written by ``checks/lef_compare.py --write-signal-pins`` from the
+       hand-off of release run R15)
+     - the same outline, class and site, and every signal pin with the same direction,
+       use, layers and shapes; supply pins are left out, because the grid revision widens
+       them
+     - Three hand-made cases in ``tests/cases/signal_pins`` fail with their expected line
+       (a moved pin, a changed size, a reference without signal pins; ``make
+       check-signal-pins-cases``). The good case, whose supply pins are wider than the
+       reference's, fails the comparison without ``--signal-pins``
    * - ``ir-bumps``
-     - each top's configuration with source points added, and its routed DEF's M9 straps
-     - sign-off's ``ir`` item with the top's supply fed from bumps at a 50 um pitch for
-       each rail instead of along every M9 strap, as one point a bump and as a 16 um pad
-       (points every 2 um along the strap), each in two placements of the bump grid; every
-       drop within the top's 2.25%. Not part of ``make signoff``: it fails today on the
-       one-point bumps (README, Status)
-     - Six hand-made cases in ``tests/cases/ir_bumps`` fail with their expected line (a net
-       without M9 straps, a layout without a die area, a drop over 2.25%, a report without
-       the VSS drop, a report without the ``ir`` check, a missing report; ``make
-       check-ir-bumps-cases``)
+     - each top's configuration and the M9 straps of the DEF that it names
+     - sign-off's ``ir`` item, once a phase, with the top's supply fed from bumps on a
+       50 um grid for each rail, the two rails' grids 25 um apart in x and y. Each bump
+       lands at one point on the centre line of its rail's nearest M9 strap, and these
+       points replace the configuration's own sources. The phases are every y phase at
+       2.5 um steps, each x phase that changes the strap on which a bump lands, and for
+       each rail the phase that puts the front end's supply node farthest from its bumps.
+       Every drop within the top's 2.25%, and every run read
+     - Eleven hand-made cases in ``tests/cases/ir_bumps`` fail with their expected line
+       (sources that can't be replaced, in a ``[power.sources]`` table, an inline table
+       or an included file; a drop over 2.25% at one phase; a missing report; a run that
+       used other source points than planned; a report without the VSS drop or without
+       the ``ir`` check; a net without M9 straps; a layout without a die area or without
+       the front end; ``make check-ir-bumps-cases``)
    * - ``checks-grade``
      - the speed grade's levels in ``build/grade900``, under their 850 MHz names
      - the checks above with the grade's labels (``align_lane_900`` and so on), its flat

@@ -216,3 +216,80 @@ these findings 12 to 16, and they continue the table here as DR-21 to DR-25.
      - Work may move between the loop's three stages where a path report calls for it,
        with three contexts, the three-cycle recurrence and cycle-exact outputs kept.
      - each stage's slack at placement and after routing (``runs/speed_grade_900.rst``)
+
+Top grid fed from bumps
+-----------------------
+
+The plan for the grid revision above M7 (Aligner cluster architecture, Top grid fed from
+bumps) was reviewed in the same way, and its findings continue the table as DR-26 to
+DR-32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-26
+     - A stage that rewrites the base and ECO tops' routed DEF and GDS changes four of
+       the ten files held to release 1.3's checksums, so every later release run fails
+       that check. A side file instead would leave the views, GDS merge and hand-off on
+       the old grid.
+     - high
+     - The stage writes a layout of its own (``7_grid``). The routed layouts keep their
+       checksums (release 1.4's for the grade), and sign-off, the views, the GDS merge
+       and the hand-off read the revised layout.
+     - ``make check-layout-sums`` in ``make signoff`` on the routed layouts, and the
+       hand-off's GDS, copied from the revised layout's
+   * - DR-27
+     - A new M8 strap over the front end crosses about 12 M7 straps of its net, so 12
+       new V7 arrays bring M7 shapes. Holding M7 in the frozen table then fails on every
+       top, and leaving it out leaves the top's M7 signal wiring unguarded.
+     - high
+     - The frozen table holds M1 to M6 and V1 to V6, and a goal on ``nets_rerouted``
+       admits the two supply nets and no signal net.
+     - sign-off's ``frozen`` item at each top (``nets_rerouted`` 2, counting ``VDD`` and
+       ``VSS``)
+   * - DR-28
+     - Shapes derived from each top's own drop map give the grade other M9 shapes than
+       the 850 MHz top, so the drop-in comparison of all 218 pins fails and one bump plan
+       no longer fits both parts. Run again on the ECO top's copy, the stage would apply
+       twice or differ.
+     - high
+     - One set of shapes, from the worst map over the tops and phases, for the base and
+       the grade. The ECO top copies the base's revised layout.
+     - ``make check-drop-in`` with supply pins, and ``make check-eco-frozen``
+   * - DR-29
+     - A 205.2 um cluster moves 5.2 um against the 50 um bump pitch from one cluster to
+       the next. Steps of 12.5 um can miss a bump midway between crossings, and the
+       farthest phase planned for ``VDD`` alone misses ``VSS``.
+     - high
+     - The sweep takes y at 2.5 um steps, every x phase that changes the strap on which
+       a bump lands, and the farthest phase for each rail.
+     - ``make ir-bumps`` on the revised tops (``runs/ir_bumps.rst``, phase count and time)
+   * - DR-30
+     - The kit caps M8 at 2.0 um, so a 1.6 um strap gains a fifth at most, and a strap
+       laid against an existing one merges to 3.2 um and fails. The straps of a pair
+       stand 1.0 um apart, the minimum beside wires of 1 um or more.
+     - medium
+     - M9 widens, M8 takes added straps at the maximum width, and the wide-metal spacing
+       is kept and checked by the stage.
+     - sign-off's ``routing`` and ``drc`` items on the revised tops
+   * - DR-31
+     - The ECO top's configuration already has a frozen table, and a second one makes
+       the file unreadable.
+     - medium
+     - One table with the existing items and the revision's.
+     - sign-off of ``align_cluster_eco``
+   * - DR-32
+     - A sweep that inserts its sources under ``[power]`` defines them twice in a
+       configuration that holds its own, and picking every second strap by list position
+       moves the bumps east of an added strap by 25 um.
+     - medium
+     - The sweep replaces the configuration's sources and places each bump by position
+       on its rail's nearest strap.
+     - the sweep's bad cases in ``make check``, three of them with sources that can't be
+       replaced

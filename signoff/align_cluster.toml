@@ -86,6 +86,14 @@ reason = "address, write flag and data are held in the ring node while the reque
 figure = "power_mw"
 max = 106
 
+# IR drop with the supply fed at the bumps, one point a bump on the nearest M9 strap of
+# its rail (Aligner cluster architecture, Top grid fed from bumps), at the worst phase of
+# make ir-bumps: VDD bumps at x = 48.7 + 50i um and y = 12.5 + 50j um, VSS bumps 25 um off
+# in x and y. make ir-bumps replaces these sources at every phase.
+[power]
+sources.VDD = [["M9", 59.960, 12.500], ["M9", 59.960, 62.500], ["M9", 59.960, 112.500], ["M9", 59.960, 162.500], ["M9", 109.960, 12.500], ["M9", 109.960, 62.500], ["M9", 109.960, 112.500], ["M9", 109.960, 162.500], ["M9", 159.960, 12.500], ["M9", 159.960, 62.500], ["M9", 159.960, 112.500], ["M9", 159.960, 162.500], ["M9", 209.960, 12.500], ["M9", 209.960, 62.500], ["M9", 209.960, 112.500], ["M9", 209.960, 162.500], ["M9", 259.960, 12.500], ["M9", 259.960, 62.500], ["M9", 259.960, 112.500], ["M9", 259.960, 162.500], ["M9", 309.960, 12.500], ["M9", 309.960, 62.500], ["M9", 309.960, 112.500], ["M9", 309.960, 162.500], ["M9", 359.960, 12.500], ["M9", 359.960, 62.500], ["M9", 359.960, 112.500], ["M9", 359.960, 162.500], ["M9", 384.960, 12.500], ["M9", 384.960, 62.500], ["M9", 384.960, 112.500], ["M9", 384.960, 162.500]]
+sources.VSS = [["M9", 31.960, 37.500], ["M9", 31.960, 87.500], ["M9", 31.960, 137.500], ["M9", 31.960, 187.500], ["M9", 81.960, 37.500], ["M9", 81.960, 87.500], ["M9", 81.960, 137.500], ["M9", 81.960, 187.500], ["M9", 131.960, 37.500], ["M9", 131.960, 87.500], ["M9", 131.960, 137.500], ["M9", 131.960, 187.500], ["M9", 181.960, 37.500], ["M9", 181.960, 87.500], ["M9", 181.960, 137.500], ["M9", 181.960, 187.500], ["M9", 231.960, 37.500], ["M9", 231.960, 87.500], ["M9", 231.960, 137.500], ["M9", 231.960, 187.500], ["M9", 281.960, 37.500], ["M9", 281.960, 87.500], ["M9", 281.960, 137.500], ["M9", 281.960, 187.500], ["M9", 331.960, 37.500], ["M9", 331.960, 87.500], ["M9", 331.960, 137.500], ["M9", 331.960, 187.500], ["M9", 381.960, 37.500], ["M9", 381.960, 87.500], ["M9", 381.960, 137.500], ["M9", 381.960, 187.500]]
+
 # The grid revision above M7 (floorplan document, Top grid above M7) keeps every cell,
 # place, clock tree and wire up to M6 of the routed top. M7 is not held, because each
 # V7 array at a new crossing has its M7 shapes, so the goal below admits the supply nets

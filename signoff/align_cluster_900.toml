@@ -83,10 +83,16 @@ scheme = "qualified"
 from = ["u_ring_node.write_data", "u_ring_node.header"]
 reason = "address, write flag and data are held in the ring node while the request is high and used by the core after its synchronized request"
 
-# the workload runs the core clock at the grade's period, so that its power is the
-# grade's; the other runs keep the bench's own 1.176 ns
+# The workload runs the core clock at the grade's period, so that its power is the
+# grade's; the other runs keep the bench's own 1.176 ns. The IR drop is taken with the
+# supply fed at the bumps, one point a bump on the nearest M9 strap of its rail (Aligner
+# cluster architecture, Top grid fed from bumps), at the worst phase of make ir-bumps:
+# VDD bumps at x = 48.7 + 50i um and y = 12.5 + 50j um, VSS bumps 25 um off in x and y.
+# make ir-bumps replaces these sources at every phase.
 [power]
 workload = "test=workload,eco +period_ns=1.111"
+sources.VDD = [["M9", 59.960, 12.500], ["M9", 59.960, 62.500], ["M9", 59.960, 112.500], ["M9", 59.960, 162.500], ["M9", 109.960, 12.500], ["M9", 109.960, 62.500], ["M9", 109.960, 112.500], ["M9", 109.960, 162.500], ["M9", 159.960, 12.500], ["M9", 159.960, 62.500], ["M9", 159.960, 112.500], ["M9", 159.960, 162.500], ["M9", 209.960, 12.500], ["M9", 209.960, 62.500], ["M9", 209.960, 112.500], ["M9", 209.960, 162.500], ["M9", 259.960, 12.500], ["M9", 259.960, 62.500], ["M9", 259.960, 112.500], ["M9", 259.960, 162.500], ["M9", 309.960, 12.500], ["M9", 309.960, 62.500], ["M9", 309.960, 112.500], ["M9", 309.960, 162.500], ["M9", 359.960, 12.500], ["M9", 359.960, 62.500], ["M9", 359.960, 112.500], ["M9", 359.960, 162.500], ["M9", 384.960, 12.500], ["M9", 384.960, 62.500], ["M9", 384.960, 112.500], ["M9", 384.960, 162.500]]
+sources.VSS = [["M9", 31.960, 37.500], ["M9", 31.960, 87.500], ["M9", 31.960, 137.500], ["M9", 31.960, 187.500], ["M9", 81.960, 37.500], ["M9", 81.960, 87.500], ["M9", 81.960, 137.500], ["M9", 81.960, 187.500], ["M9", 131.960, 37.500], ["M9", 131.960, 87.500], ["M9", 131.960, 137.500], ["M9", 131.960, 187.500], ["M9", 181.960, 37.500], ["M9", 181.960, 87.500], ["M9", 181.960, 137.500], ["M9", 181.960, 187.500], ["M9", 231.960, 37.500], ["M9", 231.960, 87.500], ["M9", 231.960, 137.500], ["M9", 231.960, 187.500], ["M9", 281.960, 37.500], ["M9", 281.960, 87.500], ["M9", 281.960, 137.500], ["M9", 281.960, 187.500], ["M9", 331.960, 37.500], ["M9", 331.960, 87.500], ["M9", 331.960, 137.500], ["M9", 331.960, 187.500], ["M9", 381.960, 37.500], ["M9", 381.960, 87.500], ["M9", 381.960, 137.500], ["M9", 381.960, 187.500]]
 
 # power on the sustained workload: release 1.3's clock-driven power scaled by 900/850, with
 # about 2.5% for the closure's larger cells (design review, DR-21)

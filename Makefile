@@ -160,6 +160,35 @@ ir-bumps:
 check-ir-bumps-cases:
 	$(call check_cases,tests/cases/ir_bumps,ir bumps,ir_bumps_case)
 
+# drop map of a top fed at its configuration's sources, layer by layer, from sign-off's
+# power of the top and partitions, with pictures of M9 and M6 under runs/
+IR_MAP_CONFIG ?= signoff/align_cluster.toml
+IR_MAP_BUILD ?= $(BUILD)
+IR_MAP_DEF ?= $(IR_MAP_BUILD)/align_cluster/route/7_grid.def
+IR_MAP_NAME ?= align_cluster_after
+IR_MAP_TOP_MV ?= 15
+IR_MAP_BIN ?= 5
+IR_MAP_OUT = $(BUILD)/ir_maps/$(IR_MAP_NAME)
+ir_map_lefs = $(foreach block,$(PARTITIONS),$(IR_MAP_BUILD)/$(block)/views/$(block).lef)
+# sheet and cut resistances in ohm, as sign-off's ir item sets them
+IR_MAP_OHMS := M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8 \
+  M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+
+.PHONY: ir-map
+ir-map:
+	@$(PYTHON) -B flow/ir_map_inputs.py $(IR_MAP_CONFIG) --signoff-dir $(IR_MAP_BUILD)/signoff --out $(IR_MAP_OUT)
+	@MAP_BLOCK_LEFS="$(ir_map_lefs)" MAP_DEF=$(IR_MAP_DEF) MAP_OUT=$(IR_MAP_OUT) MAP_OHMS="$(IR_MAP_OHMS)" \
+	  MAP_VOLTS=0.7 MAP_POWER=$(IR_MAP_OUT)/power.txt MAP_SOURCES_VDD=$(IR_MAP_OUT)/VDD.src \
+	  MAP_SOURCES_VSS=$(IR_MAP_OUT)/VSS.src MAP_LAYERS="M9 M8 M7 M6 M5" MAP_BIN=$(IR_MAP_BIN) FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen timeout 1800 $(OPENROAD) -gui -no_splash -no_init -threads 2 flow/ir_map.tcl \
+	  > $(IR_MAP_OUT).log 2>&1 || { tail -n 20 $(IR_MAP_OUT).log; exit 1; }
+	@grep -h "Net  \|Percentage drop" $(IR_MAP_OUT).log
+	@for rail in VDD VSS; do for layer in M9 M6; do \
+	  $(PYTHON) -B flow/ir_picture.py $(IR_MAP_OUT)/$${rail}_$$layer.csv runs/$(IR_MAP_NAME)_$${rail}_$$layer.png \
+	    --width 410.4 --height 205.2 --top-mv $(IR_MAP_TOP_MV) --def $(IR_MAP_DEF) \
+	    $(addprefix --lef ,$(ir_map_lefs)) --sources $(IR_MAP_OUT)/$$rail.src || exit 1; \
+	done; done
+
 # constraints and taps before routing: the lane on its global placement, the others on their netlists
 early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
 	signoff run signoff/align_lane.toml --early $(BUILD)/align_lane/pnr/3_1_global.def --out $(BUILD)/signoff/align_lane.early

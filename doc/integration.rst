@@ -328,19 +328,27 @@ Pins and supplies
 
 The block routes signals on M1 to M7, and M8 and M9 carry supply only. Its abstract
 blocks every layer over the whole outline, so the chip routes nothing across it. The
-supply pins are the block's M9 straps, 1.6 um wide and running the full height of the
-block at a 25 um pitch for each rail. ``VDD`` has 16 straps from x = 8.96 um and ``VSS``
-17 from x = 6.36 um.
+supply pins are the block's M9 straps, 2.0 um wide and running the full height of the
+block at a 25 um pitch for each rail. ``VDD`` has 16 straps, the first from x = 8.96 um
+to 10.96 um, and ``VSS`` 17, the first from x = 5.96 um to 7.96 um, each pair 1.0 um
+apart. Release 1.5 widened them from release 1.4's 1.6 um by 0.4 um, ``VDD`` to the east
+and ``VSS`` to the west. The outline and every signal pin are unchanged
+(``make check-signal-pins`` against release 1.4's abstract), and all three parts keep
+equal supply pins (``make check-drop-in``).
 
-The static IR drop at sign-off (release run) was 1.15% on ``VDD`` and 1.01% on ``VSS``,
-against the 2.25% that the top keeps of the 3% for each rail (0.75% is each partition's
-own). That run had no source points configured, so it held every M9 strap at the supply
-along its whole length (48 pin shapes on ``VDD`` and 51 on ``VSS``). Fed from bumps at
-a 50 um pitch for each rail, on every second strap of the rail, the top's drop stays
-within its 2.25% only if each bump lands on its strap over at least 16 um: it is then
-1.64% to 1.94%, and with one 1.6 um contact a bump it is 2.79% to 3.24%, both for two
-placements of the bump grid (``runs/ir_bumps.rst``, run IR1). The chip's bumps must
-therefore land on the M9 straps over at least 16 um of their length. The power on the sign-off workload was 102.4 mW for the
+The chip feeds each rail from bumps on a 50 um square grid, the two rails' grids offset by
+25 um in x and in y. One point a bump is enough: each bump may land at a single point on
+the nearest M9 strap of its rail, and the cluster may stand at any phase against the bump
+grid. Under that model the top's static drop stays within the 2.25% that it keeps of the
+3% for each rail (0.75% is each partition's own) at every phase of ``make ir-bumps``, at
+most 1.84% in the base and ECO revisions and 1.85% in the grade (the project's drop maps
+over every phase, run D2, and sign-off's ``ir`` item at the six worst, run V1, in
+``runs/ir_bumps.rst``). Sign-off's ``ir`` item is fed at the worst of those phases, with
+``VDD`` bumps at x = 48.7 + 50i um and y = 12.5 + 50j um. The drop is highest at the front
+end's supply node, where the front end's whole current is drawn. Bumps that land over
+more strap, or on more straps, only lower it.
+
+The power on the sign-off workload was 102.4 mW for the
 whole block, of which each lane takes 16.0 mW and the front end 36.9 mW (release run),
 and 102.5 mW in the ECO revision. Of the total, 56 mW is the specification's fixed
 figure for the 16 memories (4 mW for each 256x128 and 2 mW for each 256x32). Each
@@ -405,12 +413,18 @@ Open items
    * - Front end's minimum period
      - The front end's timing model states its clock period as its minimum period, so
        the top's ``min_period`` check at ``u_frontend/clk`` passes with no margin in
-       every part. The front end's own sign-off slack bounds its clock.
-   * - IR drop from bumps
-     - With bumps at a 50 um pitch for each rail, the top meets its 2.25% only if each
-       bump lands on its strap over at least 16 um (1.94% at most). With one 1.6 um
-       contact a bump it reaches 3.24%, at the front end's supply node. The grid was
-       kept as release 1.3's, so this was not fixed (``runs/ir_bumps.rst``).
+       every part. The model writer computes a minimum period with every output port at
+       its ``max_capacitance`` (46.08 fF), and 20 outputs (``sts_windows[15:0]`` and
+       ``win_data[29]``, ``[39]``, ``[41]``, ``[50]``) are driven by cells that also feed
+       the front end's own registers, so at that load an internal path
+       (``u_dispatcher.windows[1]`` to ``windows[14]``) needs 1,276.4 ps at SS. It then
+       states the session's period instead, and gives no reason or message. With the
+       loads that the top puts on those ports the front end's own minimum period is
+       1,102.0 ps at SS (sign-off's report, release 1.4), set by the path from
+       ``u_divider.reciprocal[11]`` to ``u_normalizer``'s scaler. The item stays open
+       until a later layout of the front end buffers those outputs, and the 20 ports
+       must each see at most 20 fF (release 1.4's nets are 0.3 to 2.1 fF of wire and one
+       or two gate pins).
    * - Models against flat timing
      - Every arc of both modes lies within its bound at SS, TT and FF, with no listed
        miss, with the hand-off SDC's ``BUFx4`` drivers and 5 fF loads. In ``func`` mode

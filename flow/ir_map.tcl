@@ -47,16 +47,28 @@ foreach net_name {VDD VSS} {
       odb::dbBPin_destroy $pin
     }
   }
+  # a source point is a square as wide as the strap under it
   set port [lindex [$net getBTerms] 0]
   set pin [odb::dbBPin_create $port]
-  set half [expr {round(0.8 * $scale)}]
   set file [open $::env(MAP_SOURCES_$net_name)]
   while {[gets $file line] >= 0} {
-    lassign $line layer x y
+    lassign $line layer_name x y
+    set layer [$tech findLayer $layer_name]
     set x [expr {round($x * $scale)}]
     set y [expr {round($y * $scale)}]
-    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x - $half}] [expr {$y - $half}] \
-      [expr {$x + $half}] [expr {$y + $half}]
+    set half 0
+    foreach other [$net getSWires] {
+      foreach box [$other getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMin] <= $x && $x <= [$box xMax]
+            && [$box yMin] <= $y && $y <= [$box yMax]} {
+          set half [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) / 2}]
+        }
+      }
+    }
+    if {$half == 0} {
+      error "source point ($x, $y) on $layer_name lies on no wire of $net_name"
+    }
+    odb::dbBox_create $pin $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
   }
   close $file
   $pin setPlacementStatus FIRM

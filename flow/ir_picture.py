@@ -106,6 +106,13 @@ def main():
     def place(x_um, y_um):
         return margin // 2 + round(x_um * args.pixels), margin + height - 1 - round(y_um * args.pixels)
 
+    # the die without wires of the layer stays grey
+    left, top = place(0, args.height)
+    right, bottom = place(args.width, 0)
+    for y in range(top, bottom + 1):
+        for x in range(left, right + 1):
+            put(x, y, (225, 225, 225))
+
     for x0, y0, x1, y1, value in bins:
         shade = colour(value / args.top_mv)
         left, top = place(x0, min(y1, args.height))

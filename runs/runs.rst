@@ -865,6 +865,72 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - not run
      - no PEs
      - ``model_compare.rst``
+   * - IR2
+     - base top
+     - sign-off's ``ir`` item at 108 of 162 bump phases on R15's layouts (``make ir-bumps`` at c7fd449), stopped to free the machine: 1.42 to 6.88%, over the top's 2.25%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no PEs
+     - ``ir_bumps.rst``
+   * - G1
+     - base top
+     - first grid revision (10 um M9 straps, M8 straps added): sign-off's grid, routing, lvs, frozen and placement items pass, drc fails M9.W.5 (33 markers)
+     - not run
+     - not run
+     - not run
+     - as R15
+     - 33
+     - as R15
+     - no PEs
+     - ``ir_bumps.rst``
+   * - D1
+     - both tops
+     - drop maps of trial grids, 1.6 um source squares: 10 um M9 0.94% (20 phases), final shapes 1.958% (base) and 1.972% (grade) over all phases
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no PEs
+     - ``ir_bumps.rst``
+   * - D2
+     - both tops
+     - drop maps of the final grid over all 162 phases each, source squares as wide as the strap: worst 1.837% (base), 1.849% (grade) at VDD bumps x = 48.7, y = 12.5 um
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no PEs
+     - ``ir_bumps.rst``
+   * - V1
+     - both tops
+     - sign-off's ``ir`` item at the six worst phases of D2: 1.839% (base), 1.852% (grade)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no PEs
+     - ``ir_bumps.rst``
+   * - D3, D4
+     - base top
+     - ``make ir-map`` at the worst phase before (6.86%) and after (1.84%) the revision, with the pictures
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no PEs
+     - ``ir_bumps.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

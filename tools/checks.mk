@@ -199,7 +199,7 @@ signal_pins_case = $(call lef_compare,$(1)/reference.lef,$(1)/candidate.lef,tile
 .PHONY: check-signal-pins check-signal-pins-cases
 check-signal-pins:
 	@status=0; for entry in $(SIGNAL_PINS_ABSTRACTS); do \
-	  $(call lef_compare,$(SIGNAL_PINS_REFERENCE),$${entry#*:},align_cluster,align_cluster $${entry%%:*}) --signal-pins \
+	  $(call lef_compare,$(SIGNAL_PINS_REFERENCE),$${entry#*:},align_cluster,align_cluster_$${entry%%:*}) --signal-pins \
 	    || status=1; \
 	done; exit $$status
 

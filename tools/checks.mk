@@ -163,9 +163,10 @@ done
 @echo "PASS $(2) cases: the good case passes and $(words $(wildcard $(1)/bad/*)) bad ones fail"
 endef
 
-# the routed DEF and GDS before the grid revision: the 850 MHz levels against release
-# 1.3's, the grade's against release 1.4's
-LAYOUT_SUMS := checks/layouts_850.sha256 checks/layouts_900.sha256
+# the routed DEF and GDS before the grid revision, the 850 MHz levels against release
+# 1.3's and the grade's against release 1.4's, and the tops' layouts with the revised
+# grid against those of release run R16
+LAYOUT_SUMS := checks/layouts_850.sha256 checks/layouts_900.sha256 checks/layouts_grid.sha256
 layout_sums_case = $(PYTHON) -B checks/layout_sums.py --root $(1) $(1)/sums.sha256
 
 .PHONY: check-layout-sums check-layout-sums-cases

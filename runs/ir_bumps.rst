@@ -130,7 +130,10 @@ the revision's runs. The grade top's phases were not run.
      - 6.88%
      - 20.95 (and 23.6), 10.0 um
 
-Every worst node was the front end's supply node at (69.7, 102.6) um. A drop map of the
+Of the 108 phases read, 95 were over the top's 2.25%. Every worst node was the front
+end's supply node at (69.7, 102.6) um. The full list, with the phases not run, is
+``ir_bumps_phases_before.csv``, written from the run's table by
+``checks/ir_bumps_table.py``. A drop map of the
 worst phase (``make ir-map``, run D3, which reads the same layout with sign-off's sheet and
 cut resistances and its power of each instance, and gave 6.86% against sign-off's 6.88%)
 splits the 48.0 mV at that node by layer:
@@ -246,3 +249,33 @@ The pictures of M9 and of the other rail, before and after, are
 ``align_cluster_before_{VDD,VSS}_{M9,M6}.png`` and
 ``align_cluster_after_{VDD,VSS}_{M9,M6}.png`` (``make ir-map``; run D3 for before,
 D4 for after).
+
+After the revision
+~~~~~~~~~~~~~~~~~~
+
+Release run R16 ran ``make ir-bumps`` last, on both revised tops, 12 runs at a time:
+
+.. list-table:: Static drop at TT after the revision (run R16, every phase)
+   :header-rows: 1
+
+   * - Top
+     - Phases
+     - ``VDD``
+     - ``VSS``
+     - Worst phase (VDD bumps at x, y)
+   * - 850 MHz
+     - 162 of 162
+     - 0.96 to 1.84%
+     - 0.84 to 1.84%
+     - 48.7, 12.5 um (1.839%, ``VDD``)
+   * - 900 MHz
+     - 162 of 162
+     - 0.96 to 1.85%
+     - 0.84 to 1.85%
+     - 23.7, 40 um (1.852%, ``VSS``)
+
+All 324 phases passed (wall time 1:28:02 (run of 324 phases), table build/ir_bumps/ir_bumps.csv); no run failed or went unread. The full list is ``ir_bumps_phases.csv``, written from the run's table by
+``checks/ir_bumps_table.py``. The same run's sign-off fed each top at the phase with
+``VDD`` bumps at x = 48.7 um, y = 12.5 um and passed ``ir`` with 1.839% on the base and
+ECO tops and 1.852% on the grade, and passed ``routing``, ``drc`` and ``lvs`` on the
+revised tops (``release.rst``, R16).

@@ -1,6 +1,92 @@
 Release runs
 ============
 
+Release 1.5 candidate (R16)
+---------------------------
+
+Run R16 was ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 9ed321c,
+with an empty build folder, on this machine (15 cores). It built both 850 MHz revisions
+and the 900 MHz grade to GDS with the tops' revised grid in 20 minutes (20:59:37 to about
+21:20), signed off the eight levels to 22:13, ran the own checks, flat timing, memory
+gates and hand-off of both revisions and of the grade to 23:39, and then ``make
+ir-bumps`` over 324 phases, 12 runs at a time. It took 4 h 2 min (to 01:01) and ended with make status 2, because one own check failed::
+
+    SIGNOFF PASS align_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_900: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS eco frozen align_cluster_eco: 6_final.def equal to the base's
+    PASS eco frozen align_cluster_eco: 7_grid.def equal to the base's
+    PASS layout sums: 10 files equal to checks/layouts_850.sha256
+    PASS layout sums: 6 files equal to checks/layouts_900.sha256
+    PASS lef compare align_cluster_900: outline 410.4 x 205.2 and 218 pins equal
+    lef_compare.py: error: unrecognized arguments: base
+    make[1]: *** [tools/checks.mk:201: check-signal-pins] Error 1
+    PASS ir bumps: 324 phases of align_cluster, align_cluster_900 within the limit
+The failed check is ``make check-signal-pins``: its make target passed the label
+``align_cluster base`` as two words, and the comparison took the second for another
+abstract. Commit 393ebdf labels each revision as ``align_cluster_base``, and the fixed
+target then passed on R16's hand-off::
+
+    PASS lef compare align_cluster_base: outline 410.4 x 205.2 and 216 signal pins equal
+    PASS lef compare align_cluster_eco: outline 410.4 x 205.2 and 216 signal pins equal
+    PASS lef compare align_cluster_900: outline 410.4 x 205.2 and 216 signal pins equal
+
+Every other own check passed: scan, SLVT, utilization, channels, port nets and latency
+of both revisions and the grade, flat timing, memory gates, the ECO lane's equivalence,
+``check-eco-frozen``, the hand-off of all three parts with ``make check-handoff`` and
+the models of both modes (2,544 arcs each, +0.43 to -3.08 ps in both revisions, +0.38 to
+-3.09 ps in the grade, no listed miss), the grade's bench with its east trace (1,008
+entries), and ``make check-drop-in`` with the supply pins. The record check passed at
+every level against ``signoff.csv`` without a new recording: the ``ir`` figures are not
+among the recorded ones, and sign-off's ``--record --only ir`` refused with "the checks
+that ran gave no figure".
+
+Each top's frozen table passed all 18 items (netlist, placement, clock tree, base layers,
+outline, ports and the wires and vias of M1 to M6 and V1 to V6) with ``nets_rerouted`` at
+2, which counts ``VDD`` and ``VSS``. The ``routing``, ``drc`` and ``lvs`` items passed on
+the revised tops (``drc`` on the 177 of 882 windows that the deck ran on). The tops'
+figures against release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Setup SS
+     - Hold FF
+     - Hold SS
+     - IR drop
+     - Power
+   * - ``align_cluster``
+     - +102.5 ps (+100.6)
+     - +11.6 ps (+11.6)
+     - +41.6 ps (+41.6)
+     - 1.839% at the bumps' worst phase (1.15% along every strap)
+     - 102.43 mW (102.42)
+   * - ``align_cluster_eco``
+     - +102.5 ps (+100.6)
+     - +11.6 ps (+11.6)
+     - +41.6 ps (+41.6)
+     - 1.839% (1.15%)
+     - 102.49 mW
+   * - ``align_cluster_900``
+     - +180.9 ps (+180.0)
+     - +15.0 ps (+15.0)
+     - +46.7 ps (+46.7)
+     - 1.852% (1.16%)
+     - 104.94 mW (104.93)
+
+The partitions' figures equal release 1.4's. The tops' setup slack moved by up to
+1.9 ps, within the record check, with the cells, placement and signal wiring unchanged;
+sign-off extracts the signal nets from the revised layout, whose M8 straps stand over the
+top's M7 wiring. The tops' DEF and GDS with the revised grid are listed in
+``checks/layouts_grid.sha256``; the hand-off's GDS of each part equals its top's
+``7_grid.gds``.
+
 Release 1.4
 -----------
 

@@ -931,6 +931,17 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - not run
      - no PEs
      - ``ir_bumps.rst``
+   * - R16
+     - all eight levels
+     - release 1.5 candidate, clean clone of 9ed321c: SIGNOFF PASS at every level with the release bars, tops' ir at the bumps' worst phase 1.839% (base, ECO) and 1.852% (grade); every own check passed but check-signal-pins, whose target fault 393ebdf fixed; bump sweep of both revised tops in ``ir_bumps.rst``
+     - see ``release.rst``
+     - 0
+     - see ``release.rst``
+     - as the layouts
+     - 0
+     - as the layouts
+     - as the layouts
+     - ``release.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

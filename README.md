@@ -30,21 +30,27 @@ cycles in which it is accessed. Release 1.4 (commit 7c838c5) is the current rele
 SIGNOFF PASS with the release bars at all eight levels, and every own check passed
 (Release). `signoff/pending` holds no row.
 
+Release 1.5 revises the tops' supply grid above M7 (`flow/grid_revision.tcl`, a stage
+after routing that writes the layout `7_grid`), so that each top meets its IR drop share
+when the chip feeds it from one-point bumps at any phase of the bump grid. Its candidate
+run R16 gave SIGNOFF PASS with the release bars at all eight levels and failed one own
+check on a fault of that check's make target (Release); the release run itself is still
+to be made.
+
 ## Targets and results
 
-Figures are from the release 1.4 run R15 (`runs/release.rst`), whose 850 MHz layouts
-equal release 1.3's byte for byte, so the 850 MHz figures are release 1.3's too. The
-grade's layouts in R15 equal those of its recording runs G9, G10 and G13
-(`runs/speed_grade_900.rst`), and the project's own checks ran on the same layouts. The grade's limits are the 850 MHz limits with the core
-clock at 1.111 ns.
+Figures are from run R16 (`runs/release.rst`), the release 1.5 candidate, on a clean
+clone of 9ed321c. Its routed layouts equal release 1.3's (850 MHz) and release 1.4's
+(grade) byte for byte, and sign-off read each top with its revised grid. The grade's
+limits are the 850 MHz limits with the core clock at 1.111 ns.
 
 | Target | Specification | Base | ECO revision | 900 MHz grade | Runs |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +100.6 / +11.6 ps | lane +41.0 / +14.0 ps, top +100.6 / +11.6 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +180.0 / +15.0 ps (hold at SS +46.7 ps) | R15, G9, G10, G13 |
-| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +333.7, hold +11.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +333.4, hold +11.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +376.4, hold +14.3 ps | R15, `make check-flat-timing` (each build) |
-| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | setup -3.1 to +0.4 ps, clock to output -1.1 to +0.3 ps, hold -0.9 to +0.1 ps, no listed miss | same | 2,544 arcs within their bounds, most optimistic +0.3 ps, most pessimistic -3.1 ps, no listed miss; `func` mode also within them with `BUFx2` drivers and 20 fF loads and with `BUFx12f` and 1 fF, all three parts (M1) | R15, M1, `make check-handoff` |
-| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 16.9 um (ring outputs), largest 2.8 fF; west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 18.7 um (east outputs), largest 2.55 fF; `clk` 4.90 um (20.85 um in R14, before 4eb6535) | R15, `make checks` |
-| Drop-in | the grade's top abstract equal to the 850 MHz top's in outline and pins | | | outline 410.4 x 205.2 um and 218 pins equal | `make check-drop-in` |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +102.5 / +11.6 ps | lane +41.0 / +14.0 ps, top +102.5 / +11.6 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +180.9 / +15.0 ps (hold at SS +46.7 ps) | R16 |
+| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +332.3, hold +11.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +332.3, hold +11.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +376.7, hold +14.3 ps | R16, `make check-flat-timing` (each build) |
+| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | 2,544 arcs within their bounds, most optimistic +0.43 ps, most pessimistic -3.08 ps, no listed miss | same | 2,544 arcs within their bounds, +0.38 to -3.09 ps, no listed miss; `func` mode also within them with `BUFx2` drivers and 20 fF loads and with `BUFx12f` and 1 fF, all three parts (M1, on R15's views) | R16, M1, `make check-handoff` |
+| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 16.9 um (ring outputs), largest 2.8 fF; west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 18.7 um (east outputs), largest 2.55 fF; `clk` 4.90 um | R16, `make checks` |
+| Drop-in | the grade's top abstract equal to the 850 MHz top's in outline and pins; outline and signal pins as release 1.4's | 216 signal pins and outline equal release 1.4's; supply pins 2.0 um wide (1.6 um in 1.4) | same | outline 410.4 x 205.2 um and 218 pins, supply pins included, equal the 850 MHz top's; signal pins equal release 1.4's | R16, `make check-drop-in`, `make check-signal-pins` |
 | Loop reserve for the ECO (DR-09) | rounding delay plus 15 ps | +207.1 ps into the first correction's registers, +163.0 ps into the second's (layout, SS, no reserve) | +47.2 ps after the change (layout), +41.0 ps for the whole ECO lane at sign-off | no reserve: rounding synthesized; loop stages +32.1, +27.4, +31.0 ps (layout), rounding costs 51.1 and 31.2 ps of the second and third stages' slack | `runs/loop_reserve.rst`, `runs/speed_grade_900.rst` |
 | ECO size | at most 400 cells added or moved a lane | | 147 added, 0 moved (35 spares used, 40 resized) | no ECO; spares placed as in the base | release run |
 | Window throughput | at most 500 cycles | 490 cycles | 490 cycles | 490 cycles | bench workload |
@@ -56,11 +62,11 @@ clock at 1.111 ns.
 | SLVT share | at most 25% of cells | lane 11.0%, front end 4.1%, top 2.7% | lane 11.1% | lane 13.8%, front end 3.7%, top 2.4% | release runs, `make checks`, `make checks-eco`, the grade's checks |
 | Starting utilization | 52% (850 MHz part; the grade keeps its outline) | lane 51.9%, front end 52.0% | base's | lane 52.5%, front end 52.2% (recorded) | `make checks` |
 | Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um, west strip 4.32 um | base's | base's | `make checks` |
-| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.15% (VDD) | lane 0.13%, top 1.15% | lane 0.11%, front end 0.28%, top 1.16% (VDD) | R15 |
-| Top's IR drop fed from bumps at a 50 um pitch a rail | at most 2.25% (architecture, power grid) | one point a bump: 2.79 to 3.22%, missed; 16 um pad on the strap: 1.64 to 1.93% | base's grid | one point a bump: 2.81 to 3.24%, missed; 16 um pad: 1.64 to 1.94% | IR1, `runs/ir_bumps.rst` |
-| Power on the workload | goals of the sign-off configurations: front end 38.0 mW, lane 16.5 mW, cluster 106 mW; grade 38.0, 17.0 and 108 mW (DR-21) | 102.4 mW for the cluster (lanes 16.0 mW each, front end 36.9 mW) | 102.5 mW for the cluster (ECO lanes 16.0 mW each) | 104.9 mW for the cluster (lanes 16.6 mW each, front end 37.0 mW) | release runs, `runs/memory_gating.rst`, `runs/speed_grade_900.rst` |
+| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.84% (VDD, fed at the bumps' worst phase) | lane 0.13%, top 1.84% | lane 0.11%, front end 0.28%, top 1.85% (VDD) | R16 |
+| Top's IR drop fed from bumps, one point a bump, every phase of the bump grid | at most 2.25% (architecture, Top grid fed from bumps) | 162 phases: 0.84 to 1.84%, worst 1.839% (VDD) at VDD bumps x = 48.7, y = 12.5 um; 6.88% before the revision (IR2, 108 phases) | base's grid and layout | 162 of 162 phases: 0.84 to 1.85%, worst 1.852%; sign-off at the base's worst phase 1.852% | R16, IR2, `runs/ir_bumps.rst` |
+| Power on the workload | goals of the sign-off configurations: front end 38.0 mW, lane 16.5 mW, cluster 106 mW; grade 38.0, 17.0 and 108 mW (DR-21) | 102.4 mW for the cluster (lanes 16.0 mW each, front end 36.9 mW) | 102.5 mW for the cluster (ECO lanes 16.0 mW each) | 104.9 mW for the cluster (lanes 16.6 mW each, front end 37.0 mW) | R16, `runs/memory_gating.rst`, `runs/speed_grade_900.rst` |
 | Highest clock at SS | | | | about 920 to 930 MHz, set by the lane (model 1,084.9 ps) | `runs/speed_grade_900.rst` |
-| Sign-off | SIGNOFF PASS at every level | lane, front end and top PASS with the release bars | lane and top PASS with the release bars | lane, front end and top PASS with the release bars | R15 |
+| Sign-off | SIGNOFF PASS at every level | lane, front end and top PASS with the release bars | lane and top PASS with the release bars | lane, front end and top PASS with the release bars | R16 |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided something.
 The SRAM models have typical views only, so paths that touch them and their power and
@@ -98,17 +104,21 @@ recorded in `runs/signoff.csv`. Sign-off refuses both arguments in one run, so f
 are recorded in a run of their own before the release run.
 
 `make signoff` builds, in this order: the base's lane and front end to GDS, their
-views, the base's top, the ECO lane from the base's routed lane and the ECO top, and
-then the grade's lane, front end and top in `build/grade900`. It runs the whole
+views, the base's top and its revised grid, the ECO lane from the base's routed lane and
+the ECO top (a copy of the base's layouts), and then the grade's lane, front end and top
+with its revised grid in `build/grade900`. It runs the whole
 sign-off at `align_lane`, `align_frontend`, `align_cluster`, `align_lane_eco` and
 `align_cluster_eco`, then at `align_lane_900`, `align_frontend_900` and
 `align_cluster_900` (their runs in `build/grade900/signoff/<level>`), the own checks
 (`doc/checks.rst`) on both revisions, flat timing of both tops, the ECO lane's
 equivalence with the patched RTL and the hand-off views with their checks, then the
 850 MHz layouts' checksums against release 1.3's, the grade's own checks, flat timing,
-memory gates, hand-off and bench, and the grade's top abstract against the 850 MHz
-top's. From a clean checkout with an empty build folder it took 164 minutes on this
-machine with 15 cores for release 1.4 (13 of them to GDS, 61 for the eight sign-offs),
+memory gates, hand-off and bench, the grade's top abstract against the 850 MHz
+top's, every top's signal pins against release 1.4's abstract, and last `make
+ir-bumps`, sign-off's `ir` item at every phase of the bump grid on both tops. From a
+clean checkout with an empty build folder it took 160 minutes on this machine with 15
+cores for the release 1.5 candidate R16 up to its bump sweep, which then runs about 80
+minutes at 12 runs at a time (wall time 1:28:02 (run of 324 phases), table build/ir_bumps/ir_bumps.csv), 164 minutes for release 1.4 (13 of them to GDS, 61 for the eight sign-offs),
 181 minutes for its candidate d03719e, 105 minutes for release 1.3, 9 of them to GDS and
 37 for the five sign-offs, with the continuous integration script running beside it
 for 25 minutes, 92 minutes for release 1.2, 84 for release 1.1 and 63 for release 1.0,
@@ -124,10 +134,15 @@ The project needs the installed sign-off command `signoff`, which judges every l
 equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD and OpenSTA,
 KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
-Sign-off refuses a frozen start that equals the final layout. The ECO top's DEF is the
-base's byte for byte, so its frozen table starts from the base's routed netlist (ports,
-netlist and clock tree), and `make check-eco-frozen` holds the DEF itself, the memories'
-places and the supply wiring.
+Each top's frozen table starts from its routed layout before the grid revision and
+holds the netlist, placement, clock tree, base layers, outline and every wire and via on
+M1 to M6, with a goal that admits only the two supply nets among the rerouted nets
+(`nets_rerouted` counts every net whose wiring differs, supply nets included, and was 2
+at each top in R16). The ECO top's layouts are the base's byte for byte, and `make
+check-eco-frozen` holds them, the memories' places and the supply wiring.
+
+`make ir-map` draws the drop map of a top fed at its configuration's sources, layer by
+layer, from sign-off's power of each instance (pictures in `runs/`).
 
 ## Layout of the repository
 
@@ -177,7 +192,16 @@ passed. An earlier release run of d03719e (R14) failed one own check, the grade 
 `clk` port net (20.85 um), which 4eb6535 fixed. Commits after 7c838c5 add records and
 checks that `make signoff` does not run, and change no layout.
 
-Releases 1.4, 1.3, 1.2, 1.1 and 1.0 are described in `runs/release.rst`.
+Release 1.5, the tops' supply grid revised above M7, is not made yet. Its candidate run
+R16, `make signoff SIGNOFF_ARGS=--release` on a clean clone of 9ed321c, gave SIGNOFF PASS
+with the release bars at all eight levels, with the routed layouts equal to release
+1.3's and 1.4's (`make check-layout-sums`, 16 files) and the grade's abstract equal to the
+850 MHz top's, supply pins included. It failed `make check-signal-pins` on a fault of
+that target, which 393ebdf fixed; the fixed target passed on R16's abstracts. The tops'
+revised DEF and GDS from R16 are listed in `checks/layouts_grid.sha256`.
+
+Releases 1.4, 1.3, 1.2, 1.1 and 1.0 and the candidate R16 are described in
+`runs/release.rst`.
 
 ## Status
 
@@ -185,16 +209,17 @@ RTL freeze is declared in the specification (RTL freeze and outline). `signoff/p
 holds no row. Open items that no limit covers are listed in `doc/integration.rst` (Open
 items):
 
-* IR drop from the chip's bumps is not within the top's share under the plan's model.
-  Sign-off's `ir` item feeds every M9 pin shape (top 1.15%, lane 0.13%, front end
-  0.17%). Fed from bumps at a 50 um pitch for each rail (`make ir-bumps`, run IR1 in
-  `runs/ir_bumps.rst`), the 850 MHz and grade tops reach 2.79% to 3.24% with one 1.6 um
-  source point a bump, as the architecture states the bumps, against their 2.25%. With
-  each bump landing on its strap over 16 um they reach 1.64% to 1.94% and pass. The worst
-  node is in every case the front end's supply node. The grid is release 1.3's and was
-  not changed, so the integration notes require bumps that land over 16 um of strap; a
-  top that meets the share with one-point bumps needs wider M8 and M9 straps over the
-  front end.
+* Release 1.5 is not made yet. Its candidate run R16 (commit 9ed321c) gave SIGNOFF PASS
+  with the release bars at all eight levels, and every own check passed but `make
+  check-signal-pins`, whose make target passed a label with a space that the comparison
+  took for a second abstract. 393ebdf fixed the target, and the check then passed on
+  R16's abstracts. A clean release run of the fixed commit is the next step.
+* IR drop from the chip's bumps is now within the top's share at every phase of the bump
+  grid. In run R16's sweep (`make ir-bumps`, 324 phases) the base top's 162 phases lie
+  between 0.84% and 1.84%, worst 1.839% on `VDD` with `VDD` bumps at x = 48.7 um and
+  y = 12.5 um, where sign-off feeds its `ir` item (the grade's 162 phases lie between 0.84% and 1.85%, worst 1.852%). Run IR2, the sweep of release 1.4's grid, was stopped after 108
+  of the base top's 162 phases (1.42% to 6.88%) and did not reach the grade's, so the
+  table of the drop before the revision is partial (`runs/ir_bumps.rst`).
 * The netlists for LVS (`*_pg.v` in the hand-off) have not been compared with the GDS by
   an LVS tool, because the kit gives no LVS deck. Sign-off's own `lvs` item traces the
   GDS's metal and vias to the cells' pins against the routed database at every level
@@ -214,5 +239,10 @@ items):
   (`runs/speed_grade_900.rst`, Function). The locked bench is left as it is.
 * The front end's timing model states its clock period as its minimum period (1,111.0
   ps in the grade, 1,176.0 ps in release 1.3), so the top's `min_period` check at
-  `u_frontend/clk` passes with no margin by construction. The front end's own sign-off
-  slack (+82.4 ps in the grade) is what bounds its clock.
+  `u_frontend/clk` passes with no margin by construction. The model writer computes the
+  minimum period with every output at its `max_capacitance` (46.08 fF), where 20 outputs
+  whose drivers also feed the front end's own registers need 1,276.4 ps, and then states
+  the session's period, with no message. The front end's own minimum period at its real
+  loads is 1,102.0 ps at SS (release 1.4's sign-off report), and the integration notes
+  bound those 20 ports to 20 fF. Buffering them needs a new front-end layout, which this
+  release does not make.

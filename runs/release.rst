@@ -27,6 +27,7 @@ ir-bumps`` over 324 phases, 12 runs at a time. It took 4 h 2 min (to 01:01) and 
     lef_compare.py: error: unrecognized arguments: base
     make[1]: *** [tools/checks.mk:201: check-signal-pins] Error 1
     PASS ir bumps: 324 phases of align_cluster, align_cluster_900 within the limit
+
 The failed check is ``make check-signal-pins``: its make target passed the label
 ``align_cluster base`` as two words, and the comparison took the second for another
 abstract. Commit 393ebdf labels each revision as ``align_cluster_base``, and the fixed

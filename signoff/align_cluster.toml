@@ -67,8 +67,8 @@ reason = "asynchronous reset pins, each synchronized by two flip-flops in the do
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.acknowledge", "u_ring_node.request"]
-reason = "four-phase handshake of the register ring: request into the core, acknowledge back, each through a two-stage synchronizer"
+from = ["u_registers.acknowledge", "u_ring_node.request", "ring_reset"]
+reason = "four-phase handshake of the register ring: request into the core, acknowledge back, each through a two-stage synchronizer; the ring node's reset register into the core's ring hold through one of its own"
 
 [[crossing]]
 scheme = "qualified"

@@ -213,6 +213,8 @@ module align_cluster
   align_registers u_registers (
     .clk(clk),
     .reset(core_reset),
+    .ring_rst_n(ring_rst_n),
+    .ring_node_reset(ring_reset),
     .request(ring_request),
     .address(ring_address),
     .write(ring_write),

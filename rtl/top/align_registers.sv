@@ -3,6 +3,8 @@ module align_registers
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 ring_rst_n,
+  input  logic                 ring_node_reset,
   input  logic                 request,
   input  logic [7:0]           address,
   input  logic                 write,
@@ -34,6 +36,10 @@ module align_registers
   localparam logic [15:0] BLOCK_ID = 16'hA11C;
 
   logic                 request_sync;
+  logic                 ring_rst_n_sync;
+  logic                 ring_node_reset_sync;
+  logic                 ring_hold;
+  logic                 ring_node_seen;
   logic                 performing;
   logic                 start;
   logic                 write_strobe;
@@ -59,22 +65,55 @@ module align_registers
     .q(request_sync)
   );
 
+  // the ring reset as the core sees it: ring_rst_n at the port, and the ring node's
+  // own reset register
+  sync_cell u_ring_rst_n_sync (
+    .clk(clk),
+    .d(ring_rst_n),
+    .q(ring_rst_n_sync)
+  );
+
+  sync_cell u_ring_node_reset_sync (
+    .clk(clk),
+    .d(ring_node_reset),
+    .q(ring_node_reset_sync)
+  );
+
+  // Ring hold: from the edge on which the core sees ring_rst_n low until it has seen
+  // the ring node in reset and out of it again with ring_rst_n high, the core starts no
+  // access. A request it sees meanwhile belongs to a handshake that the ring reset
+  // abandons, or was left in the ring node from power-up. The ring node's request is 0
+  // throughout its reset, so the first request after the hold is a new command's. The
+  // hold is cleared by the ring reset alone.
+  always_ff @(posedge clk) begin
+    if (!ring_rst_n_sync) begin
+      ring_hold <= 1'b1;
+      ring_node_seen <= 1'b0;
+    end else if (ring_hold) begin
+      if (!ring_node_seen) begin
+        ring_node_seen <= ring_node_reset_sync;
+      end else if (!ring_node_reset_sync) begin
+        ring_hold <= 1'b0;
+      end
+    end
+  end
+
   // A write lands on the first cycle and the read-back is taken on the next,
-  // so the reply carries the register as it stands after the write.
-  assign start = request_sync && !acknowledge && !performing;
+  // so the reply carries the register as it stands after the write. No access
+  // starts during the core reset.
+  assign start = request_sync && !acknowledge && !performing && !reset && !ring_hold && ring_rst_n_sync;
   assign write_strobe = start && write;
 
+  // The core reset leaves the handshake as it is: an access started before it is
+  // acknowledged, and read_data is held from the cycle before the acknowledge rises
+  // until the ring node has dropped its request, which it does on the edge on which it
+  // takes read_data. A request still raised after the core reset is performed then.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      performing <= 1'b0;
+    performing <= start;
+    if (performing) begin
+      acknowledge <= 1'b1;
+    end else if (!request_sync) begin
       acknowledge <= 1'b0;
-    end else begin
-      performing <= start;
-      if (performing) begin
-        acknowledge <= 1'b1;
-      end else if (!request_sync) begin
-        acknowledge <= 1'b0;
-      end
     end
   end
 

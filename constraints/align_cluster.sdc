@@ -67,18 +67,22 @@ set_output_delay {*}$ring_outside -max $ring_budget [get_ports {ring_out_valid r
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data}]
 
 # scan chains, 40% of the period outside
+# the partitions' chains (0 to 19) and the top's first chain hold clk flip-flops
 set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-# the partitions' chains (0 to 19) and the top's first chain end on clk flip-flops
+set core_scan_inputs {}
 set core_scan_outputs {}
 for {set bit 0} {$bit <= 20} {incr bit} {
+  lappend core_scan_inputs "scan_in\[$bit\]"
   lappend core_scan_outputs "scan_out\[$bit\]"
 }
+set_input_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
-# The second chain ends on the ring-clock flip-flops, so its output is timed on ring_clk. Timed on clk it would
-# fall under the crossing bound below, which is meant for register-to-register paths.
+# The second chain holds the ring-clock flip-flops alone, so both its ports are timed on ring_clk. Timed on clk
+# they would fall under the crossing bound below, which is meant for register-to-register paths.
+set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_in[21]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[21]}]
 set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_out[21]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[21]}]
 
@@ -87,7 +91,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[21]}]
 set_max_delay $core_clock -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer on rst_n resolves an edge at any time
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n feeds only the first stage of its synchronizer, so it is bounded like rst_n
+# ring_rst_n feeds only the first stages of its two synchronizers, one in each clock domain, so it is bounded
+# like rst_n
 set_max_delay $core_clock -ignore_clock_latency -from [get_ports ring_rst_n]
 # the synchronizer on ring_rst_n resolves an edge at any time
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -95,6 +100,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # clock crossings
 # ring_clk and clk come from unrelated sources. Every word crosses in the ring handshake, held stable while two
 # synchronizer stages pass its request, so each direction is bounded to one core period and has no hold check.
+# The ring node's reset register and ring_rst_n reach the core through synchronizers of their own. The bounds
+# hold in shift mode too, where no path crosses in a shift step, because no scan chain holds flip-flops of
+# both clocks.
 set_max_delay $core_clock -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # the request synchronizer waits two core cycles before the held word is taken
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -47,14 +47,15 @@ the word they qualify is held. Each direction is bounded by a maximum delay of o
 period (1176 ps) without clock latency and has no hold check. No clock group or full
 false path is used, so every crossing keeps its bound. The bound is meant for paths
 between registers. A port is timed on the clock of the registers behind it, so that no
-port path falls under it. The top's second scan chain ends on ``ring_clk`` flip-flops,
-and its output ``scan_out[21]`` is therefore timed on ``ring_clk``. In shift mode no
-other scan chain may run from one clock to the other, because such a step has no hold
-check. The top's second chain steps once from ``clk`` to ``ring_clk`` flip-flops, and
-that step is not checked for hold by these constraints.
+port path falls under it. The top's second scan chain holds its ``ring_clk`` flip-flops
+alone, so ``scan_in[21]`` and ``scan_out[21]`` are timed on ``ring_clk``. The bounds apply
+in shift mode too, where they hide no shift step, because the stitching cuts chains by
+clock and no chain holds flip-flops of both clocks. The scan check shifts every chain
+with each clock pulsed alone and fails a chain that needs both.
 
-``rst_n`` and ``ring_rst_n`` feed only the first stage of their synchronizers. They have
-no input delay and are bounded like the crossings.
+``rst_n`` feeds only the first stage of its synchronizer, and ``ring_rst_n`` the first
+stages of its two synchronizers, one in each clock domain. They have no input delay and
+are bounded like the crossings.
 
 Port budgets count from the mean clock arrival at the level's registers. Before the
 clock tree they count from the ideal clock.
@@ -92,13 +93,13 @@ The top's budgets are those of the locked limits. Every input is driven by
      - ``ring_clk``
      -
      - 0 to 4000
-   * - ``scan_in``, ``scan_out[20]``
+   * - ``scan_in[20:0]``, ``scan_out[20:0]``
      - ``clk``
      - 40% of the period
      - 40% of the period
-   * - ``scan_out[21]``
+   * - ``scan_in[21]``, ``scan_out[21]``
      - ``ring_clk``
-     -
+     - 40% of the period
      - 40% of the period
 
 Partition budgets
@@ -249,7 +250,7 @@ partition's model carries only a short stub. Before this rule the front end drov
 In shift mode every port of every level has 40% of the 10 ns period outside. The scan
 ports (``scan_in``, ``scan_out``) have 40% of their clock's period in both modes, which
 is 470 ps in functional mode and 4 ns in shift mode on ``clk``, and 4 ns in both modes
-for ``scan_out[21]`` on ``ring_clk``.
+for ``scan_in[21]`` and ``scan_out[21]`` on ``ring_clk``.
 
 Layout margins
 --------------

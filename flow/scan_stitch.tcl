@@ -17,6 +17,7 @@ if {[file exists $results/floorplan_plan.tcl]} {
 }
 
 set flops {}
+set domain_of {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
     continue
@@ -35,6 +36,7 @@ foreach inst [$block getInsts] {
   }
   set key [expr {$row % 2 ? -$x : $x}]
   lappend flops [list $domain $part $row $key [$inst getName]]
+  dict set domain_of [$inst getName] $domain
 }
 set order [lmap flop [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer \
   [lsort -index 3 -integer $flops]]]] {lindex $flop 4}]
@@ -94,13 +96,54 @@ proc free_output {net} {
   }
 }
 
-# equal chains from scan_in to scan_out
+# Chains by clock domain, so that no shift step crosses between two clocks: each
+# domain takes one chain, the rest go one by one to the domain with the longest
+# chains, and a domain's flops are cut into equal chains.
+set domains {}
+foreach flop [lsort -index 0 $flops] {
+  set domain [lindex $flop 0]
+  if {![dict exists $domains $domain]} {
+    dict set domains $domain {}
+  }
+}
+foreach name $order {
+  dict lappend domains [dict get $domain_of $name] $name
+}
+if {[dict size $domains] > $chains} {
+  error "scan: [dict size $domains] clock domains for $chains chains"
+}
+set shares {}
+dict for {domain members} $domains {
+  dict set shares $domain 1
+}
+for {set left [expr {$chains - [dict size $domains]}]} {$left > 0} {incr left -1} {
+  set widest {}
+  set widest_length -1
+  dict for {domain members} $domains {
+    set length [expr {double([llength $members]) / [dict get $shares $domain]}]
+    if {$length > $widest_length} {
+      set widest $domain
+      set widest_length $length
+    }
+  }
+  dict incr shares $widest
+}
+set chain_members {}
+dict for {domain members} $domains {
+  set total [llength $members]
+  set parts [dict get $shares $domain]
+  for {set part 0} {$part < $parts} {incr part} {
+    set begin [expr {$part * $total / $parts}]
+    set end [expr {($part + 1) * $total / $parts - 1}]
+    lappend chain_members [lrange $members $begin $end]
+  }
+}
+
+# chains from scan_in to scan_out
 set total [llength $order]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set begin [expr {$chain * $total / $chains}]
-  set end [expr {($chain + 1) * $total / $chains - 1}]
-  set members [lrange $order $begin $end]
+  set members [lindex $chain_members $chain]
 
   set bit [expr {$::env(SCAN_FIRST_BIT) + $chain}]
   set port [$block findBTerm $::env(SCAN_IN_PORT)\[$bit\]]

@@ -196,7 +196,7 @@ early: $(BUILD)/align_lane/pnr/3_1_global.def $(foreach level,$(LEVELS),$(BUILD)
 	signoff run signoff/align_cluster.toml --early $(BUILD)/align_cluster/synth/synth.v --out $(BUILD)/signoff/align_cluster.early
 
 # the test command: what continuous integration runs on every landing
-check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check bench-check-grade bench-grade ci-lane-place
+check: model-test bench-trace-check bench-reset-handshake bench-eco bench-eco-trace-check bench-check bench-check-grade bench-grade ci-lane-place
 	$(MAKE) equiv-align_lane-place placed_align_lane=$(BUILD)/align_lane/pnr/3_1_global.v
 	$(MAKE) early
 	$(MAKE) equiv-align_lane_eco
@@ -208,6 +208,7 @@ check: model-test bench-trace-check bench-eco bench-eco-trace-check bench-check 
 	$(MAKE) check-lef-compare-cases
 	$(MAKE) check-ir-bumps-cases
 	$(MAKE) check-signal-pins-cases
+	$(MAKE) check-scan-cases
 
 # memory clock gates of each partition at SS and FF, from sign-off's netlists and parasitics
 MEMORY_GATE_LEVELS := align_lane:align_lane align_frontend:align_frontend

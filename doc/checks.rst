@@ -25,10 +25,13 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
    * - ``check-scan``
      - netlist of each level, and at the top also those of the partitions
      - every chain shows its pattern at its ``scan_out`` after exactly its length, inverted
-       when the length is odd, with lengths of an equal cut that hold every scan flip-flop
+       when the length is odd, with lengths of an equal cut of each clock's flip-flops that
+       hold every scan flip-flop, and at the top with exactly one clock pulsed alone
      - A lane netlist with one ``SI`` moved to the flip-flop's ``D`` net broke chain 2, with
        4,232 of 5,642 flip-flops left on chains. With one flip-flop left out, chain 0 held
-       1,409 flip-flops where 1,410 to 1,411 are expected
+       1,409 flip-flops where 1,410 to 1,411 are expected. In ``tests/cases/scan`` a chain
+       that steps from ``clk`` to ``ring_clk`` fails as crossing between clocks, and three
+       more cases fail on unequal chains, a clock with no chain and two joined clocks
    * - ``check-xprop``
      - RTL of the top, ``tests/xprop_tb.sv`` and the case ``short``
      - no X or Z on ``west_ready``, ``east_valid``, ``east_data[31]`` or ``east_data[63]``
@@ -187,10 +190,14 @@ The testbench holds ``scan_en`` at 1, runs ``clk`` (and ``ring_clk`` at the top)
 random sequence into each ``scan_in`` for the longest chain plus 512 cycles. A chain
 passes when its ``scan_out`` shows the sequence after exactly one length, inverted once
 for every ``SDFH`` (which has only an inverted output). The expected length follows from
-cutting the level's scan flip-flops into its chains equally, and the lengths of each
-level's chains must add up to its scan flip-flops. At the top, ``scan_in[19:0]`` run
-through the partitions' netlists, so the top's run also checks how the top connects to
-their chains. A simulator build is kept until one of its files changes.
+cutting the scan flip-flops of each clock into that clock's chains equally, and the
+lengths of each level's chains must add up to its scan flip-flops. At the top, with two
+clocks, the shift runs three times, with both clocks and with each clock alone. Every
+chain must shift with exactly one clock alone, so a chain that steps between ``clk`` and
+``ring_clk`` fails, because it shifts only when both clocks are pulsed. The top's
+run takes about 15 minutes. At the top, ``scan_in[19:0]`` run through the partitions'
+netlists, so the top's run also checks how the top connects to their chains. A
+simulator build is kept until one of its files changes.
 
 Unknown outputs after reset
 ---------------------------

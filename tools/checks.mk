@@ -57,6 +57,19 @@ $(CHECKS)/cells/cells.v: $(ASAP7_LIBERTY) $(ASAP7_MACRO_LIBERTY) checks/scan.py
 
 SCAN_DIR ?= $(CHECKS)/scan
 
+# With several clocks the shift runs once with all of them and once with each alone,
+# because a chain that crosses between clocks shifts only when they are pulsed together.
+# Arguments: the folder, its clocks and the label.
+scan_logs = $(addprefix $(1)/,shift.log $(if $(word 2,$(2)),$(foreach clock,$(2),shift_$(clock).log)))
+define scan_shift
+cd $(1) && rm -f shift*.log && for clock in all $(if $(word 2,$(2)),$(2)); do \
+  if [ $$clock = all ]; then log=shift.log; pulse=; else log=shift_$$clock.log; pulse=+clocks=$$clock; fi; \
+  timeout $(CHECK_TIMEOUT) obj/scan_harness +verilator+seed+7 $$pulse > $$log 2>&1 \
+    || { tail -n 20 $$log; echo "FAIL scan $(3): the simulation$${pulse:+ with $$clock alone} ended with an error"; \
+         exit 1; }; \
+done
+endef
+
 define scan_level
 .PHONY: check-scan-$(1)
 check-scan-$(1): $(CHECKS)/cells/cells.v
@@ -65,13 +78,29 @@ check-scan-$(1): $(CHECKS)/cells/cells.v
 	  $(addprefix --block ,$(scan_blocks_$(1))) $(addprefix --clock ,$(scan_clocks_$(1))) \
 	  --cells $(CHECKS)/cells --out $(SCAN_DIR)/$(1)
 	$(call check_build,$(SCAN_DIR)/$(1),scan_harness,scan $(call check_label,$(1)))
-	@cd $(SCAN_DIR)/$(1) && timeout $(CHECK_TIMEOUT) obj/scan_harness +verilator+seed+7 > shift.log 2>&1 \
-	  || { tail -n 20 shift.log; echo "FAIL scan $(call check_label,$(1)): the simulation ended with an error"; exit 1; }
-	@$(PYTHON) -B checks/scan.py judge $(call check_name,$(1)) --out $(SCAN_DIR)/$(1) $(SCAN_DIR)/$(1)/shift.log
+	@$$(call scan_shift,$(SCAN_DIR)/$(1),$(scan_clocks_$(1)),$(call check_label,$(1)))
+	@$(PYTHON) -B checks/scan.py judge $(call check_name,$(1)) --out $(SCAN_DIR)/$(1) \
+	  $(call scan_logs,$(SCAN_DIR)/$(1),$(scan_clocks_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_level,$(level))))
 
 check-scan: $(foreach level,$(LEVELS),check-scan-$(level))
+
+# small hand-written netlists of a top with clk and ring_clk, run as the levels are
+SCAN_CASE_CLOCKS := clk ring_clk
+define scan_case
+( $(PYTHON) -B checks/scan.py prepare --top tile --name $(2) --netlist $(1)/tile.v \
+    $(addprefix --clock ,$(SCAN_CASE_CLOCKS)) --cells $(CHECKS)/cells --out $(1) \
+  && { (cd $(1) && timeout $(CHECK_TIMEOUT) $(CHECK_VERILATOR) --Mdir obj --top-module scan_harness -o scan_harness \
+    -f files.f > build.log 2>&1) \
+    || { tail -n 20 $(1)/build.log; echo "FAIL scan $(2): the simulator build failed"; exit 1; }; } \
+  && ($(call scan_shift,$(1),$(SCAN_CASE_CLOCKS),$(2))) \
+  && $(PYTHON) -B checks/scan.py judge --name $(2) --out $(1) $(call scan_logs,$(1),$(SCAN_CASE_CLOCKS)) )
+endef
+
+.PHONY: check-scan-cases
+check-scan-cases: $(CHECKS)/cells/cells.v
+	$(call check_cases,tests/cases/scan,scan,scan_case)
 
 # threshold voltages of each level's own cells
 define slvt_level

@@ -233,15 +233,20 @@ Resets
      - on the fourth rising edge after it changes, the fifth at most
      - at most 1176 ps to the synchronizer, no hold check
    * - ``ring_rst_n``
-     - ``ring_clk``
+     - ``ring_clk``, and ``clk`` for the ring hold
      - 3 periods (30 ns)
      - on the fourth rising edge after it changes, the fifth at most
-     - at most 1176 ps to the synchronizer, no hold check
+     - at most 1176 ps to the synchronizers, no hold check
 
 Both resets are active low and asynchronous at the port, and each is synchronized by two
-flip-flops in the domain it resets. The chip may drive them from any reset tree and in
-any order. The first stage of each synchronizer is the only endpoint that the timer
-reports as unconstrained, because its path has a maximum delay and no hold check.
+flip-flops in the domain it resets. ``ring_rst_n`` is also synchronized in the ``clk``
+domain, where it holds off ring accesses until the ring node has been reset (interface
+specification, Ring reset). The chip may drive the resets from any reset tree. After
+power-up, when the ring node may hold a request from its power-up state, ``ring_rst_n``
+must fall no later than ``rst_n`` rises, so that the core takes no such request. Later
+resets may come in any order, with the outcome that the interface specification gives
+for each. The first stages of the synchronizers are the only endpoints that the timer
+reports as unconstrained, because their paths have a maximum delay and no hold check.
 
 Port budgets
 ------------
@@ -284,7 +289,7 @@ within 7.0 ps of the mean arrival at sign-off (release run).
      -
      - 4000
      - next cluster or host
-   * - ``scan_in[21:0]``
+   * - ``scan_in[20:0]``
      - ``clk``
      - 470.4
      -
@@ -293,6 +298,11 @@ within 7.0 ps of the mean arrival at sign-off (release run).
      - ``clk``
      -
      - 470.4
+     - tester
+   * - ``scan_in[21]``
+     - ``ring_clk``
+     - 4000
+     -
      - tester
    * - ``scan_out[21]``
      - ``ring_clk``
@@ -390,8 +400,11 @@ The block has 22 scan chains (``scan_in[21:0]`` to ``scan_out[21:0]``): four in 
 lane, four in the front end and two in the top's own logic. ``scan_en`` selects shift
 and also holds every clock gate open. The chains are stitched by placement, and ASAP7's
 scan flip-flop has an inverting output, so a chain inverts its data when its length is
-odd. The top's second chain ends on ``ring_clk`` flip-flops, so ``scan_out[21]`` is
-timed on ``ring_clk``.
+odd. Chains are cut by clock, so no chain holds flip-flops of both clocks and the chip
+needs no relation between ``clk`` and ``ring_clk`` in shift mode. The top's first chain
+holds its ``clk`` flip-flops and its second chain its ``ring_clk`` flip-flops, so
+``scan_in[21]`` and ``scan_out[21]`` are timed on ``ring_clk``. The two top chains
+therefore differ in length.
 
 The memories are not on the chains. Their clock gates are open while ``scan_en`` is 1,
 so the memories are clocked in every shift cycle with enables, addresses and write data

@@ -37,7 +37,10 @@ Clocks and resets
        driven by the stitched chains in the layout.
 
 Each reset is synchronized inside the cluster by a two-stage synchronizer in the clock
-domain it resets. Every flip-flop has a synchronous reset or holds data only.
+domain it resets. ``ring_rst_n`` also has one in the ``clk`` domain, which starts the
+core's ring hold (Ring reset). Every flip-flop has a synchronous reset or holds data
+only, except the core side of the ring handshake (``acknowledge`` and the access cycle),
+which follows the request and which neither reset clears.
 
 Core reset
 ~~~~~~~~~~
@@ -56,9 +59,16 @@ stage's setup window.
   results in flight are discarded.
 * The active and staged configuration return to their reset values (see Register map).
   Ring reads after the reset show those values.
-* A ring access whose handshake is in progress waits: its request stays raised, and the
-  core side performs it once the core reset has ended. Its reply follows.
-* The 6-mer table keeps its contents. Its memories have no reset.
+* The core reset does not interrupt the ring handshake. An access that the core has
+  started before the reset is acknowledged, and its reply carries the value of the
+  access. The read word is held from the cycle before the acknowledge rises until the
+  ring node has dropped its request.
+* An access whose request is raised but which the core has not started waits, and the
+  core performs it once the core reset has ended, so a write takes effect after the
+  reset. Its reply follows.
+* The 6-mer table keeps its contents. Its memories have no reset. A table load not yet
+  written when the front end enters reset may be lost. The other entries of its row
+  keep their values.
 
 The minimum low time of ``rst_n`` is 3 periods of ``clk`` (3.53 ns). The core reset
 clears no ring-domain logic, so it is counted in ``clk`` alone.
@@ -78,12 +88,21 @@ rises (sixth at most).
   ignored. A command whose beats arrive during the reset is lost, and its reply is
   never sent.
 * A handshake in progress is abandoned. The ring side drops its request, and it raises
-  a new one only after it has seen the core's acknowledge low.
+  a new one only after it has seen the core's acknowledge low. The core performs the
+  access only if it started it before its ring hold began. The hold begins on the
+  second or third rising edge of ``clk`` after ``ring_rst_n`` falls and lasts until the
+  core has seen the ring node in reset and out of it again. The core starts no access
+  during the hold, so an abandoned write that it has not started is lost.
 
 The minimum low time of ``ring_rst_n`` is 3 periods of ``ring_clk`` (30 ns).
 
-Both resets together act as each alone. The cluster's state after both is the same
-whatever their order and overlap.
+When ``ring_rst_n`` falls no later than ``rst_n`` rises, both resets together leave
+every register at its reset value, whatever their order and overlap. No access in flight
+is performed after the core reset, because the ring hold has begun before the core
+reset ends. When ``rst_n`` rises before ``ring_rst_n`` falls, the core reset ends
+first, and the core may perform a waiting access, as after a core reset alone, before
+its ring hold begins. A write performed then stays in place, and its reply is lost in
+the ring reset.
 
 West stream
 -----------
@@ -156,8 +175,9 @@ After a core reset the shift is 0 and the reciprocal is 8192 (scale 2048). A sca
 below 256 is taken as 256.
 
 The front end forms the reciprocal ``recip = floor(2^24 / scale)`` (17 bits, at most
-65536) by non-restoring division. It accepts no word after a read header until the
-reciprocal is ready, at most 24 cycles later.
+65536) by non-restoring division. After a read header the front end processes no word
+until the reciprocal is ready, at most 24 cycles later, and accepts at most four further
+words meanwhile.
 
 Events are normalized to 1/32 pA, signed 16 bits::
 
@@ -322,9 +342,9 @@ ignored.
 
 The cluster that takes a command performs it through a request and acknowledge
 handshake with the core domain, then sends a reply: a header beat equal to the
-command's header with the reply bit set, then a data beat with the register's value
-after the access (the value read, or for a write, the value read back after it). A
-reply is sent for every command, reads and writes alike.
+command's header with the reply bit set and the hop count 0, then a data beat with the
+register's value after the access (the value read, or for a write, the value read back
+after it). A reply is sent for every command, reads and writes alike.
 
 Only one access may be in flight on the whole ring: the host sends a command only after
 it has received the reply to the previous one. Beats that meet in one cluster when this
@@ -352,12 +372,14 @@ Register map
      - ``STATUS``
      - read
      - 0x0010
-     - ``[3:0]`` lane busy, ``[4]`` front end idle
+     - ``[3:0]`` lane busy, ``[4]`` front end idle: the front end holds no word, table
+       load or window that it has not passed to a lane
    * - 0x02
      - ``WINDOWS``
      - read
      - 0
-     - Windows dispatched since the core reset, modulo 65536
+     - Windows sent to a lane since the core reset (a dropped window does not count),
+       modulo 65536
    * - 0x04
      - ``STAY``
      - read, write
@@ -377,7 +399,7 @@ Register map
      - ``CONTROL``
      - read, write
      - 0
-     - Staged control, ``[0]`` methylation model
+     - Staged control, ``[0]`` methylation model, ``[15:1]`` read 0, writes ignored
    * - 0x08
      - ``COMMIT``
      - write
@@ -402,7 +424,7 @@ Register map
      - ``ACTIVE_CONTROL``
      - read
      - 0
-     - Active control
+     - Active control, ``[0]`` methylation model, ``[15:1]`` read 0
 
 Every register is in the core domain and is cleared by the core reset alone. Other
 addresses read 0 and ignore writes, and are replied to like any other. A commit

@@ -163,9 +163,9 @@ This is the exact chained form of log(e^v0 + e^v1 + e^v2) = v0 + log(1 + e^-d1 +
 since log(1 + e^-d1 + e^-d2) = g(d1) + g(d2 + g(d1)). Special cases, in order:
 
 * position j >= P: out = ``NEG_INF``, stored value ``NEG_INF``.
-* every q_k = ``NEG_INF``: out = ``NEG_INF``, stored value ``NEG_INF``.
 * first column of a pass (t = 0 forward, t = T-1 backward): pre = 0 for every position
   below P, so out = sat16(e).
+* every q_k = ``NEG_INF``: out = ``NEG_INF``, stored value ``NEG_INF``.
 
 Forward gives alpha(t, j) = out. Backward gives beta'(t, j) = out, which is
 beta(t, j) + e(t, j). The forward pass also stores ``sat16(pre)`` for every position,
@@ -252,11 +252,17 @@ Clocking
      - 10 ns
      - ring node and the ring side of the configuration handshake
 
-The two clocks are asynchronous. Every crossing passes the four-phase handshake of the
+The two clocks are asynchronous. Every word crosses in the four-phase handshake of the
 register ring, whose request and acknowledge each pass a two-stage synchronizer while
 the address and data they qualify are held. Each reset has its own synchronizer in the
-domain it resets. In ``shift`` mode ``scan_en`` is 1, which also holds every clock gate
-open, and no scan chain crosses between the two clocks.
+domain it resets. The core also synchronizes ``ring_rst_n`` and the ring node's reset
+register, and starts no ring access from the time it sees ``ring_rst_n`` low until it
+has seen the ring node in reset and out of it again. It therefore performs no request
+that a ring reset abandons before the core has started it, nor, with the resets in the
+order that the integration notes ask for at power-up, one that the ring node holds from
+power-up. In
+``shift`` mode ``scan_en`` is 1, which also holds every clock gate open, and no scan
+chain crosses between the two clocks. The stitching cuts the top's two chains by clock.
 
 Clock gates (``clock_gate``, an integrated gate with its test enable on ``scan_en``)
 sit on each PE's parameter sets, on the loop and emission registers while a lane is

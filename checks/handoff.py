@@ -24,9 +24,10 @@ SDC_COMMANDS = {
 SDC_OBJECTS = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells",
                "all_inputs", "all_outputs", "all_clocks", "list"}
 
-# The first stage of each reset synchronizer takes its reset port under a maximum delay
-# and a false hold path, so the timer counts its D pin as unconstrained.
-DECLARED_UNCONSTRAINED = re.compile(r"u_(core|ring)_reset_sync\.stage1\S*/D")
+# The first stage of each reset synchronizer, and of the core's synchronizer of
+# ring_rst_n, takes its reset port under a maximum delay and a false hold path, so the
+# timer counts its D pin as unconstrained.
+DECLARED_UNCONSTRAINED = re.compile(r"(u_(core|ring)_reset_sync|u_registers\.u_ring_rst_n_sync)\.stage1\S*/D")
 
 
 class CheckError(Exception):

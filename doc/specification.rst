@@ -70,10 +70,10 @@ synthesized ones of the frozen RTL, as sign-off runs F4 and T3 count them
        (about 1,100 cells)
    * - top
      - 8,000
-     - 2,768
-     - 853
+     - 2,784
+     - 859
      - four link stages (272 flip-flops), the result collector (314), the register
-       file (188) and the ring node (71)
+       file (194) and the ring node (71)
 
 Each window buffer holds a whole window (the header, 11 parameter words and 20 event
 words) so that a lane's next window can load while the current one runs. A flip-flop
@@ -334,8 +334,8 @@ the floorplan document derives in full:
 
 The die is 410.4 um wide and 205.2 um high, 84,214 um2 (0.084 mm2). Its height is two
 lanes (2 x 94.5 um) with an 11.88 um channel and two 2.16 um margins, rounded to the
-2.16 um block grid. Its width is twice the height. The top's own logic (2,768 cells,
-412 um2 synthesized) sits in the channels (7,164 um2 in all) and the east strip
+2.16 um block grid. Its width is twice the height. The top's own logic (2,784 cells,
+414 um2 synthesized) sits in the channels (7,164 um2 in all) and the east strip
 (45.4 x 200.88 um, 9,120 um2).
 
 Speed grade at 900 MHz

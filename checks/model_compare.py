@@ -112,16 +112,23 @@ def compare(mode, corner, model, flat, misses):
             side = "model" if model_arc is None else "flat timing"
             problems.append(f"{view}: {port} {kind} constrained on one side only, not in {side}")
             continue
+        # A reset port that feeds synchronizers in both clock domains has a model arc to
+        # each, which carries the block's clock tree. With the latency ignored, the worst
+        # of them can end in either domain on each side, so the clock of that unbounded row
+        # is reported and not compared. Its bounded setup row, with the latency counted,
+        # still must end on one clock on both sides.
+        if kind == "max_delay":
+            difference = model_arc[1] - flat_arc[1]
+            if (port, "setup") not in model.arcs:
+                problems.append(f"{view}: {port} has no setup arc with the latency counted")
+            clocks = model_arc[0] if model_arc[0] == flat_arc[0] else f"{model_arc[0]} in the model, {flat_arc[0]} in flat timing"
+            written.append((port, clocks, model_arc[1], flat_arc[1], difference))
+            continue
         if model_arc[0] != flat_arc[0]:
             problems.append(f"{view}: {port} {kind} on {model_arc[0]} in the model, on {flat_arc[0]} in flat timing")
             continue
         clock = model_arc[0]
         difference = model_arc[1] - flat_arc[1]
-        if kind == "max_delay":
-            if (port, "setup") not in model.arcs:
-                problems.append(f"{view}: {port} has no setup arc with the latency counted")
-            written.append((port, model_arc[1], flat_arc[1], difference))
-            continue
         if clock not in model.periods:
             problems.append(f"{view}: {port} {kind} on clock {clock}, which has no period")
             continue
@@ -185,9 +192,9 @@ def main():
                 pessimistic = min(view_rows, key=lambda row: row[8])
                 print(f"    most optimistic  {arc_text(optimistic)}")
                 print(f"    most pessimistic {arc_text(pessimistic)}")
-            for port, model_slack, flat_slack, difference in written:
-                print(f"    {port} as written, latency ignored: model {model_slack:.2f}, flat {flat_slack:.2f}, "
-                      f"difference {difference:+.2f} ps, not bounded")
+            for port, clocks, model_slack, flat_slack, difference in written:
+                print(f"    {port} as written, latency ignored, on {clocks}: model {model_slack:.2f}, "
+                      f"flat {flat_slack:.2f}, difference {difference:+.2f} ps, not bounded")
 
     args.table.parent.mkdir(parents=True, exist_ok=True)
     with args.table.open("w") as table:

@@ -214,6 +214,13 @@ Top
    * - ``scan_in``, ``scan_out``
      - north edge, between the front end's east edge and the east strip
 
+These places come from the plan's pin groups, which gave release 1.4's pins. The top
+now keeps every signal pin of that release's abstract (``checks/abstract_14_signal_pins.lef``)
+and places each at its released place, because the pin placer moves pins with the
+netlist behind them. With the ring hold's six flip-flops added, a first layout of the
+repaired top had 73 pins elsewhere (65 ``east_*`` pins, seven ``scan_in`` pins and
+``rst_n``), where the chip's routing expects them unchanged.
+
 The west strip holds the buffers of the 68 ``west_*`` ports beside their pins. Without
 it the front end stood against the core's west edge, 2.16 um from the die's edge, with no
 row between them. Each west port's buffer then stood east of the front end, and its net

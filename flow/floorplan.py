@@ -262,7 +262,31 @@ def plan_frontend(settings, area, blocks, lefs, lane_settings, cluster_settings)
     return plan
 
 
-def plan_cluster(settings, area, blocks, lefs):
+def released_pins(path, die_width, die_height):
+    """Each signal pin of a released abstract, placed on its edge at its released place."""
+    macro = read_lef([path]).get("align_cluster")
+    if macro is None or not macro["pins"]:
+        sys.exit(f"floorplan: {path} holds no pin of align_cluster")
+    places = []
+    for pin, shapes in sorted(macro["pins"].items(), key=lambda item: natural_key(item[0])):
+        if len(shapes) != 1:
+            sys.exit(f"floorplan: pin {pin} in {path} has {len(shapes)} shapes, one expected")
+        layer, (x0, y0, x1, y1) = shapes[0]
+        if math.isclose(x0, 0.0):
+            place = (0.0, (y0 + y1) / 2)
+        elif math.isclose(x1, die_width):
+            place = (die_width, (y0 + y1) / 2)
+        elif math.isclose(y0, 0.0):
+            place = ((x0 + x1) / 2, 0.0)
+        elif math.isclose(y1, die_height):
+            place = ((x0 + x1) / 2, die_height)
+        else:
+            sys.exit(f"floorplan: pin {pin} in {path} is not on the die's edge")
+        places.append((pin, layer, *place))
+    return places
+
+
+def plan_cluster(settings, area, blocks, lefs, pin_lef=None):
     util = float(settings["CORE_UTILIZATION"]) / 100
     halo = float(settings["MACRO_PLACE_HALO"].split()[0])
     channel = down(float(settings["CHANNEL_WIDTH"]), BLOCK_Y)
@@ -306,6 +330,19 @@ def plan_cluster(settings, area, blocks, lefs):
         plan.macro("align_lane", column, upper, "R0")
     strip_x = east_column + lane["width"]
 
+    # A released top keeps every signal pin where its release placed it, so that it
+    # drops into the chip's routing. The groups below made those places.
+    if pin_lef:
+        plan.pin_places = released_pins(pin_lef, die_width, die_height)
+        ring_depth = float(settings["RING_DEPTH"])
+        plan.regions.append(("ring", settings["RING_INSTANCES"],
+                             (strip_x + halo, die_height - TOP_MARGIN - ring_depth,
+                              die_width - TOP_MARGIN, die_height - TOP_MARGIN)))
+        plan.figures = {"logic_area_um2": round(area, 1), "strip_um": round(strip, 3), "west_strip_um": west,
+                        "stack_channel_um": round(stack, 3), "channel_um": channel,
+                        "released_pins": len(plan.pin_places)}
+        return plan
+
     # west stream ports in line with the front end's own pins
     for pin, shapes in sorted(frontend["pins"].items()):
         if not pin.startswith("west_"):
@@ -344,6 +381,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--block-lef", action="append", default=[])
     parser.add_argument("--figures")
+    parser.add_argument("--pin-lef", help="a released abstract whose signal pins the top keeps")
     args = parser.parse_args()
 
     settings = read_settings(args.level)
@@ -360,7 +398,7 @@ def main():
         plan = plan_frontend(settings, area, blocks, lefs, read_settings("align_lane"),
                              read_settings("align_cluster"))
     else:
-        plan = plan_cluster(settings, area, blocks, lefs)
+        plan = plan_cluster(settings, area, blocks, lefs, args.pin_lef)
 
     Path(args.output).write_text(plan.tcl())
     figures = {"die": plan.die, "core": plan.core, **plan.figures}

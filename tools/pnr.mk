@@ -34,11 +34,13 @@ pnr_blocks_align_cluster := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/view
 pnr_levels_align_lane := align_lane
 pnr_levels_align_frontend := align_frontend align_lane align_cluster
 pnr_levels_align_cluster := align_cluster
+# the top keeps the signal pins of its released abstract
+pin_lef_align_cluster := checks/abstract_14_signal_pins.lef
 
 define pnr_level
 $(call pnr_dir,$(1))/floorplan.sha: $(BUILD)/$(1)/synth/synth.v constraints/$(1).sdc flow/floorplan.py \
   flow/settings.py flow/floorplan.tcl flow/scan_swap.tcl flow/fences.tcl $(foreach level,$(pnr_levels_$(1)),flow/$(level).mk) \
-  $(pnr_blocks_$(1)) $(call pnr_settings,$(1)) $(if $(FLOORPLAN_FROM),$(addprefix $(FLOORPLAN_FROM)/$(1)/pnr/,floorplan_plan.tcl 3_place.def) flow/plan_copy.py) FORCE
+  $(pnr_blocks_$(1)) $(pin_lef_$(1)) $(call pnr_settings,$(1)) $(if $(FLOORPLAN_FROM),$(addprefix $(FLOORPLAN_FROM)/$(1)/pnr/,floorplan_plan.tcl 3_place.def) flow/plan_copy.py) FORCE
 	$$(content_stamp)
 
 $(call pnr_dir,$(1))/1_floorplan.odb: $(call pnr_dir,$(1))/floorplan.sha
@@ -48,7 +50,8 @@ $(call pnr_dir,$(1))/1_floorplan.odb: $(call pnr_dir,$(1))/floorplan.sha
 	  cp $(FLOORPLAN_FROM)/$(1)/pnr/reports/1_floorplan.json $(call pnr_dir,$(1))/reports/1_floorplan.json,\
 	$(PYTHON) flow/floorplan.py $(1) $(BUILD)/$(1)/synth/synth.v $(call pnr_dir,$(1))/floorplan_plan.tcl \
 	  --figures $(call pnr_dir,$(1))/reports/1_floorplan.json \
-	  $(foreach block,$(filter %.lef,$(pnr_blocks_$(1))),--block-lef $(block)) > /dev/null)
+	  $(foreach block,$(filter %.lef,$(pnr_blocks_$(1))),--block-lef $(block)) \
+	  $(if $(pin_lef_$(1)),--pin-lef $(pin_lef_$(1))) > /dev/null)
 	$(call pnr_session,$(1),flow/floorplan.tcl,$(call pnr_dir,$(1))/1_floorplan.log)
 
 $(call pnr_dir,$(1))/pdn.sha: $(call pnr_dir,$(1))/1_floorplan.odb flow/pdn.tcl flow/pdn_bridge.tcl \

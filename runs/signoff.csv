@@ -1,46 +1,46 @@
 name,figure,value
 align_cluster,bench_window_cycles,490
-align_cluster,cell_area_um2,699.403
+align_cluster,cell_area_um2,684.618
 align_cluster,core_area_um2,81573.4
 align_cluster,die_area_um2,84214.1
-align_cluster,excepted_endpoints,540
+align_cluster,excepted_endpoints,544
 align_cluster,exceptions,9
-align_cluster,hold_slack_ns,0.011641
+align_cluster,hold_slack_ns,0.016427
 align_cluster,max_delays_ns,1.176
 align_cluster,period_ns,1.176
-align_cluster,power_mw,102.424
-align_cluster,setup_slack_ns,0.100647
-align_cluster,synth_cells,2768
-align_cluster,timed_endpoints,4446
-align_cluster,wire_length_um,78763
+align_cluster,power_mw,102.418
+align_cluster,setup_slack_ns,0.056624
+align_cluster,synth_cells,2784
+align_cluster,timed_endpoints,4470
+align_cluster,wire_length_um,77894.3
 align_cluster_900,bench_window_cycles,490
-align_cluster_900,cell_area_um2,708.092
+align_cluster_900,cell_area_um2,690.45
 align_cluster_900,core_area_um2,81573.4
 align_cluster_900,die_area_um2,84214.1
-align_cluster_900,excepted_endpoints,540
+align_cluster_900,excepted_endpoints,544
 align_cluster_900,exceptions,9
-align_cluster_900,hold_slack_ns,0.015002
+align_cluster_900,hold_slack_ns,0.011921
 align_cluster_900,max_delays_ns,1.111
 align_cluster_900,period_ns,1.111
-align_cluster_900,power_mw,104.929
-align_cluster_900,setup_slack_ns,0.179965
-align_cluster_900,synth_cells,2770
-align_cluster_900,timed_endpoints,4446
-align_cluster_900,wire_length_um,80409.3
+align_cluster_900,power_mw,104.937
+align_cluster_900,setup_slack_ns,0.147422
+align_cluster_900,synth_cells,2783
+align_cluster_900,timed_endpoints,4470
+align_cluster_900,wire_length_um,80247.2
 align_cluster_eco,bench_window_cycles,490
-align_cluster_eco,cell_area_um2,699.403
+align_cluster_eco,cell_area_um2,684.618
 align_cluster_eco,core_area_um2,81573.4
 align_cluster_eco,die_area_um2,84214.1
-align_cluster_eco,excepted_endpoints,540
+align_cluster_eco,excepted_endpoints,544
 align_cluster_eco,exceptions,9
-align_cluster_eco,hold_slack_ns,0.011641
+align_cluster_eco,hold_slack_ns,0.016427
 align_cluster_eco,max_delays_ns,1.176
 align_cluster_eco,period_ns,1.176
-align_cluster_eco,power_mw,102.478
-align_cluster_eco,setup_slack_ns,0.100647
-align_cluster_eco,synth_cells,2768
-align_cluster_eco,timed_endpoints,4446
-align_cluster_eco,wire_length_um,78763
+align_cluster_eco,power_mw,102.471
+align_cluster_eco,setup_slack_ns,0.056624
+align_cluster_eco,synth_cells,2784
+align_cluster_eco,timed_endpoints,4470
+align_cluster_eco,wire_length_um,77894.3
 align_frontend,bench_window_cycles,490
 align_frontend,cell_area_um2,5156.07
 align_frontend,core_area_um2,24987.8

@@ -165,10 +165,12 @@ uncertainty that the block leaves for the jitter of the chip's clocks. It may be
 pessimistic by at most 5% of the arc's window, one derate, where the window is the clock
 period or the reset ports' bound of 1176 ps. The reset ports are compared with the clock
 latency counted, because the model's setup arc at a reset port already takes off the
-insertion delay to its synchronizer.
+insertion delay to its synchronizer. ``ring_rst_n`` has an arc to each of its two
+synchronizers, one on ``clk`` and one on ``ring_clk``.
 
-Every arc meets these bounds at every corner, in both modes and both revisions: hold is
-at most 0.05 ps optimistic and setup at most 2.94 ps pessimistic. Each port's net from
+Every arc meets these bounds at every corner, in both modes, both revisions and the
+grade: it is at most 0.39 ps optimistic and at most 3.07 ps pessimistic (runs T15, E17
+and G15). Each port's net from
 its pin to its first cell is at most 20 um and 4 fF (Floorplan, Port nets), so the
 models' lumped pin capacitances stand for the port nets within the bound. Up to release
 1.1 the west-stream inputs and three scan inputs had port nets of 10 to 20 fF that ran

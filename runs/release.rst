@@ -1,6 +1,25 @@
 Release runs
 ============
 
+Release 1.5 run (R17), lost
+---------------------------
+
+Run R17 was ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 1813ed1,
+with an empty build folder, started at 07:57. It built every level to GDS and passed the
+release bars at four levels before it was lost::
+
+    align_lane          PASS, release bars
+    align_frontend      PASS, release bars
+    align_cluster       PASS, release bars (setup SS +102.5 ps, hold FF +11.6 ps, as R16)
+    align_lane_eco      PASS, release bars
+
+During ``align_cluster_eco``, before 09:57, the machine ran out of memory with four
+sign-offs at once (this run's and three of another build's), and the runs on it, this
+one among them, ended.
+The run was not started again, because the top was then being repaired
+(``ring_handshake.rst``), so release 1.5 was not made from 1813ed1. Release 1.5 is to be
+made from the repaired design.
+
 Release 1.5 candidate (R16)
 ---------------------------
 

@@ -942,6 +942,94 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - as the layouts
      - as the layouts
      - ``release.rst``
+   * - R17
+     - all eight levels
+     - release 1.5 run, clean clone of 1813ed1: SIGNOFF PASS with the release bars at align_lane, align_frontend, align_cluster and align_lane_eco, then lost at align_cluster_eco when the machine ran out of memory
+     - as R16
+     - 0
+     - as R16
+     - as R16
+     - 0
+     - as R16
+     - as R16
+     - ``release.rst``
+   * - H1
+     - top RTL
+     - reset handshake bench before and after the ring hold: the planted power-up starts, the write cut by both resets and the core reset across a read's acknowledge fail before and pass after
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no PEs
+     - ``ring_handshake.rst``
+   * - T14
+     - top
+     - sign-off of the repaired top's first layout with its revised grid (ring hold, chains by clock), SIGNOFF PASS; its pin placer had moved 73 signal pins, which the signal pin check failed
+     - +65.5
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 684.5 um2
+     - no PEs
+     - ``ring_handshake.rst``
+   * - E16
+     - ECO top
+     - sign-off of T14's layout with the ECO lane, SIGNOFF PASS, pins as T14
+     - +65.5
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 684.5 um2
+     - no PEs
+     - ``ring_handshake.rst``
+   * - G14
+     - grade top
+     - sign-off of the grade's repaired top with its revised grid, SIGNOFF PASS, pins as T14
+     - +122.2
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 718.9 um2
+     - no PEs
+     - ``ring_handshake.rst``
+   * - T15
+     - top
+     - the repaired top laid out again with every signal pin at its release 1.4 place, SIGNOFF PASS (``--record``)
+     - +56.6
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 684.6 um2
+     - no PEs
+     - ``ring_handshake.rst``
+   * - E17
+     - ECO top
+     - sign-off of T15's layout with the ECO lane, SIGNOFF PASS (``--record``)
+     - +56.6
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 684.6 um2
+     - no PEs
+     - ``ring_handshake.rst``
+   * - G15
+     - grade top
+     - the grade's repaired top with its released pins, SIGNOFF PASS (``--record``)
+     - +147.4
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 690.5 um2
+     - no PEs
+     - ``ring_handshake.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

@@ -21,8 +21,8 @@ function, with the rounding synthesized from RTL. It drops into the same slot: i
 has the 850 MHz top's outline and every pin in place, and its partitions keep their
 outlines, pins, memories and power grids. It can stand in for the ECO revision only
 (specification, Speed grade; `doc/integration.rst`, Parts). It is built in
-`build/grade900` under the 850 MHz levels' names, and the 850 MHz part's RTL and layouts
-stay release 1.3's byte for byte (`make check-layout-sums`).
+`build/grade900` under the 850 MHz levels' names. The partitions' RTL and layouts stay
+release 1.3's (850 MHz) and 1.4's (grade) byte for byte (`make check-layout-sums`).
 
 Every memory's clock is gated by its enable, so a memory draws clock power only in the
 cycles in which it is accessed. Release 1.4 (commit 7c838c5) is the current release: the
@@ -34,39 +34,49 @@ Release 1.5 revises the tops' supply grid above M7 (`flow/grid_revision.tcl`, a 
 after routing that writes the layout `7_grid`), so that each top meets its IR drop share
 when the chip feeds it from one-point bumps at any phase of the bump grid. Its candidate
 run R16 gave SIGNOFF PASS with the release bars at all eight levels and failed one own
-check on a fault of that check's make target (Release); the release run itself is still
-to be made.
+check on a fault of that check's make target (Release). The release run of the fixed
+commit (R17) was lost after four levels had passed, and release 1.5 is not made.
+
+The top has since been repaired in its RTL, scan stitching and constraints
+(`runs/ring_handshake.rst`). The core holds off ring accesses from the time it sees
+`ring_rst_n` low until the ring node has been through its reset. A core reset leaves
+the ring handshake as it is. The top's two scan chains are cut by clock. Each part's
+top was laid out again with the revised grid and with every signal pin at its release
+1.4 place, and the three tops were signed off without the release bars (runs T15, E17
+and G15). Release 1.5 is to be made from this design.
 
 ## Targets and results
 
-Figures are from run R16 (`runs/release.rst`), the release 1.5 candidate, on a clean
-clone of 9ed321c. Its routed layouts equal release 1.3's (850 MHz) and release 1.4's
-(grade) byte for byte, and sign-off read each top with its revised grid. The grade's
-limits are the 850 MHz limits with the core clock at 1.111 ns.
+The partitions' figures are from run R16 (`runs/release.rst`), the release 1.5
+candidate, on a clean clone of 9ed321c, whose partition layouts equal release 1.3's
+(850 MHz) and release 1.4's (grade) byte for byte and equal this design's. The tops'
+figures are from runs T15 (base), E17 (ECO revision) and G15 (grade) of the repaired
+tops with their revised grid, in one build on this machine (`runs/ring_handshake.rst`).
+The grade's limits are the 850 MHz limits with the core clock at 1.111 ns.
 
 | Target | Specification | Base | ECO revision | 900 MHz grade | Runs |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +102.5 / +11.6 ps | lane +41.0 / +14.0 ps, top +102.5 / +11.6 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +180.9 / +15.0 ps (hold at SS +46.7 ps) | R16 |
-| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +332.3, hold +11.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +332.3, hold +11.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +376.7, hold +14.3 ps | R16, `make check-flat-timing` (each build) |
-| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | 2,544 arcs within their bounds, most optimistic +0.43 ps, most pessimistic -3.08 ps, no listed miss | same | 2,544 arcs within their bounds, +0.38 to -3.09 ps, no listed miss; `func` mode also within them with `BUFx2` drivers and 20 fF loads and with `BUFx12f` and 1 fF, all three parts (M1, on R15's views) | R16, M1, `make check-handoff` |
-| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 16.9 um (ring outputs), largest 2.8 fF; west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 18.7 um (east outputs), largest 2.55 fF; `clk` 4.90 um | R16, `make checks` |
-| Drop-in | the grade's top abstract equal to the 850 MHz top's in outline and pins; outline and signal pins as release 1.4's | 216 signal pins and outline equal release 1.4's; supply pins 2.0 um wide (1.6 um in 1.4) | same | outline 410.4 x 205.2 um and 218 pins, supply pins included, equal the 850 MHz top's; signal pins equal release 1.4's | R16, `make check-drop-in`, `make check-signal-pins` |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +56.6 / +16.4 ps | lane +41.0 / +14.0 ps, top +56.6 / +16.4 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +147.4 / +11.9 ps (hold at SS +40.3 ps) | R16, T15, E17, G15 |
+| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +319.5, hold +12.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +319.6, hold +12.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +363.1, hold +11.9 ps | T15, E17, G15, `make check-flat-timing` (each build) |
+| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | 2,544 arcs within their bounds, most optimistic +0.26 ps, most pessimistic -3.07 ps, no listed miss | same | 2,544 arcs within their bounds, +0.39 to -3.01 ps, no listed miss; `func` mode also within them with `BUFx2` drivers and 20 fF loads and with `BUFx12f` and 1 fF, all three parts (M1, on R15's views) | T15, E17, G15, M1, `make check-handoff` |
+| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 19.84 um (`east_data[5]`), largest 3.14 fF (`ring_out_valid`); west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 17.69 um (ring outputs), largest 2.77 fF; `clk` 5.93 um | T15, G15, `make checks` |
+| Drop-in | the grade's top abstract equal to the 850 MHz top's in outline and pins; outline and signal pins as release 1.4's | 216 signal pins and outline equal release 1.4's (the top's plan keeps them); supply pins 2.0 um wide (1.6 um in 1.4) | same | outline 410.4 x 205.2 um and 218 pins, supply pins included, equal the 850 MHz top's; signal pins equal release 1.4's | T15, E17, G15, `make check-drop-in`, `make check-signal-pins` |
 | Loop reserve for the ECO (DR-09) | rounding delay plus 15 ps | +207.1 ps into the first correction's registers, +163.0 ps into the second's (layout, SS, no reserve) | +47.2 ps after the change (layout), +41.0 ps for the whole ECO lane at sign-off | no reserve: rounding synthesized; loop stages +32.1, +27.4, +31.0 ps (layout), rounding costs 51.1 and 31.2 ps of the second and third stages' slack | `runs/loop_reserve.rst`, `runs/speed_grade_900.rst` |
 | ECO size | at most 400 cells added or moved a lane | | 147 added, 0 moved (35 spares used, 40 resized) | no ECO; spares placed as in the base | release run |
 | Window throughput | at most 500 cycles | 490 cycles | 490 cycles | 490 cycles | bench workload |
 | Posterior latency | at most 9 cycles | at most 9 over 6,121 results | at most 9 over 6,201 results | at most 9 over 6,201 results | release runs, `make check-latency`, `make check-latency-eco`, the grade's checks |
 | Lane size | about 27,000 cells | 26,569 cells at 7 PEs (synthesis), 2 memory gates included | 26,866 (the patched RTL resynthesized) | 27,222 | release runs |
 | Front-end size | about 18,000 cells | 23,299 cells (specification, PE count), 8 memory gates included | base's | 23,424 | release runs |
-| Top size | about 8,000 cells | 2,768 cells (4,953 placed); 132,311 with all levels | 133,499 with all levels | 2,770 cells; 135,050 with all levels | release runs |
+| Top size | about 8,000 cells | 2,784 cells; 132,327 with all levels | 133,515 with all levels | 2,783 cells; 135,063 with all levels | synthesis of the repaired top, release runs |
 | SRAMs | 16 | 16 (8 in the front end, 2 in each lane), each clocked through a gate on its enable | 16 | 16 | RTL, `make check-memory-gates` |
-| SLVT share | at most 25% of cells | lane 11.0%, front end 4.1%, top 2.7% | lane 11.1% | lane 13.8%, front end 3.7%, top 2.4% | release runs, `make checks`, `make checks-eco`, the grade's checks |
+| SLVT share | at most 25% of cells | lane 11.0%, front end 4.1%, top 2.1% | lane 11.1% | lane 13.8%, front end 3.7%, top 2.0% | release runs, `make checks`, `make checks-eco`, the grade's checks |
 | Starting utilization | 52% (850 MHz part; the grade keeps its outline) | lane 51.9%, front end 52.0% | base's | lane 52.5%, front end 52.2% (recorded) | `make checks` |
 | Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um, west strip 4.32 um | base's | base's | `make checks` |
-| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.84% (VDD, fed at the bumps' worst phase) | lane 0.13%, top 1.84% | lane 0.11%, front end 0.28%, top 1.85% (VDD) | R16 |
-| Top's IR drop fed from bumps, one point a bump, every phase of the bump grid | at most 2.25% (architecture, Top grid fed from bumps) | 162 phases: 0.84 to 1.84%, worst 1.839% (VDD) at VDD bumps x = 48.7, y = 12.5 um; 6.88% before the revision (IR2, 108 phases) | base's grid and layout | 162 of 162 phases: 0.84 to 1.85%, worst 1.852%; sign-off at the base's worst phase 1.852% | R16, IR2, `runs/ir_bumps.rst` |
-| Power on the workload | goals of the sign-off configurations: front end 38.0 mW, lane 16.5 mW, cluster 106 mW; grade 38.0, 17.0 and 108 mW (DR-21) | 102.4 mW for the cluster (lanes 16.0 mW each, front end 36.9 mW) | 102.5 mW for the cluster (ECO lanes 16.0 mW each) | 104.9 mW for the cluster (lanes 16.6 mW each, front end 37.0 mW) | R16, `runs/memory_gating.rst`, `runs/speed_grade_900.rst` |
+| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.84% (VDD, fed at the bumps' worst phase) | lane 0.13%, top 1.84% | lane 0.11%, front end 0.28%, top 1.85% (VDD) | R16, T15, E17, G15 |
+| Top's IR drop fed from bumps, one point a bump, every phase of the bump grid | at most 2.25% (architecture, Top grid fed from bumps) | 162 phases: 0.84 to 1.84%, worst 1.839% (VDD) at VDD bumps x = 48.7, y = 12.5 um; 6.88% before the revision (IR2, 108 phases). The sweep was not run on the repaired top's layout, which keeps the grid; sign-off at the worst phase gives 1.839% (T15) | base's grid and layout | 162 of 162 phases: 0.84 to 1.85%, worst 1.852%; sign-off at the base's worst phase 1.851% on the repaired top (G15), not swept | R16, IR2, T15, G15, `runs/ir_bumps.rst` |
+| Power on the workload | goals of the sign-off configurations: front end 38.0 mW, lane 16.5 mW, cluster 106 mW; grade 38.0, 17.0 and 108 mW (DR-21) | 102.4 mW for the cluster (lanes 16.0 mW each, front end 36.9 mW) | 102.5 mW for the cluster (ECO lanes 16.0 mW each) | 104.9 mW for the cluster (lanes 16.6 mW each, front end 37.0 mW) | T15, E17, G15, `runs/memory_gating.rst`, `runs/speed_grade_900.rst` |
 | Highest clock at SS | | | | about 920 to 930 MHz, set by the lane (model 1,084.9 ps) | `runs/speed_grade_900.rst` |
-| Sign-off | SIGNOFF PASS at every level | lane, front end and top PASS with the release bars | lane and top PASS with the release bars | lane, front end and top PASS with the release bars | R16 |
+| Sign-off | SIGNOFF PASS at every level | lane and front end PASS with the release bars (R16); the repaired top PASS without them (T15) | lane PASS with the release bars (R16); top PASS without them (E17) | lane and front end PASS with the release bars (R16); top PASS without them (G15) | R16, T15, E17, G15 |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided something.
 The SRAM models have typical views only, so paths that touch them and their power and
@@ -77,18 +87,20 @@ IR drop are estimates.
     make check
 
 It runs the reference model's tests, the testbench and the comparison of the sustained
-workload's east trace, the ECO revision's testbench on the patched RTL with its trace
-against the base's, `signoff run --only lock,design,bench,coverage,mutants` at every
+workload's east trace, the reset handshake testbench (`tb/align_reset_tb.sv`: power-up
+from random and planted starts, a write cut by both resets, a core reset across a read's
+acknowledge, in both simulators, about 2 minutes), the ECO revision's testbench on the
+patched RTL with its trace against the base's, `signoff run --only lock,design,bench,coverage,mutants` at every
 level, the lane from synthesis through global placement with its constraint, macro and
 supply checks and the floorplan and scan check, an equivalence proof of that netlist
 against the RTL, `signoff run --early` at every level, the lane routed with the rounding
 ECO on it, proved equal to the patched RTL, the speed grade's bench on the ECO cases with
 its east trace against the ECO revision's (`make bench-grade`) and its levels'
 `signoff run --only lock,design,bench`, and the hand-off, model, port-net, layout
-checksum and abstract comparison checks on their hand-made bad cases. Continuous
-integration runs `.ci/run`, which installs what it needs and calls it (17 minutes on a
-clean clone of commit d03719e with an empty home folder, on this machine with 15 cores,
-beside the release 1.4 run).
+checksum, abstract comparison and scan checks on their hand-made bad cases. Continuous
+integration runs `.ci/run`, which installs what it needs and calls it (27 minutes on a
+clean clone of commit 25a3126 with an empty home folder, on this machine with 15 cores,
+beside three sign-off runs).
 
 ## Building and signing off
 
@@ -197,8 +209,12 @@ R16, `make signoff SIGNOFF_ARGS=--release` on a clean clone of 9ed321c, gave SIG
 with the release bars at all eight levels, with the routed layouts equal to release
 1.3's and 1.4's (`make check-layout-sums`, 16 files) and the grade's abstract equal to the
 850 MHz top's, supply pins included. It failed `make check-signal-pins` on a fault of
-that target, which 393ebdf fixed; the fixed target passed on R16's abstracts. The tops'
-revised DEF and GDS from R16 are listed in `checks/layouts_grid.sha256`.
+that target, which 393ebdf fixed; the fixed target passed on R16's abstracts. The
+release run of 1813ed1 (R17) passed the release bars at align_lane, align_frontend,
+align_cluster and align_lane_eco, and was then lost when the machine ran out of memory.
+Since then the tops have been repaired and laid out again (`runs/ring_handshake.rst`),
+so release 1.5 is to be made from the current commit. `checks/layouts_grid.sha256` and
+the tops' lines of the other two lists now hold the repaired tops' layouts.
 
 Releases 1.4, 1.3, 1.2, 1.1 and 1.0 and the candidate R16 are described in
 `runs/release.rst`.
@@ -210,10 +226,15 @@ holds no row. Open items that no limit covers are listed in `doc/integration.rst
 items):
 
 * Release 1.5 is not made yet. Its candidate run R16 (commit 9ed321c) gave SIGNOFF PASS
-  with the release bars at all eight levels, and every own check passed but `make
-  check-signal-pins`, whose make target passed a label with a space that the comparison
-  took for a second abstract. 393ebdf fixed the target, and the check then passed on
-  R16's abstracts. A clean release run of the fixed commit is the next step.
+  with the release bars at all eight levels. The release run of 1813ed1 (R17) was lost
+  after four levels. The repaired tops (ring hold, handshake kept across a core reset,
+  scan chains by clock, released signal pins) are signed off without the release bars
+  (runs T15, E17 and G15), and a clean release run of the current commit is the next
+  step. The tops' layout checksums were written from the working build and have not yet
+  been reproduced by a clean build.
+* After power-up, `ring_rst_n` must fall no later than `rst_n` rises (integration notes,
+  Resets). In the other order the core may perform a request that the ring node holds
+  from power-up, as it performs a waiting access after a core reset alone.
 * IR drop from the chip's bumps is now within the top's share at every phase of the bump
   grid. In run R16's sweep (`make ir-bumps`, 324 phases) the base top's 162 phases lie
   between 0.84% and 1.84%, worst 1.839% on `VDD` with `VDD` bumps at x = 48.7 um and

@@ -61,8 +61,8 @@ stage's setup window.
   Ring reads after the reset show those values.
 * The core reset does not interrupt the ring handshake. An access that the core has
   started before the reset is acknowledged, and its reply carries the value of the
-  access. The read word is held from the cycle before the acknowledge rises until the
-  ring node has dropped its request.
+  access. The read word is loaded on the edge on which the acknowledge rises and held
+  until the ring node has dropped its request.
 * An access whose request is raised but which the core has not started waits, and the
   core performs it once the core reset has ended, so a write takes effect after the
   reset. Its reply follows.

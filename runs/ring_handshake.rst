@@ -42,8 +42,8 @@ Repair
   interface's rule for a core reset alone has the core perform, so the integration
   notes now ask for ``ring_rst_n`` to fall no later than ``rst_n`` rises after power-up.
 * The core reset leaves ``acknowledge`` and the access cycle as they are, and no access
-  starts during it. ``read_data`` is held from the cycle before the acknowledge until the
-  ring node has dropped its request.
+  starts during it. ``read_data`` is loaded on the edge on which the acknowledge rises
+  and held until the ring node has dropped its request.
 * The stitching cuts chains by clock: chain 20 holds the top's 784 ``clk`` flip-flops and
   chain 21 its 75 ``ring_clk`` flip-flops. ``scan_in[21]`` is timed on ``ring_clk``. The
   scan check shifts each chain with each clock alone.

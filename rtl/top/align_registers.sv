@@ -105,9 +105,9 @@ module align_registers
   assign write_strobe = start && write;
 
   // The core reset leaves the handshake as it is: an access started before it is
-  // acknowledged, and read_data is held from the cycle before the acknowledge rises
-  // until the ring node has dropped its request, which it does on the edge on which it
-  // takes read_data. A request still raised after the core reset is performed then.
+  // acknowledged. read_data is loaded on the edge on which the acknowledge rises and
+  // held until the ring node has dropped its request, which it does on the edge on
+  // which it takes read_data. A request still raised after the core reset is performed then.
   always_ff @(posedge clk) begin
     performing <= start;
     if (performing) begin

@@ -279,3 +279,34 @@ All 324 phases passed (wall time 1:28:02 (run of 324 phases), table build/ir_bum
 ``VDD`` bumps at x = 48.7 um, y = 12.5 um and passed ``ir`` with 1.839% on the base and
 ECO tops and 1.852% on the grade, and passed ``routing``, ``drc`` and ``lvs`` on the
 revised tops (``release.rst``, R16).
+
+Repaired tops
+~~~~~~~~~~~~~
+
+The tops were laid out again after the ring handshake repair with the same grid revision
+(``ring_handshake.rst``). Release run R18 ran ``make ir-bumps`` last on the repaired
+base and grade tops, 12 runs at a time (wall time 1:12:05):
+
+.. list-table:: Static drop at TT on the repaired tops (run R18, every phase)
+   :header-rows: 1
+
+   * - Top
+     - Phases
+     - ``VDD``
+     - ``VSS``
+     - Worst phase (VDD bumps at x, y)
+   * - 850 MHz
+     - 162 of 162
+     - 0.96 to 1.84%
+     - 0.84 to 1.84%
+     - 48.7, 12.5 um (1.839%, ``VDD``)
+   * - 900 MHz
+     - 162 of 162
+     - 0.96 to 1.85%
+     - 0.84 to 1.85%
+     - 48.7, 12.5 um (``VDD``), 20.95, 40 um and 23.7, 40 um (``VSS``), 1.851% each
+
+All 324 phases passed, and no run failed or went unread. ``ir_bumps_phases.csv`` now
+holds R18's list. The same run's sign-off fed each top at the phase with ``VDD`` bumps
+at x = 48.7 um, y = 12.5 um and passed ``ir`` with 1.839% on the base and ECO tops and
+1.851% on the grade (``release.rst``, Release 1.5).

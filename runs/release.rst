@@ -1,6 +1,96 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 was made by ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+commit a079c25, with an empty build folder, on this machine (15 cores), as run R18. It
+built both 850 MHz revisions and the 900 MHz grade to GDS with the tops' revised grid in
+15 minutes (14:12:21 to 14:27:32), signed off the eight levels to 15:28:55, ran the own
+checks, flat timing, memory gates and hand-off of both revisions and of the grade to
+17:04, and then ``make ir-bumps`` over 324 phases, 12 runs at a time (wall time
+1:12:05). It took 4 h 4 min (to 18:16) and ended with make status 0::
+
+    SIGNOFF PASS align_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS align_lane_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_frontend_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS align_cluster_900: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS eco frozen align_cluster_eco: 6_final.def equal to the base's
+    PASS eco frozen align_cluster_eco: 7_grid.def equal to the base's
+    PASS layout sums: 10 files equal to checks/layouts_850.sha256
+    PASS layout sums: 6 files equal to checks/layouts_900.sha256
+    PASS layout sums: 6 files equal to checks/layouts_grid.sha256
+    PASS lef compare align_cluster_900: outline 410.4 x 205.2 and 218 pins equal
+    PASS lef compare align_cluster_base: outline 410.4 x 205.2 and 216 signal pins equal
+    PASS lef compare align_cluster_eco: outline 410.4 x 205.2 and 216 signal pins equal
+    PASS lef compare align_cluster_900: outline 410.4 x 205.2 and 216 signal pins equal
+    PASS ir bumps: 324 phases of align_cluster, align_cluster_900 within the limit
+
+The record check passed at every level against ``signoff.csv``, whose tops' rows come
+from runs T15, E17 and G15 of the working build. The clean build gave the same figures
+to the digits that sign-off prints.
+The layout checksums of the repaired tops, which were written from the working build,
+are reproduced by this clean build (``layouts_grid.sha256`` and the tops' lines of the
+other two lists). Every other own check passed on both revisions and the grade: scan
+(the top's chain 20 of 784 ``clk`` flip-flops and chain 21 of 75 ``ring_clk``
+flip-flops, the ECO top's included), four-state reset, SLVT, utilization, channels,
+port nets, latency (at most 9 cycles over 6,121 results in the base, 6,201 in the ECO
+revision and the grade), flat timing, memory gates, the ECO lane's equivalence,
+``check-eco-frozen``, the hand-off of all three parts with ``make check-handoff``, the
+grade's bench with its east trace (1,008 entries) and ``make check-drop-in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Setup SS (between registers)
+     - Hold FF
+     - Hold SS
+     - IR drop
+     - Power
+     - Models, 2,544 arcs
+     - Flat timing, SS / FF (setup, hold)
+   * - ``align_cluster``
+     - +56.6 ps (+223.7)
+     - +16.4 ps
+     - +39.4 ps
+     - 1.839%
+     - 102.42 mW
+     - +0.26 to -3.07 ps
+     - +41.1, +28.8 / +319.5, +12.6 ps
+   * - ``align_cluster_eco``
+     - +56.6 ps (+221.8)
+     - +16.4 ps
+     - +39.4 ps
+     - 1.839%
+     - 102.47 mW
+     - +0.26 to -3.07 ps
+     - +41.0, +28.8 / +319.6, +12.6 ps
+   * - ``align_cluster_900``
+     - +147.4 ps (+161.8)
+     - +11.9 ps
+     - +40.3 ps
+     - 1.851%
+     - 104.94 mW
+     - +0.39 to -3.01 ps
+     - +37.4, +32.3 / +363.1, +11.9 ps
+
+The base top's worst setup path is a port path, ``u_frontend/scan_out[3]`` to
+``scan_out[19]``. The partitions' figures equal release 1.4's, and their layouts equal
+release 1.3's (850 MHz) and 1.4's (grade) byte for byte. Sign-off's ``ir`` item feeds
+each top at the bump phase with ``VDD`` bumps at x = 48.7 um, y = 12.5 um.
+The bump sweep passed at all 324 phases: the base top's lie between 0.84% and 1.84%,
+worst 1.839% on ``VDD`` at that phase, and the grade's between 0.84% and 1.85%, worst
+1.851% (``ir_bumps.rst``). Commit a079c25 differs from the design of runs T15, E17 and
+G15 in a comment of the register file and documents only, and the top's synthesized
+netlist is unchanged by it. The repairs against release 1.4 are described in
+``ring_handshake.rst``.
+
 Release 1.5 run (R17), lost
 ---------------------------
 

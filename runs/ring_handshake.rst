@@ -267,3 +267,9 @@ Not run
   1.839% (base) and 1.851% (grade) on the final layouts against 1.839% and 1.852% in R16.
 * A release run with the release bars: the tops were signed off without them.
 * A clean rebuild of the tops to reproduce their checksums.
+
+All three were run afterwards in release run R18 on a clean clone of a079c25, which
+changes only a comment and documents against these layouts. Its bump sweep passed at
+all 324 phases (worst 1.839% base, 1.851% grade), it gave SIGNOFF PASS with the release
+bars at all eight levels with the figures of T15, E17 and G15, and it reproduced the
+tops' checksums (``release.rst``, Release 1.5).

@@ -1030,6 +1030,17 @@ and hold is repaired after the tree at FF. The sign-off command reports no loop 
      - 690.5 um2
      - no PEs
      - ``ring_handshake.rst``
+   * - R18
+     - all eight levels
+     - release 1.5, clean clone of a079c25: SIGNOFF PASS at every level with the release bars and the figures of T15, E17 and G15; every own check passed, the tops' checksums reproduced; bump sweep of the repaired tops at all 324 phases, worst 1.839% (base) and 1.851% (grade)
+     - see ``release.rst``
+     - 0
+     - see ``release.rst``
+     - as the layouts
+     - 0
+     - as the layouts
+     - as the layouts
+     - ``release.rst``
 
 L1's hold is the flow's figure, as its record gives it. L4's loop figure is read from
 the flow's final report of the layout that L4 signed off (the checksum of its DEF

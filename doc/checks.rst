@@ -118,7 +118,7 @@ can be named instead on the command line, as ``netlist_align_lane=FILE`` or
        three levels of the grade, and ``checks/layouts_850.sha256`` and
        ``checks/layouts_900.sha256`` (their SHA-256 sums from the release runs of
        release 1.3 and release 1.4, R15); the three tops' DEF and GDS with the revised
-       grid, and ``checks/layouts_grid.sha256`` (from release run R16)
+       grid, and ``checks/layouts_grid.sha256`` (the repaired tops, reproduced by release run R18)
      - every file present and equal to its listed sum
      - Four hand-made cases in ``tests/cases/layout_sums`` fail with their expected line
        (an altered sum, a missing file, an unparsed line, a list without a file; ``make

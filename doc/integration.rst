@@ -354,7 +354,7 @@ the nearest M9 strap of its rail, and the cluster may stand at any phase against
 grid. Under that model the top's static drop stays within the 2.25% that it keeps of the
 3% for each rail (0.75% is each partition's own) at every phase of ``make ir-bumps``, at
 most 1.84% in the base and ECO revisions and 1.85% in the grade (sign-off's ``ir`` item
-at every phase of the base top and at the grade's, release candidate run R16, and the
+at every phase of the base top and at the grade's, release run R18, and the
 project's drop maps over every phase of both, run D2, in ``runs/ir_bumps.rst``). Sign-off's ``ir`` item is fed at the worst of those phases, with
 ``VDD`` bumps at x = 48.7 + 50i um and y = 12.5 + 50j um. The drop is highest at the front
 end's supply node, where the front end's whole current is drawn. Bumps that land over

@@ -25,42 +25,32 @@ outlines, pins, memories and power grids. It can stand in for the ECO revision o
 release 1.3's (850 MHz) and 1.4's (grade) byte for byte (`make check-layout-sums`).
 
 Every memory's clock is gated by its enable, so a memory draws clock power only in the
-cycles in which it is accessed. Release 1.4 (commit 7c838c5) is the current release: the
-850 MHz part as release 1.3 made it, and the 900 MHz grade. Its release run (R15) gave
-SIGNOFF PASS with the release bars at all eight levels, and every own check passed
-(Release). `signoff/pending` holds no row.
-
-Release 1.5 revises the tops' supply grid above M7 (`flow/grid_revision.tcl`, a stage
-after routing that writes the layout `7_grid`), so that each top meets its IR drop share
-when the chip feeds it from one-point bumps at any phase of the bump grid. Its candidate
-run R16 gave SIGNOFF PASS with the release bars at all eight levels and failed one own
-check on a fault of that check's make target (Release). The release run of the fixed
-commit (R17) was lost after four levels had passed, and release 1.5 is not made.
-
-The top has since been repaired in its RTL, scan stitching and constraints
-(`runs/ring_handshake.rst`). The core holds off ring accesses from the time it sees
-`ring_rst_n` low until the ring node has been through its reset. A core reset leaves
-the ring handshake as it is. The top's two scan chains are cut by clock. Each part's
-top was laid out again with the revised grid and with every signal pin at its release
-1.4 place, and the three tops were signed off without the release bars (runs T15, E17
-and G15). Release 1.5 is to be made from this design.
+cycles in which it is accessed. Release 1.5 (commit a079c25) is the current release.
+It revises the tops' supply grid above M7 (`flow/grid_revision.tcl`, a stage after
+routing that writes the layout `7_grid`), so that each top meets its IR drop share when
+the chip feeds it from one-point bumps at any phase of the bump grid. It also repairs the
+top in its RTL, scan stitching and constraints (`runs/ring_handshake.rst`). The core
+holds off ring accesses from the time it sees `ring_rst_n` low until the ring node has
+been through its reset, a core reset leaves the ring handshake as it is, and the top's
+two scan chains are cut by clock. Every signal pin stays at its release 1.4 place, and
+the partitions' layouts are release 1.3's (850 MHz) and 1.4's (grade). Its release run
+(R18) gave SIGNOFF PASS with the release bars at all eight levels, and every own check
+passed (Release). `signoff/pending` holds no row.
 
 ## Targets and results
 
-The partitions' figures are from run R16 (`runs/release.rst`), the release 1.5
-candidate, on a clean clone of 9ed321c, whose partition layouts equal release 1.3's
-(850 MHz) and release 1.4's (grade) byte for byte and equal this design's. The tops'
-figures are from runs T15 (base), E17 (ECO revision) and G15 (grade) of the repaired
-tops with their revised grid, in one build on this machine (`runs/ring_handshake.rst`).
+The figures are from release run R18 (`runs/release.rst`), on a clean clone of a079c25
+with an empty build folder. It gave the figures recorded from runs T15 (base), E17 (ECO
+revision) and G15 (grade) of the working build (`runs/ring_handshake.rst`).
 The grade's limits are the 850 MHz limits with the core clock at 1.111 ns.
 
 | Target | Specification | Base | ECO revision | 900 MHz grade | Runs |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +56.6 / +16.4 ps | lane +41.0 / +14.0 ps, top +56.6 / +16.4 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +147.4 / +11.9 ps (hold at SS +40.3 ps) | R16, T15, E17, G15 |
-| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +319.5, hold +12.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +319.6, hold +12.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +363.1, hold +11.9 ps | T15, E17, G15, `make check-flat-timing` (each build) |
-| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | 2,544 arcs within their bounds, most optimistic +0.26 ps, most pessimistic -3.07 ps, no listed miss | same | 2,544 arcs within their bounds, +0.39 to -3.01 ps, no listed miss; `func` mode also within them with `BUFx2` drivers and 20 fF loads and with `BUFx12f` and 1 fF, all three parts (M1, on R15's views) | T15, E17, G15, M1, `make check-handoff` |
-| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 19.84 um (`east_data[5]`), largest 3.14 fF (`ring_out_valid`); west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 17.69 um (ring outputs), largest 2.77 fF; `clk` 5.93 um | T15, G15, `make checks` |
-| Drop-in | the grade's top abstract equal to the 850 MHz top's in outline and pins; outline and signal pins as release 1.4's | 216 signal pins and outline equal release 1.4's (the top's plan keeps them); supply pins 2.0 um wide (1.6 um in 1.4) | same | outline 410.4 x 205.2 um and 218 pins, supply pins included, equal the 850 MHz top's; signal pins equal release 1.4's | T15, E17, G15, `make check-drop-in`, `make check-signal-pins` |
+| Core clock at SS, 0.63 V, 100 C | 1.176 ns (grade 1.111 ns) | setup at SS / hold at FF: lane +41.1 / +14.0 ps, front end +74.0 / +12.6 ps, top +56.6 / +16.4 ps | lane +41.0 / +14.0 ps, top +56.6 / +16.4 ps | lane +37.4 / +14.3 ps, front end +82.4 / +14.3 ps, top +147.4 / +11.9 ps (hold at SS +40.3 ps) | R18 |
+| Flat timing of all levels, on sign-off's parasitics | no violation | SS setup +41.1, hold +28.8 ps; FF setup +319.5, hold +12.6 ps | SS setup +41.0, hold +28.8 ps; FF setup +319.6, hold +12.6 ps | SS setup +37.4, hold +32.3 ps; FF setup +363.1, hold +11.9 ps | R18, `make check-flat-timing` (each build) |
+| Top's models against flat timing, `func` and `shift` mode, SS, TT and FF | every arc at most 2 ps optimistic and 5% of its window pessimistic (integration notes) | 2,544 arcs within their bounds, most optimistic +0.26 ps, most pessimistic -3.07 ps, no listed miss | same | 2,544 arcs within their bounds, +0.39 to -3.01 ps, no listed miss; `func` mode also within them with `BUFx2` drivers and 20 fF loads and with `BUFx12f` and 1 fF, all three parts (M1, on R15's views) | R18, M1, `make check-handoff` |
+| Top's port nets, pin to first cell | at most 20 um and 4 fF (floorplan, Port nets) | longest 19.84 um (`east_data[5]`), largest 3.14 fF (`ring_out_valid`); west ports 2.9 um, 0.30 fF; scan inputs 6.7 um, 0.80 fF | same | longest 17.69 um (ring outputs), largest 2.77 fF; `clk` 5.93 um | R18, `make checks` |
+| Drop-in | the grade's top abstract equal to the 850 MHz top's in outline and pins; outline and signal pins as release 1.4's | 216 signal pins and outline equal release 1.4's (the top's plan keeps them); supply pins 2.0 um wide (1.6 um in 1.4) | same | outline 410.4 x 205.2 um and 218 pins, supply pins included, equal the 850 MHz top's; signal pins equal release 1.4's | R18, `make check-drop-in`, `make check-signal-pins` |
 | Loop reserve for the ECO (DR-09) | rounding delay plus 15 ps | +207.1 ps into the first correction's registers, +163.0 ps into the second's (layout, SS, no reserve) | +47.2 ps after the change (layout), +41.0 ps for the whole ECO lane at sign-off | no reserve: rounding synthesized; loop stages +32.1, +27.4, +31.0 ps (layout), rounding costs 51.1 and 31.2 ps of the second and third stages' slack | `runs/loop_reserve.rst`, `runs/speed_grade_900.rst` |
 | ECO size | at most 400 cells added or moved a lane | | 147 added, 0 moved (35 spares used, 40 resized) | no ECO; spares placed as in the base | release run |
 | Window throughput | at most 500 cycles | 490 cycles | 490 cycles | 490 cycles | bench workload |
@@ -72,11 +62,11 @@ The grade's limits are the 850 MHz limits with the core clock at 1.111 ns.
 | SLVT share | at most 25% of cells | lane 11.0%, front end 4.1%, top 2.1% | lane 11.1% | lane 13.8%, front end 3.7%, top 2.0% | release runs, `make checks`, `make checks-eco`, the grade's checks |
 | Starting utilization | 52% (850 MHz part; the grade keeps its outline) | lane 51.9%, front end 52.0% | base's | lane 52.5%, front end 52.2% (recorded) | `make checks` |
 | Outline | 2:1, channels at most 12 um | 410.4 x 205.2 um, channels 11.88 um, west strip 4.32 um | base's | base's | `make checks` |
-| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.84% (VDD, fed at the bumps' worst phase) | lane 0.13%, top 1.84% | lane 0.11%, front end 0.28%, top 1.85% (VDD) | R16, T15, E17, G15 |
-| Top's IR drop fed from bumps, one point a bump, every phase of the bump grid | at most 2.25% (architecture, Top grid fed from bumps) | 162 phases: 0.84 to 1.84%, worst 1.839% (VDD) at VDD bumps x = 48.7, y = 12.5 um; 6.88% before the revision (IR2, 108 phases). The sweep was not run on the repaired top's layout, which keeps the grid; sign-off at the worst phase gives 1.839% (T15) | base's grid and layout | 162 of 162 phases: 0.84 to 1.85%, worst 1.852%; sign-off at the base's worst phase 1.851% on the repaired top (G15), not swept | R16, IR2, T15, G15, `runs/ir_bumps.rst` |
-| Power on the workload | goals of the sign-off configurations: front end 38.0 mW, lane 16.5 mW, cluster 106 mW; grade 38.0, 17.0 and 108 mW (DR-21) | 102.4 mW for the cluster (lanes 16.0 mW each, front end 36.9 mW) | 102.5 mW for the cluster (ECO lanes 16.0 mW each) | 104.9 mW for the cluster (lanes 16.6 mW each, front end 37.0 mW) | T15, E17, G15, `runs/memory_gating.rst`, `runs/speed_grade_900.rst` |
+| Static IR drop | 3% a rail (2.25% top, 0.75% a partition) | lane 0.13%, front end 0.17%, top 1.84% (VDD, fed at the bumps' worst phase) | lane 0.13%, top 1.84% | lane 0.11%, front end 0.28%, top 1.85% (VDD) | R18 |
+| Top's IR drop fed from bumps, one point a bump, every phase of the bump grid | at most 2.25% (architecture, Top grid fed from bumps) | 162 of 162 phases: 0.84 to 1.84%, worst 1.839% (VDD) at VDD bumps x = 48.7, y = 12.5 um; 6.88% before the revision (IR2, 108 phases) | base's grid and layout | 162 of 162 phases: 0.84 to 1.85%, worst 1.851% | R18, IR2, `runs/ir_bumps.rst` |
+| Power on the workload | goals of the sign-off configurations: front end 38.0 mW, lane 16.5 mW, cluster 106 mW; grade 38.0, 17.0 and 108 mW (DR-21) | 102.4 mW for the cluster (lanes 16.0 mW each, front end 36.9 mW) | 102.5 mW for the cluster (ECO lanes 16.0 mW each) | 104.9 mW for the cluster (lanes 16.6 mW each, front end 37.0 mW) | R18, `runs/memory_gating.rst`, `runs/speed_grade_900.rst` |
 | Highest clock at SS | | | | about 920 to 930 MHz, set by the lane (model 1,084.9 ps) | `runs/speed_grade_900.rst` |
-| Sign-off | SIGNOFF PASS at every level | lane and front end PASS with the release bars (R16); the repaired top PASS without them (T15) | lane PASS with the release bars (R16); top PASS without them (E17) | lane and front end PASS with the release bars (R16); top PASS without them (G15) | R16, T15, E17, G15 |
+| Sign-off | SIGNOFF PASS at every level | lane, front end and top PASS with the release bars | lane and top PASS with the release bars | lane, front end and top PASS with the release bars | R18 |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided something.
 The SRAM models have typical views only, so paths that touch them and their power and
@@ -128,9 +118,11 @@ equivalence with the patched RTL and the hand-off views with their checks, then 
 memory gates, hand-off and bench, the grade's top abstract against the 850 MHz
 top's, every top's signal pins against release 1.4's abstract, and last `make
 ir-bumps`, sign-off's `ir` item at every phase of the bump grid on both tops. From a
-clean checkout with an empty build folder it took 160 minutes on this machine with 15
-cores for the release 1.5 candidate R16 up to its bump sweep, which then runs about 80
-minutes at 12 runs at a time (wall time 1:28:02 (run of 324 phases), table build/ir_bumps/ir_bumps.csv), 164 minutes for release 1.4 (13 of them to GDS, 61 for the eight sign-offs),
+clean checkout with an empty build folder it took 4 h 4 min on this machine with 15
+cores for release 1.5 (R18): 15 minutes to GDS, 61 for the eight sign-offs, 96 for the
+own checks and hand-off, and 72 for the bump sweep at 12 runs at a time. It took 160
+minutes for the release 1.5 candidate R16 up to its bump sweep, which then ran 88
+minutes, 164 minutes for release 1.4 (13 of them to GDS, 61 for the eight sign-offs),
 181 minutes for its candidate d03719e, 105 minutes for release 1.3, 9 of them to GDS and
 37 for the five sign-offs, with the continuous integration script running beside it
 for 25 minutes, 92 minutes for release 1.2, 84 for release 1.1 and 63 for release 1.0,
@@ -150,7 +142,7 @@ Each top's frozen table starts from its routed layout before the grid revision a
 holds the netlist, placement, clock tree, base layers, outline and every wire and via on
 M1 to M6, with a goal that admits only the two supply nets among the rerouted nets
 (`nets_rerouted` counts every net whose wiring differs, supply nets included, and was 2
-at each top in R16). The ECO top's layouts are the base's byte for byte, and `make
+at each top in R16 and R18). The ECO top's layouts are the base's byte for byte, and `make
 check-eco-frozen` holds them, the memories' places and the supply wiring.
 
 `make ir-map` draws the drop map of a top fed at its configuration's sources, layer by
@@ -176,6 +168,7 @@ layer, from sign-off's power of each instance (pictures in `runs/`).
 
 | Release | Commit | Change | Rebuild |
 |---|---|---|---|
+| 1.5 | a079c25 | tops' supply grid revised above M7 for one-point bumps at any phase; ring hold, ring handshake kept across a core reset, top's scan chains cut by clock | `git checkout a079c25`, then `make signoff SIGNOFF_ARGS=--release` |
 | 1.4 | 7c838c5 | 900 MHz speed grade beside the unchanged 850 MHz part; eight levels signed off | `git checkout 7c838c5`, then `make signoff SIGNOFF_ARGS=--release` |
 | 1.3 | 4c05c43 | every memory's clock gated by its enable; cluster power 132.7 to 102.4 mW | `git checkout 4c05c43`, `git checkout ad75303 -- signoff/align_lane_900.limits.toml signoff/align_frontend_900.limits.toml signoff/align_cluster_900.limits.toml`, then `make signoff SIGNOFF_ARGS=--release` |
 | 1.2 | ca73963 | west strip of rows for the west and scan ports' buffers | `git checkout ca73963`, the same three files from ad75303, then `make signoff SIGNOFF_ARGS=--release` |
@@ -204,19 +197,25 @@ passed. An earlier release run of d03719e (R14) failed one own check, the grade 
 `clk` port net (20.85 um), which 4eb6535 fixed. Commits after 7c838c5 add records and
 checks that `make signoff` does not run, and change no layout.
 
-Release 1.5, the tops' supply grid revised above M7, is not made yet. Its candidate run
-R16, `make signoff SIGNOFF_ARGS=--release` on a clean clone of 9ed321c, gave SIGNOFF PASS
-with the release bars at all eight levels, with the routed layouts equal to release
-1.3's and 1.4's (`make check-layout-sums`, 16 files) and the grade's abstract equal to the
-850 MHz top's, supply pins included. It failed `make check-signal-pins` on a fault of
-that target, which 393ebdf fixed; the fixed target passed on R16's abstracts. The
-release run of 1813ed1 (R17) passed the release bars at align_lane, align_frontend,
-align_cluster and align_lane_eco, and was then lost when the machine ran out of memory.
-Since then the tops have been repaired and laid out again (`runs/ring_handshake.rst`),
-so release 1.5 is to be made from the current commit. `checks/layouts_grid.sha256` and
-the tops' lines of the other two lists now hold the repaired tops' layouts.
+Release 1.5 was made by `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+a079c25 with an empty build folder (run R18, 4 h 4 min on 15 cores). It gave SIGNOFF
+PASS with the release bars at all eight levels, with the locked bench and cases
+unchanged and the record check passed at every level against `runs/signoff.csv`, whose
+tops' figures come from runs T15, E17 and G15. Every own check passed. The partitions' DEF and GDS equal release
+1.3's (850 MHz) and 1.4's (grade), and the repaired tops' layouts equal the sums in
+`checks/layouts_grid.sha256` and the tops' lines of the other two lists (`make
+check-layout-sums`, 22 files). Every top's 216 signal pins and outline equal release
+1.4's, and the grade's abstract equals the 850 MHz top's with its supply pins. The bump
+sweep passed at all 324 phases, worst 1.839% (base) and 1.851% (grade). Commit a079c25
+differs from the repaired design of runs T15, E17 and G15 in a comment and documents
+only. Commits after a079c25 add run records and documents, and change no layout.
 
-Releases 1.4, 1.3, 1.2, 1.1 and 1.0 and the candidate R16 are described in
+The release 1.5 candidate R16 (commit 9ed321c, before the ring handshake repair) gave
+SIGNOFF PASS with the release bars at all eight levels and failed `make
+check-signal-pins` on a fault of that target, which 393ebdf fixed. The release run of
+1813ed1 (R17) was lost after four levels when the machine ran out of memory.
+
+Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 and the runs R16 and R17 are described in
 `runs/release.rst`.
 
 ## Status
@@ -225,20 +224,14 @@ RTL freeze is declared in the specification (RTL freeze and outline). `signoff/p
 holds no row. Open items that no limit covers are listed in `doc/integration.rst` (Open
 items):
 
-* Release 1.5 is not made yet. Its candidate run R16 (commit 9ed321c) gave SIGNOFF PASS
-  with the release bars at all eight levels. The release run of 1813ed1 (R17) was lost
-  after four levels. The repaired tops (ring hold, handshake kept across a core reset,
-  scan chains by clock, released signal pins) are signed off without the release bars
-  (runs T15, E17 and G15), and a clean release run of the current commit is the next
-  step. The tops' layout checksums were written from the working build and have not yet
-  been reproduced by a clean build.
 * After power-up, `ring_rst_n` must fall no later than `rst_n` rises (integration notes,
   Resets). In the other order the core may perform a request that the ring node holds
   from power-up, as it performs a waiting access after a core reset alone.
 * IR drop from the chip's bumps is now within the top's share at every phase of the bump
-  grid. In run R16's sweep (`make ir-bumps`, 324 phases) the base top's 162 phases lie
-  between 0.84% and 1.84%, worst 1.839% on `VDD` with `VDD` bumps at x = 48.7 um and
-  y = 12.5 um, where sign-off feeds its `ir` item (the grade's 162 phases lie between 0.84% and 1.85%, worst 1.852%). Run IR2, the sweep of release 1.4's grid, was stopped after 108
+  grid. In release run R18's sweep (`make ir-bumps`, 324 phases) the base top's 162
+  phases lie between 0.84% and 1.84%, worst 1.839% on `VDD` with `VDD` bumps at x =
+  48.7 um and y = 12.5 um, where sign-off feeds its `ir` item. The grade's 162 phases lie
+  between 0.84% and 1.85%, worst 1.851%. Run IR2, the sweep of release 1.4's grid, was stopped after 108
   of the base top's 162 phases (1.42% to 6.88%) and did not reach the grade's, so the
   table of the drop before the revision is partial (`runs/ir_bumps.rst`).
 * The netlists for LVS (`*_pg.v` in the hand-off) have not been compared with the GDS by

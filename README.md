@@ -119,7 +119,7 @@ memory gates, hand-off and bench, the grade's top abstract against the 850 MHz
 top's, every top's signal pins against release 1.4's abstract, and last `make
 ir-bumps`, sign-off's `ir` item at every phase of the bump grid on both tops. From a
 clean checkout with an empty build folder it took 4 h 4 min on this machine with 15
-cores for release 1.5 (R18): 15 minutes to GDS, 61 for the eight sign-offs, 96 for the
+cores for release 1.5 (R18): 15 minutes to GDS, 61 for the eight sign-offs, 95 for the
 own checks and hand-off, and 72 for the bump sweep at 12 runs at a time. It took 160
 minutes for the release 1.5 candidate R16 up to its bump sweep, which then ran 88
 minutes, 164 minutes for release 1.4 (13 of them to GDS, 61 for the eight sign-offs),
